@@ -71,7 +71,10 @@ A packet is bad when its type is not in this table, when its length field differ
 and including its ``tlast`` are taken and discarded, it has no effect, and ``BAD_PACKETS`` counts it once.
 A plane load that turns out bad leaves its slot free. A geometry record is buffered and written to the shadow
 set only once its ``tlast`` has arrived in the right place. A plane load of a plane that is already in the slot
-table is also dropped whole and counted as bad.
+table is also dropped whole and counted as bad. The header of a plane load is checked for type, length
+and duplicate, in that order. A duplicate is dropped without waiting for a slot. A load with a good header
+takes the lowest-numbered free slot, waiting for one if need be, even if a misplaced ``tlast`` later makes
+it bad.
 
 Geometry record payload: beat 0 holds fields 0 to 3, beat 1 fields 4 to 7, field k of a beat at bits
 ``32*k+31 : 32*k``.
@@ -88,7 +91,8 @@ The decoder holds the stream (``s_axis_tready`` low) in these cases only, and it
 * During a plane load, every second cycle, because a slot takes one 64-bit word a cycle.
 * A pass command is waiting to start and the next packet is a geometry record, a pass command, or a
   register write to a geometry address. It waits until the waiting pass starts, so that the shadow set of
-  a pass is never changed before the pass has copied it.
+  a pass is never changed before the pass has copied it. The hold is decided by the header alone, so a
+  packet that later proves bad is held too.
 * A register-read reply is waiting to be sent and the next packet is another register read.
 * ``clk_core`` logic is in reset, or the input FIFO is full.
 
@@ -96,7 +100,10 @@ Registers
 ---------
 
 Registers are 32 bits wide at byte addresses. Reads of unmapped addresses return 0, and writes to them or
-to read-only registers have no effect. All registers are reset by ``core_rst_n``.
+to read-only registers have no effect. An address whose bits 1:0 are not zero is unmapped. All registers
+are reset to 0 by ``core_rst_n``, except ``ID``. GEOMETRY_i registers store and return all 32 bits that
+were written. STATUS bits 15:12 are the lane's ``sts_geom_error`` or ZLIMIT_i bit 10, as in the window
+header. ZLIMIT_i shows the running or last started pass, so a waiting pass's limits appear when it starts.
 
 ==================  ===========  ====  ===================================================================
 Address             Name         Acc.  Contents
@@ -148,7 +155,7 @@ Projection arithmetic
 The lane and the limiter use exactly this integer arithmetic. ``>>`` is an arithmetic shift (floor) and
 every product is exact. For a column (x, y) of the tile at (X0, Y0):
 
-.. code-block:: none
+.. code-block:: text
 
    X  = X0 + x                      Y = Y0 + y           (X0, Y0 signed 16-bit, |X|, |Y| < 2048)
    t  = (X*COS + Y*SIN) >> 6                             (s.8, across the ray)
@@ -170,7 +177,7 @@ every product is exact. For a column (x, y) of the tile at (X0, Y0):
 
 For voxel k (0 to Z-1) of a group whose first plane is p, in the pass with base plane ZB:
 
-.. code-block:: none
+.. code-block:: text
 
    dz  = (ZB + p + k) * 256 - ZS                         (s.8)
    v_k = VC + ((dz * B) >> 14)                           (s.10)
@@ -182,13 +189,22 @@ For voxel k (0 to Z-1) of a group whose first plane is p, in the pass with base 
    w11 = q                          (row vi_k + 1, channel ui + 1)
    c_k,rc = voxel_k * w_rc          (at most 26 bits)
 
+The intermediate values need these widths to stay exact: d 26 bits signed, u 29 bits signed and v_k
+33 bits signed. Lane registers 8 and 9 (tile X0 and Y0) are the low 16 bits of the written word, signed,
+and register 10 (base plane) the low 16 bits, unsigned.
+
 Each voxel has four taps. A tap is dropped, and counted in ``sts_clip``, when its row is outside 0 to 15,
 its channel is outside 0 to 127, its plane (p + k) is outside the lane's z-limits, its column has a
 geometry error, or its row lies four or more rows below row vi_0 (row vi_0 + 4 or higher). Taps that are
 not dropped are merged by window position: the column's footprint has rows vi_0 to vi_0 + 3 and channels
 ui and ui + 1, which fall in eight different banks, and each bank gets one update that is the sum of the
 taps at its position (26 + ceil(log2 Z) bits). Every bank word half holds a 32-bit sum that saturates at
-2^32 - 1, and a sum that saturates sets ``sts_overflow``.
+2^32 - 1. A sum sets ``sts_overflow`` only when the old value plus the update exceeds 2^32 - 1, so reaching
+exactly 2^32 - 1 is not an overflow.
+
+Every tap of a read column counts once in ``sts_clip`` when it is dropped, whatever its weight or voxel
+value. A skip marker counts no taps, and its x, y and data are ignored. A read column with a geometry
+error sets ``sts_geom_error`` even when all its planes are outside the z-limits, and its 4 x Z taps count.
 
 Z-limits and the row-span rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -204,7 +220,8 @@ When a pass command is decoded, the limiter computes d and B for the four corner
   The low limit is the first such plane and the high limit the last. With no such plane the limits are
   empty.
 
-Empty limits are driven as low 15 and high 0, and ZLIMIT_i bit 8 is set. A plane p is inside the limits
+A corner's geometry error includes A or B clipped by ``min()``. Empty limits are driven as low 15 and
+high 0, and ZLIMIT_i bit 8 is set whenever the limits are empty, also beside bit 9 or 10. A plane p is inside the limits
 when low <= p <= high.
 
 Slab buffer and passes
@@ -222,7 +239,9 @@ other group is read column by column in raster order (x fastest), one column of 
 all its planes are readable. The sequencer stalls while they are not. Every lane commits every group in
 order. When all four lanes have committed a group, the slots of its planes that lie among the first
 ``arg3`` planes of the pass (planes ``arg2`` to ``arg2 + arg3 - 1``) are freed and can take the next plane
-loads while the pass goes on.
+loads while the pass goes on. An ``arg3`` of 17 to 31 retires all 16 planes, and retiring a plane that is
+not loaded frees nothing. A pass whose groups are all skipped starts without any plane loaded. The base
+plane must be at most 65,520, so that the pass's planes do not wrap.
 
 PASS_CYCLES counts core cycles from the cycle in which the first group is read or marked to the cycle in
 which the last lane's commit of the last group arrives, both included. At Z = 2 a pass with no stalls
@@ -255,7 +274,8 @@ Bits        Field               Meaning
 The reply's data beat holds the value in bits 31:0. A window's data beat b (0 to 511) holds row b / 32 and
 channels 4 * (b mod 32) to 4 * (b mod 32) + 3, channel 4 * (b mod 32) + k at bits ``32*k+31 : 32*k``.
 The trailer's bit 8 is 1 when the packet is complete and 0 when it was aborted, and bits 31:16 give the
-number of data beats that were sent.
+number of data beats that were sent. Bits that the table does not list are 0 in every output beat, and
+the reply header's lane field is 0.
 
 After each pass the four windows leave in lane order 0 to 3, and each lane's window is cleared as it is
 read. A register-read reply goes out between packets, never inside one, so a reply requested during a

@@ -1,0 +1,144 @@
+Truro-PRJ specification
+=======================
+
+Truro-PRJ is the region-of-interest forward projector of a helical-CT reconstruction accelerator. It
+receives voxel planes and configuration packets on a 128-bit AXI4-Stream input, projects each 32 x 32
+voxel tile through 16 planes for four views at once, and returns each view's detector window of 16 rows
+by 128 channels of 32-bit sums on a 128-bit AXI4-Stream output. It is built on ASAP7 at 1.0 GHz as a top
+level (``projector``) and four copies of one hardened partition (``lane``), with 48 SRAM macros in all.
+Ports, packets, registers and the exact arithmetic are given in the interface specification (Interface).
+This document gives the structure, the clocking, the memories, the floorplan and the budgets that the
+implementation follows.
+
+Levels and units
+----------------
+
+=============  =============================================================================================
+Level          Contents
+=============  =============================================================================================
+``projector``  stream ports and both clock-domain crossings, packet decoder, register file, cone-angle
+               limiter, slab circular buffer of 16 macros with its slot table, read sequencer and six-cycle
+               read pipeline, retirement controller, drain arbiter, ``u_lane0`` to ``u_lane3``
+``lane``       projection pipeline of one view and its window of eight 1R1W banks
+=============  =============================================================================================
+
+A pass works as follows. Plane loads fill free slots of the slab buffer. A pass command names a tile, a
+base plane and the number of planes to retire afterwards. The limiter computes each view's z-limits for
+the tile, and the pass starts once the lanes are idle and its first planes are loaded. The read sequencer
+then walks the plane groups in rising z and, inside each group, the 1,024 columns in raster order, one
+column of Z voxels a cycle, and sends each group to all four lanes. Each lane computes the detector
+position of every voxel, forms its bilinear footprint, and adds it into its window banks. When every lane
+has committed a group, the retirement controller frees its planes for the next loads, so loads overlap
+the computation in steady state. At the end of the pass each lane drains its window through the drain
+arbiter, which sends it as an output packet.
+
+Clocks, modes and resets
+------------------------
+
+============  ========  =================  =================================================================
+Clock         Period    Uncertainty        Domain
+============  ========  =================  =================================================================
+``clk_core``  1.000 ns  30 ps setup,       all computation, both levels
+                        8 ps hold
+``clk_noc``   1.250 ns  25 ps              the two stream interfaces, top level only, asynchronous to
+                                           ``clk_core``
+============  ========  =================  =================================================================
+
+In the ``shift`` mode each clock runs at 10 ns from its own port and ``scan_en`` is 1. Timing is signed
+off at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% on-chip variation and a 10% derate on the
+macros, whose views are typical only. Figures that rest on those macro views are estimates.
+
+``core_rst_n`` and ``noc_rst_n`` are sampled by three flip-flops of their own domain and then used as
+synchronous resets, because no ASAP7 scan flip-flop has an asynchronous reset. The lane gets the top's
+synchronized core reset, registered once more, on its ``core_rst_n`` port. What each reset does, and its
+minimum length, are in the interface specification.
+
+Memories
+--------
+
+=================  =========================  =====  ===============================================
+Use                Macro                      Count  Organisation
+=================  =========================  =====  ===============================================
+slab buffer        ``fakeram_256x64``         16     one plane a macro, word ``{y[4:0], x[4:2]}``,
+                   (16.72 x 42.00 um)                voxel ``x[1:0]`` at bits ``16*x[1:0] +: 16``
+window banks       ``fakeregfile_128x64``     8 a    bank ``2*(row mod 4) + (channel mod 2)``, word
+                   (8.36 x 33.60 um)          lane   ``{row[3:2], channel[6:2]}``, half ``channel[1]``
+=================  =========================  =====  ===============================================
+
+The memory release withdrew the 256x256 and 256x128 single-port shapes, on which the slab buffer had four
+macros. The buffer is rebanked on 16 macros of 256x64, one plane each, which keeps the architecture's
+read latency of six cycles. The kit set-up script removes the withdrawn shapes from a run-time copy of the
+platform, which every flow step uses, and a check of the netlists and databases confirms that neither
+appears. Every macro is reached through a wrapper (``slab_ram``, ``window_ram``). The kit ships no usable
+model of ``fakeregfile_128x64``, so the project has its own, with the LEF's pins and read-before-write on
+a shared address.
+
+Slab read pipeline
+------------------
+
+The latency is counted from the edge at which the slab macros sample the read address (E0) to the edge at
+which each lane's input register captures the voxel group (E6). It is six cycles, unchanged from the
+architecture.
+
+====  ====================================================  ===================================
+Edge  Action                                                Place
+====  ====================================================  ===================================
+E0    macros sample address and chip enable                 slab array
+E1    4:1 voxel select (``x[1:0]``) captured, 16 bits a     pin channel of the macro
+      macro
+E2    one-hot 16:1 slot select per group member             east side of the slab array
+E3    group, column and pass flags, fan-out to two copies   west end of the bus channel
+E4    repeater register                                     bus channel, at lanes 0 and 1
+E5    repeater register                                     bus channel, at lanes 2 and 3, and at
+                                                            the pins of lanes 0 and 1
+E6    lane input register                                   inside each lane at its pins
+====  ====================================================  ===================================
+
+The E1 stage holds the macro's 218 ps access (240 ps with the 10% derate) and a 4:1 select. A skipped
+group travels the same pipeline as a marker cycle.
+
+Throughput
+----------
+
+At Z = 2 a pass has 8 groups of 1,024 columns, so 8,192 read cycles. The pass time adds the six-cycle
+read pipeline, the lane pipeline to the last bank write and commit, and any cycle in which the sequencer
+waits for a plane. The specified bound is 9,216 cycles for a pass of 16 planes and four views, with
+retirement stalls included and window drains excluded. In steady state a pass retires two planes, which
+are reloaded during the next pass in 2 x 256 cycles, so no stall is expected after the first pass.
+
+Timing plan
+-----------
+
+The lane boundary is register to register. Each lane input and output has a budget of about half a cycle
+outside the lane. The top's clock tree drives each lane's clock pin early by the lane's measured insertion
+delay. The stream ports have 500 ps of input delay and 625 ps of output delay on ``clk_noc``, counted
+from the mean clock arrival at the port registers, and every stream port is registered next to its pin.
+
+The critical paths are the bank read-modify-write loop and the reciprocal multiply. The loop runs from the
+bank's ``rdata_out`` (218 ps, 240 ps derated) through the forwarding select, a 32-bit adder and the
+saturation to ``wdata_in`` (50 ps setup), which leaves about 650 ps for the logic at SS. Each multiply of
+the reciprocal and of the projection is split over two stages.
+
+The clock-domain crossings are the Gray-coded FIFO pointers, the FIFO storage read by the other domain,
+and the reset and status synchronizers. Each is bounded by ``set_max_delay 1.0`` (the shorter period)
+with ``-ignore_clock_latency`` and has ``set_false_path -hold``, so that no pointer bit can arrive a cycle
+after its neighbour. No other timing exception is used.
+
+Scan
+----
+
+Full scan with clock gating. Each chain stays inside one clock domain, so no lockup latch is needed, and
+holds at most about 1,500 flip-flops. The top has 24 chains: 0 and 1 on ``clk_noc``, 2 to 7 on the top's
+``clk_core`` logic, and 8 + 4i to 11 + 4i inside lane i. The flip-flops are replaced by scan flip-flops
+and the chains are stitched by location after placement. Clock gates take ``scan_en`` on their test
+enable.
+
+Power
+-----
+
+The supply is VDD and VSS at 0.7 V typical. The specification's macro power is 5 mW for each window bank
+(160 mW for 32) and 4 mW for each slab macro (64 mW), and the logic and clock are estimated at about
+80 mW, about 300 mW in all. The 3% static drop limit is shared out as 2% for the top and 1% inside each
+lane, since the drops add. A lane has M1 and M2 rails with M5 and M6 straps, M5 straps over its banks,
+and its supply pins on M6. The top joins the lanes' M6 pins from M7 and builds an M7, M8 and M9 mesh fed
+at the chip's bump positions.
