@@ -15,6 +15,7 @@ cases:
 # Protocol models, outside CI
 .PHONY: model
 model:
+	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 	bash model/run_models.sh
 
 # Function checks of both levels

@@ -588,7 +588,7 @@ class Projector:
             started = item.started
             committed = item.committed
             if not started:
-                if not self._ready(item, self._first_read(item), table):
+                if not self._ready(item, 0, table):
                     return target.committed
                 started = True
             while committed < GROUPS and self._ready(item, committed, table):
@@ -616,16 +616,8 @@ class Projector:
         free = [i for i, plane in enumerate(self.slots) if plane is None or plane in freed]
         return free[0]
 
-    def _first_read(self, item):
-        for group in range(GROUPS):
-            if not item.skipped[group]:
-                return group
-        return None
-
     def _ready(self, item, group, table):
-        if group is None or group >= GROUPS:
-            return True
-        if item.skipped[group]:
+        if group >= GROUPS:
             return True
         return all(plane in table for plane in item.planes(group))
 
@@ -635,7 +627,7 @@ class Projector:
             raise Deadlock(f"{reason}, but no pass is open")
         table = {plane for plane in self.slots if plane is not None}
         if not item.started:
-            group = self._first_read(item)
+            group = 0
             if not self._ready(item, group, table):
                 missing = [plane for plane in item.planes(group) if plane not in table]
                 raise Deadlock(f"{reason}, but pass {item.number} cannot start without planes {missing}")
