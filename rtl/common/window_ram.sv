@@ -1,0 +1,25 @@
+// Window bank memory wrapper
+module window_ram (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask
+);
+
+  fakeregfile_128x64 u_macro (
+    .wclk(clk),
+    .rclk(clk),
+    .waddr_in(write_address),
+    .raddr_in(read_address),
+    .wen_in(write_enable),
+    .ren_in(read_enable),
+    .wdata_in(write_data),
+    .wmask_in(write_mask),
+    .rdata_out(read_data)
+  );
+
+endmodule

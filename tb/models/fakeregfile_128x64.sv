@@ -1,0 +1,31 @@
+// Behavioral model of the 128x64 register file
+module fakeregfile_128x64 (
+  input  logic        wclk,
+  input  logic        rclk,
+  input  logic [6:0]  waddr_in,
+  input  logic [6:0]  raddr_in,
+  input  logic        wen_in,
+  input  logic        ren_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] memory [128];
+
+  // Read, holding the output while ren_in is low
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+  // Write the bits whose wmask_in is high
+  // A read and a write of one address at one edge return the old word (read before write).
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+endmodule
