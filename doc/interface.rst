@@ -230,15 +230,15 @@ Slab buffer and passes
 Sixteen slots each hold one plane. A plane load takes a free slot, and the slot becomes readable (a bit of
 SLOTS 15:0) once the whole plane is written. A pass command waits, as the one waiting pass, until the
 previous pass has ended, every lane has drained its window and reports ``drn_idle``, the limiter has
-finished for this command, and every plane of the first group is readable. At the
+finished for this command, and the first group may go by the rule below. At the
 start of a pass the shadow geometry becomes the pass's active geometry.
 
 The pass walks the plane groups g = 0 to 16/Z - 1, planes Z*g to Z*g + Z - 1, in order. A group is skipped
 when none of its planes is inside any lane's z-limits: it is sent to the lanes as one marker cycle. Any
-other group is read column by column in raster order (x fastest), one column of Z voxels a cycle. Every
-group, skipped or read, waits until all its planes are readable, and the sequencer stalls while they are
-not. A skipped group must wait too, because its commit may retire its planes, and a plane that is still
-loading must never be freed. Every lane commits every group in
+other group is read column by column in raster order (x fastest), one column of Z voxels a cycle. A read
+group waits until all its planes are readable, and a skipped group waits until those of its planes that
+the pass retires are readable. The sequencer stalls while they are not. A skipped group must wait for its
+retired planes because its commit frees them, and a plane that is still loading must never be freed. Every lane commits every group in
 order. When all four lanes have committed a group, the slots of its planes that lie among the first
 ``arg3`` planes of the pass (planes ``arg2`` to ``arg2 + arg3 - 1``) are freed and can take the next plane
 loads while the pass goes on. An ``arg3`` of 17 to 31 retires all 16 planes, and retiring a plane that is

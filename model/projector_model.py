@@ -619,6 +619,8 @@ class Projector:
     def _ready(self, item, group, table):
         if group >= GROUPS:
             return True
+        if item.skipped[group]:
+            return all(plane in table for plane in item.planes(group) if item.retires(plane))
         return all(plane in table for plane in item.planes(group))
 
     def _step(self, reason):
