@@ -286,10 +286,19 @@ window waits for that window's trailer.
 Resets
 ------
 
-``core_rst_n`` and ``noc_rst_n`` are asserted asynchronously and released synchronously inside, by three
-flip-flops of their own domain. Each must stay low for at least 20 ns (20 ``clk_core`` and 16 ``clk_noc``
-cycles), alone or together, so that the other domain's synchronizer also sees it. After power-up both
-must be asserted.
+``core_rst_n`` and ``noc_rst_n`` may change at any time. Each is sampled by three flip-flops of its own
+domain and then used as a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous reset.
+A reset therefore takes effect, in its own domain, at the third rising edge of that domain's clock after
+the pin falls, and ends at the third edge after the pin rises. The other domain sees it three of its own
+edges later. Transfers in the cycles before a reset takes effect belong to the traffic that the reset
+cuts, and may or may not have been acted on. Each reset must stay low for at least 20 ns (20
+``clk_core`` and 16 ``clk_noc`` cycles), alone or together, so that the other domain's synchronizer also
+sees it. After power-up both must be asserted.
+
+In the clauses below, "while the logic is in reset" runs from the edge at which the reset takes effect in
+the domain named. Both pins are also sampled by three ``clk_noc`` flip-flops, so ``s_axis_tready`` is low
+from the fourth ``clk_noc`` edge after either reset pin falls at the latest, and stays low until the logic
+behind the port is out of reset. After a ``noc_rst_n`` the same bound holds for ``m_axis_tvalid``.
 
 ``core_rst_n`` alone
   Resets all ``clk_core`` logic: registers, geometry, slot table (every slot free), waiting and running

@@ -1,0 +1,2091 @@
+// Projector top-level testbench
+`timescale 1ns/1ps
+
+module projector_tb;
+
+  import proj_pkg::*;
+  import projector_tb_pkg::*;
+
+  // Bench limits
+  localparam int CASE_LINES = 1 << 18;
+  localparam int SEGMENTS = 1024;
+  localparam int ERROR_PRINTS = 40;
+  localparam int ERROR_STOP = 400;
+  localparam int SETTLE_CYCLES = 600;
+  localparam int SILENCE_CYCLES = 400;
+  localparam int EARLY_CUT_BEATS = WINDOW_BEATS - 32;
+  localparam real WATCHDOG_NS = 100000.0;
+  localparam real FLUSH_AFTER_RELEASE_NS = 200.0;
+  localparam real DRAIN_ABORT_SETTLE_NS = 1000.0;
+  localparam real RECENT_WINDOW_NS = 80.0;
+  localparam real NEVER = 1.0e18;
+
+  // Design ports
+  logic clk_core = 1'b0;
+  logic clk_noc = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic noc_rst_n = 1'b0;
+  logic [127:0] s_axis_tdata = '0;
+  logic s_axis_tlast = 1'b0;
+  logic source_valid = 1'b0;
+  wire s_axis_tvalid = source_valid & noc_rst_n;
+  wire s_axis_tready;
+  wire [127:0] m_axis_tdata;
+  wire m_axis_tvalid;
+  wire m_axis_tlast;
+  logic m_axis_tready = 1'b0;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  wire [SCAN_CHAINS-1:0] scan_out;
+
+  projector dut (
+    .clk_core(clk_core),
+    .clk_noc(clk_noc),
+    .core_rst_n(core_rst_n),
+    .noc_rst_n(noc_rst_n),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tready(s_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tready(m_axis_tready),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run settings
+  string test_name = "case";
+  string case_name = "";
+  string case_dir = "tests/cases";
+  string ready_setting = "100";
+  int seed = 1;
+  int gap_percent = 0;
+  int ready_percent = 100;
+  bit ready_bursts = 1'b0;
+  real core_period = 1.0;
+  real noc_period = 1.25;
+  real noc_phase = 0.0;
+  real time_limit_us = 3000.0;
+  bit trace = 1'b0;
+
+  // Seeded random numbers
+  logic [31:0] random_state = 32'h2545_F491;
+
+  function automatic logic [31:0] next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(next_random() % 32'(high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_range(1, 100) <= percent;
+  endfunction
+
+  // Error reporting
+  int errors = 0;
+  bit finishing = 1'b0;
+
+  function automatic string now_ns();
+    return $sformatf("%0.3f ns", $realtime);
+  endfunction
+
+  // Choose between two texts. Verilator pads the literals of a ternary to one width.
+  function automatic string pick(bit condition, string chosen, string other);
+    if (condition) begin
+      return chosen;
+    end
+    return other;
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%s] %s", now_ns(), message);
+  endfunction
+
+  // Print the first few of each kind of error, and count them all
+  int error_kinds [string];
+
+  function automatic void fail(string message, string kind = "");
+    string key;
+    key = pick(kind == "", message, kind);
+    errors++;
+    if (!error_kinds.exists(key)) begin
+      error_kinds[key] = 0;
+    end
+    error_kinds[key]++;
+    if (error_kinds[key] <= 3 && errors <= ERROR_PRINTS) begin
+      $display("ERROR at %s: %s", now_ns(), message);
+    end
+  endfunction
+
+  function automatic void report_errors();
+    foreach (error_kinds[key]) begin
+      $display("ERROR count %0d: %s", error_kinds[key], key);
+    end
+  endfunction
+
+  // Clocks
+  task automatic start_clocks();
+    fork
+      forever begin
+        #(core_period / 2.0);
+        clk_core = ~clk_core;
+      end
+      begin
+        #(noc_phase);
+        forever begin
+          #(noc_period / 2.0);
+          clk_noc = ~clk_noc;
+        end
+      end
+    join_none
+  endtask
+
+  // Case files
+  logic [143:0] case_in [CASE_LINES];
+  logic [143:0] case_out [CASE_LINES];
+  int case_in_lines = 0;
+  int case_out_lines = 0;
+  int case_passes = 0;
+  bit case_loaded = 1'b0;
+
+  // Count the lines of a case file up to its end marker
+  function automatic int case_length(bit output_file, string path);
+    logic [143:0] line;
+    logic [3:0] opcode;
+    int beats;
+    beats = 0;
+    for (int i = 0; i < CASE_LINES; i++) begin
+      line = output_file ? case_out[i] : case_in[i];
+      opcode = line[143:140];
+      if (opcode == CASE_END) begin
+        if (beats == 0) begin
+          fail({"case file has no beats: ", path});
+          return -1;
+        end
+        return i;
+      end
+      if (line[143:136] == 8'hEE) begin
+        fail({"case file has no end marker: ", path});
+        return -1;
+      end
+      if (opcode == CASE_BEAT || (output_file && opcode == CASE_TIMED)) begin
+        beats++;
+      end else if (output_file || opcode != CASE_QUIET) begin
+        fail($sformatf("case file %s line %0d has opcode %0h", path, i, opcode));
+        return -1;
+      end
+    end
+    fail({"case file is longer than the bench holds: ", path});
+    return -1;
+  endfunction
+
+  // Load the case named by +case
+  task automatic load_case();
+    string in_path;
+    string out_path;
+    int handle;
+    bit in_packet;
+    logic [127:0] data;
+    if (case_name == "") begin
+      fail("the test needs +case=NAME");
+      return;
+    end
+    in_path = {case_dir, "/top_", case_name, ".in.hex"};
+    out_path = {case_dir, "/top_", case_name, ".out.hex"};
+    handle = $fopen(in_path, "r");
+    if (handle == 0) begin
+      fail({"case file missing: ", in_path});
+      return;
+    end
+    $fclose(handle);
+    handle = $fopen(out_path, "r");
+    if (handle == 0) begin
+      fail({"case file missing: ", out_path});
+      return;
+    end
+    $fclose(handle);
+
+    // Fill with a marker that no case line holds, so a short file is seen
+    for (int i = 0; i < CASE_LINES; i++) begin
+      case_in[i] = {8'hEE, 136'h0};
+      case_out[i] = {8'hEE, 136'h0};
+    end
+    $readmemh(in_path, case_in);
+    $readmemh(out_path, case_out);
+    case_in_lines = case_length(1'b0, in_path);
+    case_out_lines = case_length(1'b1, out_path);
+    if (case_in_lines < 0 || case_out_lines < 0) begin
+      return;
+    end
+
+    // Count the pass commands
+    in_packet = 1'b0;
+    case_passes = 0;
+    for (int i = 0; i < case_in_lines; i++) begin
+      if (case_in[i][143:140] == CASE_BEAT) begin
+        data = case_in[i][127:0];
+        if (!in_packet && data[7:0] == PKT_PASS && data[31:16] == 16'd0 && case_in[i][136]) begin
+          case_passes++;
+        end
+        in_packet = !case_in[i][136];
+      end
+    end
+    case_loaded = 1'b1;
+    note($sformatf("case %s: %0d input lines, %0d output lines, %0d passes", case_name, case_in_lines,
+                   case_out_lines, case_passes));
+  endtask
+
+  // Traffic under construction
+  send_beat_t send_queue[$];
+  expect_beat_t expect_queue[2][$];
+  int build_segment = 0;
+
+  function automatic void put_beat(logic [127:0] data, bit last, bit bench);
+    send_beat_t beat;
+    beat = '0;
+    beat.data = data;
+    beat.last = last;
+    beat.bench = bench;
+    beat.segment = 16'(build_segment);
+    send_queue.push_back(beat);
+  endfunction
+
+  function automatic void put_quiet(bit bench);
+    send_beat_t beat;
+    beat = '0;
+    beat.quiet = 1'b1;
+    beat.bench = bench;
+    beat.segment = 16'(build_segment);
+    send_queue.push_back(beat);
+  endfunction
+
+  function automatic void expect_beat(int queue, logic [127:0] data, logic [127:0] mask, bit last, rule_t rule,
+                                      int rule_value);
+    expect_beat_t beat;
+    beat.segment = build_segment;
+    beat.data = data;
+    beat.mask = mask;
+    beat.last = last;
+    beat.rule = rule;
+    beat.rule_value = rule_value;
+    beat.optional = 1'b0;
+    expect_queue[queue].push_back(beat);
+  endfunction
+
+  // Queue the loaded case
+  function automatic void append_case();
+    logic [143:0] line;
+    for (int i = 0; i < case_in_lines; i++) begin
+      line = case_in[i];
+      if (line[143:140] == CASE_QUIET) begin
+        put_quiet(1'b0);
+      end else begin
+        put_beat(line[127:0], line[136], 1'b0);
+      end
+    end
+    for (int i = 0; i < case_out_lines; i++) begin
+      line = case_out[i];
+      if (line[143:140] == CASE_TIMED) begin
+        expect_beat(0, line[127:0], '0, line[136], RULE_BY_ADDRESS, 0);
+      end else begin
+        expect_beat(0, line[127:0], MASK_ALL, line[136], RULE_NONE, 0);
+      end
+    end
+  endfunction
+
+  // Generation model of the bench's own traffic
+  int model_pass_count = 0;
+  int model_bad = 0;
+  logic [31:0] model_geometry [LANES][8];
+  bit model_table [int];
+  int model_next_plane = 0;
+  int model_base = 0;
+  bit model_pass_done = 1'b0;
+
+  function automatic void reset_model();
+    model_pass_count = 0;
+    model_bad = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int field = 0; field < 8; field++) begin
+        model_geometry[lane][field] = '0;
+      end
+    end
+    model_table.delete();
+    model_next_plane = 0;
+    model_base = 0;
+    model_pass_done = 1'b0;
+  endfunction
+
+  function automatic void count_model_bad();
+    if (model_bad < 65535) begin
+      model_bad++;
+    end
+  endfunction
+
+  function automatic int field_width(int field);
+    return field < 2 ? 16 : 24;
+  endfunction
+
+  // Build bench packets
+  function automatic void send_write(logic [15:0] address, logic [31:0] value);
+    int offset;
+    put_beat(input_header(PKT_REG_WRITE, 2'd0, 16'd0, address, 16'd0, 16'd0, 5'd0, value), 1'b1, 1'b1);
+    if (address == ADDR_CONTROL && value[0]) begin
+      model_pass_count = 0;
+      model_bad = 0;
+    end
+    offset = int'(address) - int'(ADDR_GEOMETRY);
+    if (offset >= 0 && offset < 32 * LANES && offset % 4 == 0) begin
+      model_geometry[offset / 32][(offset / 4) % 8] = value;
+    end
+  endfunction
+
+  function automatic void expect_reply(logic [15:0] address, logic [31:0] value, logic [127:0] value_mask,
+                                       rule_t rule, int rule_value);
+    logic [127:0] header;
+    header = '0;
+    header[7:0] = PKT_REPLY;
+    header[31:16] = 16'd1;
+    header[47:32] = address;
+    expect_beat(1, header, MASK_REPLY_HEADER, 1'b0, RULE_NONE, 0);
+    expect_beat(1, {96'd0, value}, value_mask, 1'b0, rule, rule_value);
+    expect_beat(1, trailer(1'b1, 16'd1), MASK_TRAILER, 1'b1, RULE_NONE, 0);
+  endfunction
+
+  function automatic void send_read(logic [15:0] address, logic [31:0] value, logic [127:0] value_mask);
+    put_beat(input_header(PKT_REG_READ, 2'd0, 16'd0, address, 16'd0, 16'd0, 5'd0, 32'd0), 1'b1, 1'b1);
+    expect_reply(address, value, value_mask, RULE_NONE, 0);
+  endfunction
+
+  function automatic void send_read_rule(logic [15:0] address, rule_t rule, int rule_value);
+    put_beat(input_header(PKT_REG_READ, 2'd0, 16'd0, address, 16'd0, 16'd0, 5'd0, 32'd0), 1'b1, 1'b1);
+    expect_reply(address, 32'd0, '0, rule, rule_value);
+  endfunction
+
+  function automatic void send_geometry(int lane, logic [255:0] fields);
+    put_beat(input_header(PKT_GEOMETRY, 2'(lane), 16'(GEOMETRY_BEATS), 16'd0, 16'd0, 16'd0, 5'd0, 32'd0), 1'b0,
+             1'b1);
+    put_beat(fields[127:0], 1'b0, 1'b1);
+    put_beat(fields[255:128], 1'b1, 1'b1);
+    for (int field = 0; field < 8; field++) begin
+      model_geometry[lane][field] = fields[32*field+:32];
+    end
+  endfunction
+
+  function automatic void send_zero_geometry();
+    for (int lane = 0; lane < LANES; lane++) begin
+      send_geometry(lane, '0);
+    end
+  endfunction
+
+  function automatic void send_plane(int plane);
+    put_beat(input_header(PKT_PLANE_LOAD, 2'd0, 16'(PLANE_BEATS), 16'(plane), 16'd0, 16'd0, 5'd0, 32'd0), 1'b0,
+             1'b1);
+    for (int j = 0; j < PLANE_BEATS; j++) begin
+      put_beat({next_random(), next_random(), next_random(), next_random()}, j == PLANE_BEATS - 1, 1'b1);
+    end
+    if (model_table.exists(plane)) begin
+      count_model_bad();
+    end else begin
+      model_table[plane] = 1'b1;
+    end
+  endfunction
+
+  function automatic void expect_empty_window(int lane, int sequence_number);
+    expect_beat(0, empty_window_header(2'(lane), 16'(sequence_number), 1'b1, 1'b0), MASK_WINDOW_HEADER, 1'b0,
+                RULE_NONE, 0);
+    for (int beat = 0; beat < WINDOW_BEATS; beat++) begin
+      expect_beat(0, '0, MASK_ALL, 1'b0, RULE_NONE, 0);
+    end
+    expect_beat(0, trailer(1'b1, 16'(WINDOW_BEATS)), MASK_TRAILER, 1'b1, RULE_NONE, 0);
+  endfunction
+
+  // Send a pass on zero geometry, whose limits are empty in every lane, so its windows are zero
+  function automatic void send_empty_pass(int base, int retire);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int field = 0; field < 8; field++) begin
+        if (model_geometry[lane][field] != '0) begin
+          send_geometry(lane, '0);
+          break;
+        end
+      end
+    end
+    put_beat(input_header(PKT_PASS, 2'd0, 16'd0, 16'(random_range(-2000, 2000)), 16'(random_range(-2000, 2000)),
+                          16'(base), 5'(retire), 32'd0), 1'b1, 1'b1);
+    model_pass_count = (model_pass_count + 1) % 65536;
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_empty_window(lane, model_pass_count);
+    end
+    for (int plane = base; plane < base + retire; plane++) begin
+      model_table.delete(plane);
+    end
+    model_pass_done = 1'b1;
+  endfunction
+
+  // Send one bad packet of the given kind
+  function automatic void send_bad_packet(int kind);
+    logic [7:0] unknown_types [5] = '{8'h00, 8'h06, 8'h7F, 8'h81, 8'hFF};
+    int plane;
+    bit found;
+    case (kind)
+      0: begin
+        put_beat(input_header(unknown_types[random_range(0, 4)], 2'd0, 16'd0, 16'd0, 16'd0, 16'd0, 5'd0, 32'd0),
+                 1'b1, 1'b1);
+      end
+      1: begin
+        put_beat(input_header(unknown_types[random_range(0, 4)], 2'd1, 16'd2, 16'd0, 16'd0, 16'd0, 5'd0, 32'd0),
+                 1'b0, 1'b1);
+        put_beat({4{next_random()}}, 1'b0, 1'b1);
+        put_beat({4{next_random()}}, 1'b1, 1'b1);
+      end
+      2: begin
+        put_beat(input_header(PKT_REG_WRITE, 2'd0, 16'd1, ADDR_GEOMETRY, 16'd0, 16'd0, 5'd0, 32'h1234), 1'b0, 1'b1);
+        put_beat({4{next_random()}}, 1'b1, 1'b1);
+      end
+      3: begin
+        put_beat(input_header(PKT_GEOMETRY, 2'(random_range(0, 3)), 16'd2, 16'd0, 16'd0, 16'd0, 5'd0, 32'd0), 1'b0,
+                 1'b1);
+        put_beat({4{next_random()}}, 1'b1, 1'b1);
+      end
+      4: begin
+        put_beat(input_header(PKT_GEOMETRY, 2'(random_range(0, 3)), 16'd2, 16'd0, 16'd0, 16'd0, 5'd0, 32'd0), 1'b0,
+                 1'b1);
+        repeat (3) put_beat({4{next_random()}}, 1'b0, 1'b1);
+        put_beat({4{next_random()}}, 1'b1, 1'b1);
+      end
+      5: begin
+        put_beat(input_header(PKT_PASS, 2'd0, 16'd0, 16'd0, 16'd0, 16'd0, 5'd0, 32'd0), 1'b0, 1'b1);
+        put_beat({4{next_random()}}, 1'b1, 1'b1);
+      end
+      6: begin
+        put_beat(input_header(PKT_PLANE_LOAD, 2'd0, 16'd127, 16'(model_next_plane), 16'd0, 16'd0, 5'd0, 32'd0), 1'b0,
+                 1'b1);
+        for (int j = 0; j < 127; j++) begin
+          put_beat({4{next_random()}}, j == 126, 1'b1);
+        end
+      end
+      7: begin
+        put_beat(input_header(PKT_PLANE_LOAD, 2'd0, 16'd128, 16'(model_next_plane), 16'd0, 16'd0, 5'd0, 32'd0), 1'b0,
+                 1'b1);
+        for (int j = 0; j < 100; j++) begin
+          put_beat({4{next_random()}}, j == 99, 1'b1);
+        end
+      end
+      8: begin
+        found = model_table.first(plane);
+        if (!found) begin
+          send_bad_packet(0);
+          return;
+        end
+        send_plane(plane);
+        return;
+      end
+      default: begin
+        put_beat(input_header(PKT_REG_READ, 2'd0, 16'd1, ADDR_ID, 16'd0, 16'd0, 5'd0, 32'd0), 1'b0, 1'b1);
+        put_beat({4{next_random()}}, 1'b1, 1'b1);
+      end
+    endcase
+    count_model_bad();
+  endfunction
+
+  // Read a register whose value the bench knows from the traffic so far
+  function automatic void send_random_read();
+    int lane;
+    int field;
+    case (random_range(0, 5))
+      0: send_read(ADDR_ID, ID_VALUE, MASK_VALUE);
+      1: begin
+        lane = random_range(0, LANES - 1);
+        field = random_range(0, 7);
+        send_read(16'(int'(ADDR_GEOMETRY) + 32 * lane + 4 * field), model_geometry[lane][field],
+                  (128'd1 << field_width(field)) - 1);
+      end
+      2: send_read(ADDR_BAD_PACKETS, 32'(model_bad), 128'hFFFF);
+      3: send_read(ADDR_CONTROL, 32'd0, MASK_VALUE);
+      4: send_read(ADDR_UNMAPPED, 32'd0, MASK_VALUE);
+      default: send_read_rule(ADDR_STATUS, RULE_BY_ADDRESS, 0);
+    endcase
+  endfunction
+
+  // Write a register, in field range so that a read returns it
+  function automatic void send_random_write();
+    int lane;
+    int field;
+    logic [31:0] value;
+    case (random_range(0, 3))
+      0: send_write(ADDR_ID, next_random());
+      1: send_write(ADDR_UNMAPPED, next_random());
+      default: begin
+        lane = random_range(0, LANES - 1);
+        field = random_range(0, 7);
+        value = next_random() & ((32'd1 << (field_width(field) - 1)) - 1);
+        send_write(16'(int'(ADDR_GEOMETRY) + 32 * lane + 4 * field), value);
+      end
+    endcase
+  endfunction
+
+  // Read what is known once every output so far has arrived
+  function automatic void send_quiet_reads();
+    int lane;
+    put_quiet(1'b1);
+    send_read(ADDR_PASS_COUNT, 32'(model_pass_count), 128'hFFFF);
+    send_read_rule(ADDR_SLOTS, RULE_SLOTS, model_table.size());
+    send_read_rule(ADDR_PASS_CYCLES, RULE_BY_ADDRESS, 0);
+    send_read_rule(ADDR_PASS_MAX, RULE_BY_ADDRESS, 0);
+    if (model_pass_done) begin
+      lane = random_range(0, LANES - 1);
+      send_read(16'(int'(ADDR_ZLIMIT) + 4 * lane), 32'h50F, 128'h7FF);
+      send_read(16'(int'(ADDR_CLIP) + 4 * lane), 32'd0, 128'hFFFF);
+    end
+  endfunction
+
+  // Mix packets of every kind, keeping the slot table from filling up with no pass to free it
+  function automatic void send_random_traffic(int packets);
+    int pick;
+    int retire;
+    for (int i = 0; i < packets; i++) begin
+      pick = random_range(0, 99);
+      if (pick < 18) begin
+        send_random_read();
+      end else if (pick < 26) begin
+        send_random_write();
+      end else if (pick < 36) begin
+        send_bad_packet(model_table.size() < PLANES ? random_range(0, 9) : random_range(0, 5));
+      end else if (pick < 44) begin
+        send_geometry(random_range(0, LANES - 1), '0);
+      end else if (pick < 68) begin
+        if (model_next_plane < model_base) begin
+          model_next_plane = model_base;
+        end
+        if (model_table.size() < PLANES) begin
+          send_plane(model_next_plane);
+          model_next_plane++;
+        end
+      end else if (pick < 86) begin
+        retire = random_range(0, 3);
+        send_empty_pass(model_base, retire);
+        model_base += retire;
+      end else if (pick < 90) begin
+        // Clear only once every pass has finished, since a later finish would count after the clear
+        put_quiet(1'b1);
+        send_write(ADDR_CONTROL, 32'd1);
+      end else begin
+        send_quiet_reads();
+      end
+    end
+  endfunction
+
+  // Input stream state
+  int send_index = 0;
+  bit input_in_packet = 1'b0;
+  bit input_discarding = 1'b0;
+  int input_packet_start = 0;
+  logic [127:0] input_header_beat = '0;
+  int input_payload_beats = 0;
+  bit hold_new_packets = 1'b0;
+  int packets_allowed = 0;
+  int gap_cycles = 0;
+  bit release_watch = 1'b0;
+  int first_cycle_accesses = 0;
+  bit accept_watch = 1'b0;
+  int accept_watch_edges = 0;
+  int accept_edges = -1;
+  real last_accept_time = 0.0;
+  real last_progress = 0.0;
+  bit powered_up = 1'b0;
+
+  // Accepted traffic
+  int packets_due [SEGMENTS][2];
+  int packets_done [SEGMENTS][2];
+  int passes_accepted = 0;
+  int passes_since_clear = 0;
+  int reads_accepted = 0;
+  int bad_accepted = 0;
+  int input_packets = 0;
+  int input_cuts_by_noc = 0;
+  bit accepted_planes [int];
+  read_note_t read_notes[$];
+  int drain_aborted_state = 0;
+  real drain_aborted_from = 0.0;
+  int pass_epoch = 0;
+  int windows_in_epoch = 0;
+  int noc_epoch = 0;
+
+  function automatic int drain_status_now();
+    if (drain_aborted_state == 1 && $realtime < drain_aborted_from) begin
+      return 2;
+    end
+    return drain_aborted_state;
+  endfunction
+
+  function automatic bit quiet_reached(int segment);
+    return packets_done[segment][0] >= packets_due[segment][0] && packets_done[segment][1] >= packets_due[segment][1];
+  endfunction
+
+  // Account for a packet whose last beat was accepted
+  function automatic void finish_input_packet(send_beat_t last_beat);
+    logic [7:0] kind;
+    int length;
+    int expected_length;
+    int segment;
+    int queue;
+    int base;
+    read_note_t read;
+    kind = input_header_beat[7:0];
+    length = int'(input_header_beat[31:16]);
+    segment = int'(last_beat.segment);
+    queue = last_beat.bench ? 1 : 0;
+    input_packets++;
+    case (kind)
+      PKT_REG_WRITE, PKT_REG_READ, PKT_PASS: expected_length = 0;
+      PKT_GEOMETRY: expected_length = GEOMETRY_BEATS;
+      PKT_PLANE_LOAD: expected_length = PLANE_BEATS;
+      default: expected_length = -1;
+    endcase
+    if (expected_length < 0 || length != expected_length || input_payload_beats != length) begin
+      bad_accepted++;
+      return;
+    end
+    case (kind)
+      PKT_REG_READ: begin
+        packets_due[segment][queue]++;
+        read.segment = segment;
+        read.address = input_header_beat[47:32];
+        read.status_drain_aborted = drain_status_now();
+        read.pass_epoch = pass_epoch;
+        read.windows_in_epoch = windows_in_epoch;
+        read.noc_epoch = noc_epoch;
+        read.accepted_at = $realtime;
+        read_notes.push_back(read);
+        reads_accepted++;
+      end
+      PKT_PASS: begin
+        packets_due[segment][0] += LANES;
+        passes_accepted++;
+        passes_since_clear++;
+        base = int'(input_header_beat[79:64]);
+        for (int plane = base; plane < base + int'(input_header_beat[84:80]); plane++) begin
+          accepted_planes.delete(plane);
+        end
+        note($sformatf("pass command %0d accepted (base plane %0d, retire %0d)", passes_accepted, base,
+                       input_header_beat[84:80]));
+      end
+      PKT_PLANE_LOAD: begin
+        accepted_planes[int'(input_header_beat[47:32])] = 1'b1;
+      end
+      PKT_REG_WRITE: begin
+        if (input_header_beat[47:32] == ADDR_CONTROL && input_header_beat[96]) begin
+          pass_epoch++;
+          windows_in_epoch = 0;
+          passes_since_clear = 0;
+          drain_aborted_state = 0;
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void note_input_beat(send_beat_t beat);
+    if (trace && (!input_in_packet || beat.last)) begin
+      note($sformatf("s_axis %s %032h%s", pick(input_in_packet, "tlast", "header"), beat.data,
+                     pick(beat.discard, " (discarded)", "")));
+    end
+    if (!input_in_packet) begin
+      input_in_packet = 1'b1;
+      input_packet_start = send_index;
+      input_header_beat = beat.data;
+      input_payload_beats = 0;
+      input_discarding = beat.discard;
+    end else begin
+      input_payload_beats++;
+    end
+    if (beat.last) begin
+      input_in_packet = 1'b0;
+      if (!input_discarding) begin
+        finish_input_packet(beat);
+      end
+      input_discarding = 1'b0;
+    end
+  endfunction
+
+  // Give up the packet in progress, which the noc reset drops. A whole packet is sent again, a cut remainder is not.
+  function automatic void abandon_input_packet();
+    if (input_discarding) begin
+      while (send_index < send_queue.size() && !send_queue[send_index].last) begin
+        send_index++;
+      end
+      send_index++;
+    end else begin
+      send_index = input_packet_start;
+      input_cuts_by_noc++;
+    end
+    input_in_packet = 1'b0;
+    input_discarding = 1'b0;
+  endfunction
+
+  // Choose the next beat to present
+  function automatic bit present_next(output logic [127:0] data, output logic last);
+    data = '0;
+    last = 1'b0;
+    if (gap_cycles > 0) begin
+      gap_cycles--;
+      return 1'b0;
+    end
+    while (send_index < send_queue.size() && send_queue[send_index].quiet) begin
+      if (!quiet_reached(int'(send_queue[send_index].segment))) begin
+        return 1'b0;
+      end
+      send_index++;
+    end
+    if (send_index >= send_queue.size()) begin
+      return 1'b0;
+    end
+    if (!input_in_packet && hold_new_packets) begin
+      if (packets_allowed == 0) begin
+        return 1'b0;
+      end
+    end
+    data = send_queue[send_index].data;
+    last = send_queue[send_index].last;
+    return 1'b1;
+  endfunction
+
+  // Drive s_axis
+  always @(posedge clk_noc) begin
+    bit next_valid;
+    bit accepted;
+    logic [127:0] next_data;
+    logic next_last;
+    next_valid = source_valid;
+    if (!noc_rst_n) begin
+      next_valid = 1'b0;
+      if (input_in_packet) begin
+        abandon_input_packet();
+      end
+      gap_cycles = 0;
+    end else begin
+      accepted = source_valid && s_axis_tready;
+      if (accepted) begin
+        if (!core_rst_n) begin
+          fail("s_axis accepted a beat while core_rst_n was asserted");
+        end
+        if (!input_in_packet && hold_new_packets && packets_allowed > 0) begin
+          packets_allowed--;
+        end
+        note_input_beat(send_queue[send_index]);
+        send_index++;
+        last_accept_time = $realtime;
+        last_progress = $realtime;
+        if (gap_percent > 0 && chance(gap_percent)) begin
+          gap_cycles = random_range(1, 4);
+        end
+      end
+      if (accept_watch) begin
+        accept_watch_edges++;
+        if (accepted) begin
+          accept_edges = accept_watch_edges;
+          accept_watch = 1'b0;
+        end
+      end
+      if (!source_valid || accepted) begin
+        next_valid = present_next(next_data, next_last);
+        if (next_valid) begin
+          s_axis_tdata <= next_data;
+          s_axis_tlast <= next_last;
+        end
+      end
+      if (release_watch) begin
+        release_watch = 1'b0;
+        if (next_valid) begin
+          first_cycle_accesses++;
+        end else begin
+          fail("no s_axis beat was presented in the first cycle after the reset");
+        end
+      end
+    end
+    source_valid <= next_valid;
+  end
+
+  // Output checker state
+  bit out_in_packet = 1'b0;
+  int out_queue = -1;
+  int out_packet_segment = 0;
+  logic [7:0] out_kind = '0;
+  int out_length = 0;
+  int out_count = 0;
+  logic [127:0] out_header = '0;
+  read_note_t out_read;
+  bit out_has_read = 1'b0;
+  logic [31:0] out_value = '0;
+  int out_segment = 0;
+  int core_reset_segment = 0;
+  real core_release_time = 0.0;
+  bit out_stalled = 1'b0;
+  logic [127:0] out_held_data = '0;
+  logic out_held_last = 1'b0;
+  bit out_valid_before = 1'b0;
+  real previous_edge_time = 0.0;
+  real beat_present_time = 0.0;
+  real last_window_end = -1.0e9;
+  int out_silent_cycles = 0;
+  bit noc_reset_handled = 1'b0;
+  packet_record_t packet_log[$];
+
+  // Output results
+  int beats_checked = 0;
+  int windows_checked = 0;
+  int replies_checked = 0;
+  int aborted_packets = 0;
+  int noc_cut_packets = 0;
+  int dropped_packets = 0;
+  int timed_unchecked = 0;
+  int status_checks [2] = '{0, 0};
+  int pass_cycles_epoch = -1;
+  int pass_cycles_seen = 0;
+  int pass_max_value = -1;
+  int pass_cycles_reads = 0;
+
+  // Slave ready control
+  bit ready_force_low = 1'b0;
+  bit ready_stop_armed = 1'b0;
+  int ready_stop_beats = 0;
+  int ready_burst_left = 0;
+  bit ready_burst_value = 1'b1;
+
+  function automatic bit next_ready();
+    if (ready_stop_armed) begin
+      if ((ready_stop_beats == 0 && !out_in_packet)
+          || (out_in_packet && out_kind == PKT_WINDOW && 1 + out_count == ready_stop_beats)) begin
+        ready_force_low = 1'b1;
+        ready_stop_armed = 1'b0;
+      end
+    end
+    if (ready_force_low) begin
+      return 1'b0;
+    end
+    if (ready_bursts) begin
+      if (ready_burst_left == 0) begin
+        ready_burst_value = chance(50);
+        ready_burst_left = ready_burst_value ? random_range(1, 24) : random_range(1, chance(10) ? 120 : 12);
+      end
+      ready_burst_left--;
+      return ready_burst_value;
+    end
+    return chance(ready_percent);
+  endfunction
+
+  function automatic string packet_name();
+    if (out_kind == PKT_REPLY) begin
+      return $sformatf("reply 0x%04h", out_header[47:32]);
+    end
+    return $sformatf("window lane %0d sequence %0d", out_header[9:8], out_header[47:32]);
+  endfunction
+
+  // Drop the expected packet at the head of a queue
+  function automatic void drop_expected_packet(int queue, bit lost_to_reset);
+    expect_beat_t head;
+    expect_beat_t beat;
+    head = expect_queue[queue][0];
+    while (expect_queue[queue].size() > 0) begin
+      beat = expect_queue[queue].pop_front();
+      if (beat.last) begin
+        break;
+      end
+    end
+    packets_done[head.segment][queue]++;
+    dropped_packets++;
+    if (head.data[7:0] == PKT_REPLY && read_notes.size() > 0) begin
+      void'(read_notes.pop_front());
+    end
+    if (lost_to_reset && head.data[7:0] == PKT_WINDOW) begin
+      drain_aborted_state = 1;
+      drain_aborted_from = $realtime;
+    end
+    note($sformatf("expected %s 0x%04h was lost to the noc reset", pick(head.data[7:0] == PKT_WINDOW, "window", "reply"),
+                   head.data[47:32]));
+  endfunction
+
+  // Drop what is left of a segment that a core reset ended
+  function automatic void enter_segment(int segment);
+    for (int queue = 0; queue < 2; queue++) begin
+      while (expect_queue[queue].size() > 0 && expect_queue[queue][0].segment < segment) begin
+        void'(expect_queue[queue].pop_front());
+      end
+    end
+    while (read_notes.size() > 0 && read_notes[0].segment < segment) begin
+      void'(read_notes.pop_front());
+    end
+    out_segment = segment;
+  endfunction
+
+  function automatic bit header_matches(expect_beat_t expected, logic [127:0] data);
+    return ((data ^ expected.data) & expected.mask) == '0;
+  endfunction
+
+  function automatic int choose_queue(logic [127:0] data);
+    if (data[7:0] != PKT_REPLY || expect_queue[1].size() == 0) begin
+      return 0;
+    end
+    if (expect_queue[0].size() == 0 || header_matches(expect_queue[1][0], data)) begin
+      return 1;
+    end
+    if (expect_queue[0][0].data[7:0] != PKT_REPLY) begin
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // Judge a timed register value
+  function automatic void check_timed_value(logic [31:0] value);
+    int epoch;
+    if (!out_has_read) begin
+      fail("a timed reply value came with no register read accepted");
+      return;
+    end
+    epoch = out_read.pass_epoch;
+    if (epoch != pass_cycles_epoch) begin
+      pass_cycles_epoch = epoch;
+      pass_cycles_seen = 0;
+    end
+    case (out_read.address)
+      ADDR_STATUS: begin
+        if (out_read.status_drain_aborted == 2 || out_read.noc_epoch != noc_epoch) begin
+          timed_unchecked++;
+          note($sformatf("STATUS 0x%08h not judged: a noc reset may have set bit 4 around its read", value));
+        end else if (int'(value[4]) != out_read.status_drain_aborted) begin
+          fail($sformatf("STATUS 0x%08h has drain-aborted bit %0d, expected %0d", value, value[4],
+                         out_read.status_drain_aborted));
+        end else begin
+          status_checks[value[4]]++;
+        end
+      end
+      ADDR_PASS_CYCLES: begin
+        pass_cycles_reads++;
+        if (value > PASS_CYCLES_BOUND) begin
+          fail($sformatf("PASS_CYCLES %0d is above the bound of %0d", value, PASS_CYCLES_BOUND));
+        end
+        // Before a window of this epoch arrived, PASS_CYCLES may still hold a pass from before the clear
+        if (out_read.windows_in_epoch > 0 && int'(value) > pass_cycles_seen) begin
+          pass_cycles_seen = int'(value);
+        end
+        note($sformatf("PASS_CYCLES read %0d", value));
+      end
+      ADDR_PASS_MAX: begin
+        if (value > PASS_CYCLES_BOUND) begin
+          fail($sformatf("PASS_MAX %0d is above the bound of %0d", value, PASS_CYCLES_BOUND));
+        end
+        if (int'(value) < pass_cycles_seen) begin
+          fail($sformatf("PASS_MAX %0d is below a PASS_CYCLES of %0d read before it", value, pass_cycles_seen));
+        end
+        pass_max_value = int'(value);
+        note($sformatf("PASS_MAX read %0d", value));
+      end
+      default: begin
+        timed_unchecked++;
+        note($sformatf("timed value 0x%08h of register 0x%04h not judged", value, out_read.address));
+      end
+    endcase
+  endfunction
+
+  function automatic void compare_beat(expect_beat_t expected, logic [127:0] data, logic last, string what);
+    beats_checked++;
+    if (expected.last != last) begin
+      fail($sformatf("%s, %s: tlast %0d, expected %0d", packet_name(), what, last, expected.last), "tlast differs from the expected beat");
+    end
+    if (((data ^ expected.data) & expected.mask) != '0) begin
+      fail($sformatf("%s, %s: got %032h, expected %032h (mask %032h)", packet_name(), what, data, expected.data,
+                     expected.mask), "output beat differs from the expected beat");
+    end
+    case (expected.rule)
+      RULE_BY_ADDRESS: check_timed_value(data[31:0]);
+      RULE_SLOTS: begin
+        if (ones(data[15:0]) != expected.rule_value || ones(data[31:16]) != PLANES - expected.rule_value
+            || (data[15:0] & data[31:16]) != '0) begin
+          fail($sformatf("SLOTS 0x%08h, expected %0d complete and %0d free slots", data[31:0], expected.rule_value,
+                         PLANES - expected.rule_value));
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void record_packet(bit complete, bit aborted, bit noc_cut);
+    packet_record_t record;
+    record.segment = out_packet_segment;
+    record.kind = out_kind;
+    record.lane = int'(out_header[9:8]);
+    record.word1 = int'(out_header[47:32]);
+    record.data_beats = out_count;
+    record.complete = complete;
+    record.aborted = aborted;
+    record.noc_cut = noc_cut;
+    record.expected = out_queue >= 0;
+    record.value = out_value;
+    record.finished_at = $realtime;
+    packet_log.push_back(record);
+  endfunction
+
+  function automatic void start_output_packet(logic [127:0] data, logic last);
+    int queue;
+    expect_beat_t expected;
+    out_kind = data[7:0];
+    out_length = int'(data[31:16]);
+    out_header = data;
+    out_count = 0;
+    out_in_packet = 1'b1;
+    out_has_read = 1'b0;
+    out_value = '0;
+    if (last) begin
+      fail($sformatf("tlast on a header beat %032h", data));
+    end
+    if (!(out_kind == PKT_WINDOW && out_length == WINDOW_BEATS) && !(out_kind == PKT_REPLY && out_length == 1)) begin
+      fail($sformatf("output header %032h is neither a window nor a reply header", data));
+    end
+
+    // Start the new segment once a header is presented after the core reset ends
+    if (out_segment < core_reset_segment && beat_present_time >= core_release_time) begin
+      enter_segment(core_reset_segment);
+    end
+
+    // Pass over packets that a noc reset may have lost
+    queue = choose_queue(data);
+    while (expect_queue[queue].size() > 0 && expect_queue[queue][0].optional
+           && !header_matches(expect_queue[queue][0], data)) begin
+      drop_expected_packet(queue, 1'b1);
+    end
+    if (expect_queue[queue].size() > 0 && expect_queue[queue][0].optional) begin
+      expect_queue[queue][0].optional = 1'b0;
+    end
+
+    if (expect_queue[queue].size() == 0) begin
+      fail($sformatf("unexpected output packet with header %032h", data));
+      out_queue = -1;
+      out_packet_segment = out_segment;
+    end else begin
+      out_queue = queue;
+      expected = expect_queue[queue].pop_front();
+      out_packet_segment = expected.segment;
+      compare_beat(expected, data, last, "header");
+    end
+
+    // Pair a reply with its read
+    if (out_kind == PKT_REPLY && out_queue >= 0) begin
+      if (read_notes.size() == 0) begin
+        fail($sformatf("reply 0x%04h with no register read accepted", data[47:32]));
+      end else begin
+        out_read = read_notes.pop_front();
+        out_has_read = 1'b1;
+        if (out_read.address != data[47:32]) begin
+          fail($sformatf("reply for address 0x%04h, the next read was of 0x%04h", data[47:32], out_read.address));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void output_data_beat(logic [127:0] data);
+    expect_beat_t expected;
+    out_count++;
+    if (out_count == 1) begin
+      out_value = data[31:0];
+    end
+    if (out_count == out_length + 1) begin
+      fail($sformatf("%s: data beat %0d beyond the header's length", packet_name(), out_count - 1));
+    end
+    if (out_queue < 0) begin
+      return;
+    end
+    if (expect_queue[out_queue].size() == 0 || expect_queue[out_queue][0].last) begin
+      if (out_count <= out_length) begin
+        fail($sformatf("%s: data beat %0d where the trailer was expected", packet_name(), out_count - 1));
+      end
+      return;
+    end
+    expected = expect_queue[out_queue].pop_front();
+    compare_beat(expected, data, 1'b0, $sformatf("data beat %0d", out_count - 1));
+  endfunction
+
+  function automatic void finish_output_packet(logic [127:0] data);
+    bit complete;
+    int count;
+    expect_beat_t expected;
+    complete = data[8];
+    count = int'(data[31:16]);
+    if (data[7:0] != PKT_TRAILER) begin
+      fail($sformatf("%s: tlast beat %032h is not a trailer", packet_name(), data));
+    end
+    if (count != out_count) begin
+      fail($sformatf("%s: trailer counts %0d data beats, %0d were sent", packet_name(), count, out_count));
+    end
+    if (complete) begin
+      if (out_count != out_length) begin
+        fail($sformatf("%s: complete trailer after %0d of %0d data beats", packet_name(), out_count, out_length));
+      end
+      if (out_queue >= 0) begin
+        if (expect_queue[out_queue].size() > 0 && expect_queue[out_queue][0].last) begin
+          expected = expect_queue[out_queue].pop_front();
+          compare_beat(expected, data, 1'b1, "trailer");
+        end else if (expect_queue[out_queue].size() > 0) begin
+          fail($sformatf("%s: trailer before the expected data beats ended", packet_name()));
+          drop_rest_of_packet(out_queue);
+        end
+      end
+    end else begin
+      aborted_packets++;
+      if (!(out_queue >= 0 && out_packet_segment < core_reset_segment)) begin
+        fail($sformatf("%s: aborted trailer with no core reset during the packet", packet_name()));
+      end
+      if (out_queue >= 0) begin
+        drop_rest_of_packet(out_queue);
+      end
+    end
+    if (out_queue >= 0) begin
+      packets_done[out_packet_segment][out_queue]++;
+    end
+    if (out_kind == PKT_WINDOW) begin
+      windows_checked++;
+      windows_in_epoch++;
+      last_window_end = $realtime;
+    end else begin
+      replies_checked++;
+    end
+    record_packet(complete, !complete, 1'b0);
+    if (out_kind == PKT_WINDOW || !complete) begin
+      note($sformatf("%s: %0d data beats, %s", packet_name(), out_count, pick(complete, "complete", "aborted")));
+    end
+    out_in_packet = 1'b0;
+  endfunction
+
+  function automatic void drop_rest_of_packet(int queue);
+    expect_beat_t beat;
+    while (expect_queue[queue].size() > 0) begin
+      beat = expect_queue[queue].pop_front();
+      if (beat.last) begin
+        break;
+      end
+    end
+  endfunction
+
+  function automatic void check_output_beat(logic [127:0] data, logic last);
+    if (!out_in_packet) begin
+      start_output_packet(data, last);
+      if (last) begin
+        out_in_packet = 1'b0;
+      end
+    end else if (last) begin
+      finish_output_packet(data);
+    end else begin
+      output_data_beat(data);
+    end
+  endfunction
+
+  // Mark what a noc reset may lose. The packet on m_axis is cut, a window that the arbiter had begun is discarded,
+  // and replies already asked for may be dropped.
+  function automatic void handle_noc_reset();
+    bit next_window_optional;
+    bit window_marked;
+    int outstanding;
+    int index;
+    int seen;
+    next_window_optional = out_valid_before || $realtime - last_window_end < RECENT_WINDOW_NS;
+    if (out_in_packet) begin
+      noc_cut_packets++;
+      if (out_queue >= 0) begin
+        drop_rest_of_packet(out_queue);
+        packets_done[out_packet_segment][out_queue]++;
+      end
+      if (out_kind == PKT_WINDOW && core_rst_n && out_segment == core_reset_segment) begin
+        if (out_count < EARLY_CUT_BEATS) begin
+          drain_aborted_state = 1;
+          drain_aborted_from = $realtime + RESET_NS + DRAIN_ABORT_SETTLE_NS;
+          next_window_optional = 1'b0;
+        end else begin
+          if (drain_aborted_state == 0) begin
+            drain_aborted_state = 2;
+          end
+          next_window_optional = 1'b1;
+        end
+      end
+      record_packet(1'b0, 1'b0, 1'b1);
+      note($sformatf("%s cut by the noc reset after %0d data beats", packet_name(), out_count));
+      out_in_packet = 1'b0;
+    end
+    if (out_segment < core_reset_segment) begin
+      return;
+    end
+    for (int queue = 0; queue < 2; queue++) begin
+      outstanding = packets_due[out_segment][queue] - packets_done[out_segment][queue];
+      index = 0;
+      seen = 0;
+      window_marked = 1'b0;
+      while (index < expect_queue[queue].size() && seen < outstanding) begin
+        if (expect_queue[queue][index].data[7:0] == PKT_REPLY) begin
+          expect_queue[queue][index].optional = 1'b1;
+        end else if (!window_marked) begin
+          window_marked = 1'b1;
+          if (next_window_optional) begin
+            expect_queue[queue][index].optional = 1'b1;
+          end
+        end
+        while (index < expect_queue[queue].size() && !expect_queue[queue][index].last) begin
+          index++;
+        end
+        index++;
+        seen++;
+      end
+    end
+  endfunction
+
+  // Give up on packets that may have been lost once the output has been quiet a while
+  function automatic void settle_optional();
+    for (int queue = 0; queue < 2; queue++) begin
+      while (expect_queue[queue].size() > 0 && expect_queue[queue][0].optional) begin
+        drop_expected_packet(queue, 1'b1);
+      end
+    end
+  endfunction
+
+  function automatic bit traffic_done();
+    return send_index >= send_queue.size() && !input_in_packet && !source_valid && expect_queue[0].size() == 0
+           && expect_queue[1].size() == 0 && !out_in_packet;
+  endfunction
+
+  // Check and take m_axis
+  always @(posedge clk_noc) begin
+    if (!noc_rst_n) begin
+      if (powered_up && m_axis_tvalid) begin
+        fail("m_axis_tvalid is high while noc_rst_n is asserted");
+      end
+      if (powered_up && s_axis_tready) begin
+        fail("s_axis_tready is high while noc_rst_n is asserted");
+      end
+      if (powered_up && !noc_reset_handled) begin
+        noc_reset_handled = 1'b1;
+        handle_noc_reset();
+      end
+      out_stalled = 1'b0;
+    end else begin
+      noc_reset_handled = 1'b0;
+      if (powered_up && !core_rst_n && s_axis_tready) begin
+        fail("s_axis_tready is high while core_rst_n is asserted");
+      end
+      if (out_stalled) begin
+        if (!m_axis_tvalid) begin
+          fail("m_axis_tvalid fell before its beat was accepted");
+        end else if (m_axis_tdata != out_held_data || m_axis_tlast != out_held_last) begin
+          fail("m_axis beat changed before it was accepted");
+        end
+      end else if (m_axis_tvalid) begin
+        beat_present_time = previous_edge_time;
+      end
+      if (m_axis_tvalid && m_axis_tready) begin
+        if (trace && (!out_in_packet || m_axis_tlast)) begin
+          note($sformatf("m_axis %s %032h", pick(m_axis_tlast, "trailer", "header"), m_axis_tdata));
+        end
+        check_output_beat(m_axis_tdata, m_axis_tlast);
+        last_progress = $realtime;
+        out_silent_cycles = 0;
+      end else if (m_axis_tvalid) begin
+        out_silent_cycles = 0;
+      end else begin
+        out_silent_cycles++;
+      end
+      out_stalled = m_axis_tvalid && !m_axis_tready;
+      out_held_data = m_axis_tdata;
+      out_held_last = m_axis_tlast;
+      out_valid_before = m_axis_tvalid;
+
+      // Close the old segment once the output has gone quiet after a core reset
+      if (out_segment < core_reset_segment && !out_in_packet && !m_axis_tvalid
+          && $realtime > core_release_time + FLUSH_AFTER_RELEASE_NS) begin
+        enter_segment(core_reset_segment);
+      end
+      if (out_silent_cycles == SETTLE_CYCLES && !out_in_packet) begin
+        settle_optional();
+      end
+      m_axis_tready <= next_ready();
+    end
+    previous_edge_time = $realtime;
+
+    // Stop a run that makes no progress
+    if (!finishing && !traffic_done() && $realtime - last_progress > WATCHDOG_NS) begin
+      fail($sformatf("watchdog: no beat moved for %0.0f ns (beat %0d of %0d to send, %0d and %0d beats expected, %s)",
+                     WATCHDOG_NS, send_index, send_queue.size(), expect_queue[0].size(), expect_queue[1].size(),
+                     pick(out_in_packet, {"inside ", packet_name()}, "between packets")));
+      finish_run();
+    end
+    if (errors >= ERROR_STOP && !finishing) begin
+      finish_run();
+    end
+  end
+
+  // Hold rule on m_axis
+  output_beat_held: assert property (@(posedge clk_noc) disable iff (!noc_rst_n)
+                                     m_axis_tvalid && !m_axis_tready |=> m_axis_tvalid && $stable(m_axis_tdata)
+                                                                         && $stable(m_axis_tlast))
+    else $error("m_axis beat was not held until it was accepted");
+
+  // Hold rule on s_axis, kept by the bench itself
+  input_beat_held: assert property (@(posedge clk_noc) disable iff (!noc_rst_n)
+                                    s_axis_tvalid && !s_axis_tready |=> s_axis_tvalid && $stable(s_axis_tdata)
+                                                                        && $stable(s_axis_tlast))
+    else $error("s_axis beat was not held until it was accepted");
+
+  // End the run with its verdict
+  function automatic void finish_run();
+    if (finishing) begin
+      return;
+    end
+    finishing = 1'b1;
+    if (beats_checked == 0) begin
+      fail("no output beat was checked");
+    end
+    note($sformatf("summary: %0d packets sent, %0d output beats checked, %0d windows, %0d replies, %0d aborted, %0d cut by noc reset, %0d lost, %0d timed values not judged",
+                   input_packets, beats_checked, windows_checked, replies_checked, aborted_packets, noc_cut_packets,
+                   dropped_packets, timed_unchecked));
+    note($sformatf("summary: %0d core resets, %0d noc resets, %0d first-cycle accesses, %0d PASS_CYCLES reads",
+                   core_resets, noc_resets, first_cycle_accesses, pass_cycles_reads));
+    report_errors();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endfunction
+
+  // Waits
+  task automatic wait_noc_cycles(int cycles);
+    repeat (cycles) @(posedge clk_noc);
+  endtask
+
+  task automatic wait_core_cycles(int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic wait_traffic_done(string what);
+    while (!traffic_done()) begin
+      @(posedge clk_noc);
+    end
+    note({what, " done"});
+  endtask
+
+  task automatic wait_input_idle();
+    while (input_in_packet || source_valid) begin
+      @(posedge clk_noc);
+    end
+  endtask
+
+  // Stay clear of clock edges by a random part of a cycle
+  task automatic random_delay();
+    #(real'(random_range(50, 950)) / 1000.0);
+  endtask
+
+  task automatic wait_input_plane(int beats, output bit found);
+    found = 1'b0;
+    while (!found) begin
+      @(posedge clk_noc);
+      found = input_in_packet && !input_discarding && input_header_beat[7:0] == PKT_PLANE_LOAD
+              && input_payload_beats >= beats;
+      if (!found && send_index >= send_queue.size()) begin
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_passes(int passes, output bit found);
+    found = 1'b0;
+    while (!found) begin
+      @(posedge clk_noc);
+      found = passes_accepted >= passes;
+      if (!found && traffic_done()) begin
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_window_beats(int beats, int lane, int sequence_number, output bit found);
+    found = 1'b0;
+    while (!found) begin
+      @(posedge clk_noc);
+      found = out_in_packet && out_kind == PKT_WINDOW && out_count >= beats && (lane < 0 || int'(out_header[9:8]) == lane)
+              && (sequence_number < 0 || int'(out_header[47:32]) == sequence_number);
+      if (!found && traffic_done()) begin
+        return;
+      end
+    end
+  endtask
+
+  // Resets
+  int core_resets = 0;
+  int noc_resets = 0;
+
+  // Drop the traffic that a core reset ends. A cut input packet is still sent to its tlast, and the design must discard it.
+  function automatic void reset_input_stream(bit keep_remainder);
+    int cut;
+    int last_index;
+    if (keep_remainder && input_in_packet) begin
+      last_index = send_index;
+      while (!send_queue[last_index].last) begin
+        last_index++;
+      end
+      for (int i = send_index; i <= last_index; i++) begin
+        send_queue[i].discard = 1'b1;
+      end
+      input_discarding = 1'b1;
+      cut = last_index + 1;
+    end else begin
+      if (keep_remainder && source_valid) begin
+        fail("bench: a core reset was asserted while a header was presented");
+      end
+      cut = input_in_packet ? input_packet_start : send_index;
+      send_index = cut;
+      input_in_packet = 1'b0;
+      input_discarding = 1'b0;
+    end
+    while (send_queue.size() > cut) begin
+      void'(send_queue.pop_back());
+    end
+  endfunction
+
+  function automatic void begin_core_reset(bit keep_remainder);
+    build_segment++;
+    if (build_segment >= SEGMENTS) begin
+      fail("bench: too many resets in one run");
+      build_segment = SEGMENTS - 1;
+    end
+    core_reset_segment = build_segment;
+    core_release_time = NEVER;
+    drain_aborted_state = 0;
+    pass_epoch++;
+    windows_in_epoch = 0;
+    passes_accepted = 0;
+    passes_since_clear = 0;
+    accepted_planes.delete();
+    reset_model();
+    reset_input_stream(keep_remainder);
+    hold_new_packets = 1'b1;
+    core_resets++;
+  endfunction
+
+  task automatic assert_core_reset(bit keep_remainder);
+    random_delay();
+    core_rst_n = 1'b0;
+    begin_core_reset(keep_remainder);
+    note($sformatf("core_rst_n asserted%s", pick(keep_remainder && input_discarding, " inside an input packet", "")));
+  endtask
+
+  task automatic assert_noc_reset();
+    random_delay();
+    noc_rst_n = 1'b0;
+    noc_epoch++;
+    noc_resets++;
+    hold_new_packets = 1'b1;
+    note("noc_rst_n asserted");
+  endtask
+
+  // Release, presenting the next beat in the first clk_noc cycle after
+  task automatic release_resets(bit core, bit noc, bit watch_first_cycle);
+    if (core) begin
+      core_rst_n = 1'b1;
+      core_release_time = $realtime;
+    end
+    if (noc) begin
+      noc_rst_n = 1'b1;
+    end
+    hold_new_packets = 1'b0;
+    packets_allowed = 0;
+    gap_cycles = 0;
+    release_watch = watch_first_cycle;
+    note($sformatf("%s released", pick(core && noc, "both resets", pick(core, "core_rst_n", "noc_rst_n"))));
+  endtask
+
+  // Start both clocks with both resets asserted, then release them
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    noc_rst_n = 1'b0;
+    #(real'(RESET_NS) + real'(random_range(0, 9000)) / 1000.0);
+    if (chance(50)) begin
+      core_rst_n = 1'b1;
+      #(real'(random_range(0, 5000)) / 1000.0);
+      noc_rst_n = 1'b1;
+    end else begin
+      noc_rst_n = 1'b1;
+      #(real'(random_range(0, 5000)) / 1000.0);
+      core_rst_n = 1'b1;
+    end
+    core_release_time = $realtime;
+    last_progress = $realtime;
+    powered_up = 1'b1;
+    note("out of power-up reset");
+  endtask
+
+  // Read the final counters and judge them
+  task automatic final_reads();
+    put_quiet(1'b1);
+    send_read_rule(ADDR_PASS_CYCLES, RULE_BY_ADDRESS, 0);
+    send_read_rule(ADDR_PASS_MAX, RULE_BY_ADDRESS, 0);
+    send_read(ADDR_PASS_COUNT, 32'(passes_since_clear), 128'hFFFF);
+    wait_traffic_done("final register reads");
+  endtask
+
+  task automatic check_silence();
+    wait_noc_cycles(SILENCE_CYCLES);
+    if (!traffic_done()) begin
+      fail("traffic appeared after the run was complete");
+    end
+  endtask
+
+  // Read STATUS between packets of the traffic and return its value
+  task automatic probe_status(output logic [31:0] value);
+    int log_size;
+    send_beat_t probe;
+    hold_new_packets = 1'b1;
+    wait_input_idle();
+    probe = '0;
+    probe.bench = 1'b1;
+    probe.segment = 16'(build_segment);
+    probe.last = 1'b1;
+    probe.data = input_header(PKT_REG_READ, 2'd0, 16'd0, ADDR_STATUS, 16'd0, 16'd0, 5'd0, 32'd0);
+    send_queue.insert(send_index, probe);
+    expect_reply(ADDR_STATUS, 32'd0, '0, RULE_BY_ADDRESS, 0);
+    log_size = packet_log.size();
+    packets_allowed = 1;
+    value = '0;
+    while (1) begin
+      @(posedge clk_noc);
+      for (int i = log_size; i < packet_log.size(); i++) begin
+        if (packet_log[i].kind == PKT_REPLY && packet_log[i].word1 == int'(ADDR_STATUS)) begin
+          value = packet_log[i].value;
+          return;
+        end
+      end
+    end
+  endtask
+
+  // Tests
+  task automatic run_case();
+    load_case();
+    if (!case_loaded) begin
+      return;
+    end
+    append_case();
+    wait_traffic_done({"case ", case_name});
+    final_reads();
+    check_silence();
+    if (test_name == "workload") begin
+      if (pass_max_value <= 0) begin
+        fail("PASS_MAX was not read, or no pass finished");
+      end else begin
+        $display("FIGURE pass_cycles %0d", pass_max_value);
+        $display("FIGURE voxels_per_cycle %0d", VOXELS_PER_CYCLE);
+        if (pass_max_value > PASS_CYCLES_BOUND) begin
+          fail($sformatf("pass_cycles %0d is above %0d", pass_max_value, PASS_CYCLES_BOUND));
+        end
+      end
+    end
+  endtask
+
+  task automatic run_core_reset();
+    bit found;
+    bit running;
+    logic [31:0] status;
+    int aborted_before;
+    load_case();
+    if (!case_loaded) begin
+      return;
+    end
+    append_case();
+
+    // Cut an input packet
+    wait_input_plane(random_range(9, 100), found);
+    if (!found) begin
+      fail("the case has no plane load to cut");
+      return;
+    end
+    assert_core_reset(1'b1);
+    if (!input_discarding) begin
+      fail("bench: the plane load was not in progress at the reset");
+    end
+    send_read(ADDR_BAD_PACKETS, 32'd0, 128'hFFFF);
+    send_read(ADDR_SLOTS, 32'hFFFF_0000, MASK_VALUE);
+    append_case();
+    #(real'(RESET_NS));
+    release_resets(1'b1, 1'b0, 1'b1);
+
+    // Reset in mid-pass, seen running by STATUS just before
+    running = 1'b0;
+    for (int pass = 1; pass <= case_passes && !running; pass++) begin
+      wait_passes(pass, found);
+      if (!found) begin
+        break;
+      end
+      wait_core_cycles(random_range(20, 200));
+      for (int probe = 0; probe < 40 && !running; probe++) begin
+        probe_status(status);
+        running = status[0];
+        if (!running && !status[1]) begin
+          break;
+        end
+        if (!running) begin
+          wait_core_cycles(random_range(100, 400));
+        end
+      end
+      if (!running) begin
+        hold_new_packets = 1'b0;
+      end
+    end
+    if (!running) begin
+      fail("no pass of the case was seen running by STATUS, so no mid-pass reset was made");
+      return;
+    end
+    note($sformatf("STATUS 0x%08h shows a pass running", status));
+    assert_core_reset(1'b0);
+    send_read(ADDR_ID, ID_VALUE, MASK_VALUE);
+    append_case();
+    #(real'(RESET_NS));
+    release_resets(1'b1, 1'b0, 1'b1);
+
+    // Reset while a window drains
+    wait_passes(1, found);
+    hold_new_packets = 1'b1;
+    wait_window_beats(random_range(1, EARLY_CUT_BEATS - 1), -1, -1, found);
+    if (!found) begin
+      fail("no window drained to cut");
+      return;
+    end
+    wait_input_idle();
+    aborted_before = aborted_packets;
+    assert_core_reset(1'b0);
+    send_read_rule(ADDR_STATUS, RULE_BY_ADDRESS, 0);
+    append_case();
+    #(real'(RESET_NS));
+    release_resets(1'b1, 1'b0, 1'b1);
+    while (out_in_packet && out_packet_segment < core_reset_segment) begin
+      @(posedge clk_noc);
+    end
+    if (aborted_packets == aborted_before) begin
+      fail("the window cut by the core reset did not end with an aborted trailer");
+    end
+
+    // Normal results afterwards
+    wait_traffic_done({"case ", case_name, " after three core resets"});
+    final_reads();
+    check_silence();
+    if (first_cycle_accesses < 3) begin
+      fail("an access in the first cycle after a reset was missed");
+    end
+  endtask
+
+  task automatic run_noc_reset();
+    bit found;
+    int resets;
+    int mark;
+    load_case();
+    if (!case_loaded) begin
+      return;
+    end
+    append_case();
+    resets = 0;
+    for (int iteration = 0; iteration < 2; iteration++) begin
+      mark = input_packets;
+      while (input_packets == mark && send_index < send_queue.size()) begin
+        @(posedge clk_noc);
+      end
+      wait_input_plane(random_range(9, 100), found);
+      if (!found) begin
+        break;
+      end
+      assert_noc_reset();
+      #(real'(RESET_NS));
+      release_resets(1'b0, 1'b1, 1'b1);
+      resets++;
+    end
+    if (resets == 0) begin
+      fail("the case has no plane load to cut");
+      return;
+    end
+    wait_traffic_done({"case ", case_name, " across noc resets"});
+    final_reads();
+    check_silence();
+    if (input_cuts_by_noc < resets) begin
+      fail("a noc reset did not cut an input packet");
+    end
+    if (first_cycle_accesses < resets) begin
+      fail("an access in the first cycle after a reset was missed");
+    end
+  endtask
+
+  task automatic run_drain_reset();
+    bit found;
+    int lane;
+    int cut_before;
+    int table_planes [$];
+    int base;
+    load_case();
+    if (!case_loaded) begin
+      return;
+    end
+    if (case_passes == 0) begin
+      fail("the case has no pass to drain");
+      return;
+    end
+    append_case();
+
+    // Cut a window of the last pass, whose later windows must still arrive
+    lane = random_range(0, LANES - 2);
+    wait_passes(case_passes, found);
+    if (found) begin
+      wait_window_beats(random_range(64, 400), lane, passes_since_clear % 65536, found);
+    end
+    if (!found) begin
+      fail("no window of the last pass to cut");
+      return;
+    end
+    cut_before = noc_cut_packets;
+    assert_noc_reset();
+    #(real'(RESET_NS));
+    release_resets(1'b0, 1'b1, 1'b0);
+    wait_traffic_done({"case ", case_name, " with a window discarded"});
+    if (noc_cut_packets != cut_before + 1) begin
+      fail("the noc reset did not cut the window");
+    end
+
+    // STATUS bit 4 is set, and CONTROL clears it
+    put_quiet(1'b1);
+    send_read_rule(ADDR_STATUS, RULE_BY_ADDRESS, 0);
+    send_write(ADDR_CONTROL, 32'd1);
+    send_read_rule(ADDR_STATUS, RULE_BY_ADDRESS, 0);
+    wait_traffic_done("drain-aborted status");
+    if (status_checks[1] == 0 || status_checks[0] == 0) begin
+      fail("STATUS bit 4 was not seen set and then cleared");
+    end
+
+    // Free every slot on empty passes, then run the case again to show the discarded window was cleared
+    send_zero_geometry();
+    foreach (accepted_planes[plane]) begin
+      table_planes.push_back(plane);
+    end
+    while (table_planes.size() > 0) begin
+      base = table_planes[0];
+      send_empty_pass(base, PLANES);
+      while (table_planes.size() > 0 && table_planes[0] < base + PLANES) begin
+        void'(table_planes.pop_front());
+      end
+    end
+    put_quiet(1'b1);
+    send_write(ADDR_CONTROL, 32'd1);
+    send_read(ADDR_PASS_COUNT, 32'd0, 128'hFFFF);
+    send_read_rule(ADDR_SLOTS, RULE_SLOTS, 0);
+    wait_traffic_done("slot clean-up");
+    append_case();
+    wait_traffic_done({"case ", case_name, " again"});
+    final_reads();
+    check_silence();
+  endtask
+
+  task automatic run_both_reset();
+    int skew;
+    for (int iteration = 0; iteration < 3; iteration++) begin
+      // Load each plane after a bad load of it, since a bad load leaves the plane out of the table and its slot free
+      send_zero_geometry();
+      repeat (4) begin
+        send_bad_packet(7);
+        send_plane(model_next_plane);
+        send_bad_packet(6);
+        send_bad_packet(8);
+        model_next_plane++;
+      end
+      put_quiet(1'b1);
+      send_read(ADDR_BAD_PACKETS, 32'(model_bad), 128'hFFFF);
+      send_read_rule(ADDR_SLOTS, RULE_SLOTS, model_table.size());
+
+      // Random traffic for a random time
+      send_random_traffic(random_range(20, 60));
+      wait_core_cycles(random_range(300, 6000));
+
+      // Assert both resets, apart by a few ns in two of the three
+      skew = random_range(100, 4000);
+      random_delay();
+      if (iteration == 1) begin
+        core_rst_n = 1'b0;
+        begin_core_reset(1'b0);
+        #(real'(skew) / 1000.0);
+        noc_rst_n = 1'b0;
+      end else if (iteration == 2) begin
+        noc_rst_n = 1'b0;
+        #(real'(skew) / 1000.0);
+        core_rst_n = 1'b0;
+        begin_core_reset(1'b0);
+      end else begin
+        core_rst_n = 1'b0;
+        noc_rst_n = 1'b0;
+        begin_core_reset(1'b0);
+      end
+      noc_epoch++;
+      noc_resets++;
+      note($sformatf("both resets asserted (order %0d)", iteration));
+
+      // Fresh traffic, presented in the first cycle after the later release
+      send_read(ADDR_ID, ID_VALUE, MASK_VALUE);
+      send_read(ADDR_BAD_PACKETS, 32'd0, 128'hFFFF);
+      send_read(ADDR_SLOTS, 32'hFFFF_0000, MASK_VALUE);
+      send_read(ADDR_PASS_COUNT, 32'd0, 128'hFFFF);
+      send_read_rule(ADDR_STATUS, RULE_BY_ADDRESS, 0);
+      #(real'(RESET_NS));
+      if (iteration == 1) begin
+        release_resets(1'b1, 1'b0, 1'b0);
+        #(real'(skew) / 1000.0);
+        accept_watch_edges = 0;
+        accept_edges = -1;
+        accept_watch = 1'b1;
+        release_resets(1'b0, 1'b1, 1'b1);
+      end else begin
+        if (iteration == 2) begin
+          #(real'(skew) / 1000.0);
+        end
+        accept_watch_edges = 0;
+        accept_edges = -1;
+        accept_watch = 1'b1;
+        release_resets(1'b1, 1'b1, 1'b1);
+      end
+      wait_noc_cycles(4 * RELEASE_TO_ACCEPT_CYCLES);
+      if (accept_edges < 0 || accept_edges > RELEASE_TO_ACCEPT_CYCLES) begin
+        fail($sformatf("the first beat after both resets was not accepted within %0d clk_noc cycles",
+                       RELEASE_TO_ACCEPT_CYCLES));
+      end else begin
+        note($sformatf("first beat after both resets accepted %0d clk_noc cycles after the later release",
+                       accept_edges));
+      end
+      accept_watch = 1'b0;
+      wait_traffic_done("reads after both resets");
+    end
+    if (case_name != "") begin
+      load_case();
+      if (!case_loaded) begin
+        return;
+      end
+      append_case();
+      wait_traffic_done({"case ", case_name, " after both resets"});
+    end
+    final_reads();
+    check_silence();
+  endtask
+
+  // Classify how the reply of an interrupted read ended
+  function automatic string reply_outcome(int log_start, int segment, logic [15:0] address, output int kind);
+    for (int i = log_start; i < packet_log.size(); i++) begin
+      if (packet_log[i].kind == PKT_REPLY && packet_log[i].word1 == int'(address) && packet_log[i].segment == segment) begin
+        if (packet_log[i].noc_cut) begin
+          kind = 2;
+          return $sformatf("cut after %0d data beats", packet_log[i].data_beats);
+        end
+        if (packet_log[i].aborted) begin
+          kind = 2;
+          return $sformatf("aborted after %0d data beats", packet_log[i].data_beats);
+        end
+        kind = 1;
+        return "complete";
+      end
+    end
+    kind = 0;
+    return "none";
+  endfunction
+
+  task automatic run_reset_sweep();
+    real start;
+    int round_trip;
+    int log_start;
+    int segment;
+    int reads_before;
+    int outcome;
+    int outcomes [2][3];
+    string text;
+    for (int domain = 0; domain < 2; domain++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        outcomes[domain][kind] = 0;
+      end
+    end
+
+    // Measure the register read round trip
+    send_read(ADDR_ID, ID_VALUE, MASK_VALUE);
+    wait_traffic_done("first read");
+    log_start = packet_log.size();
+    reads_before = reads_accepted;
+    send_read(ADDR_ID, ID_VALUE, MASK_VALUE);
+    while (reads_accepted == reads_before) begin
+      @(posedge clk_noc);
+    end
+    start = last_accept_time;
+    wait_traffic_done("timed read");
+    round_trip = int'((packet_log[packet_log.size() - 1].finished_at - start) / core_period) + 4;
+    note($sformatf("register read round trip within %0d clk_core cycles", round_trip));
+
+    // Assert each reset in each clk_core cycle of the round trip
+    for (int domain = 0; domain < 2; domain++) begin
+      for (int offset = 0; offset <= round_trip; offset++) begin
+        log_start = packet_log.size();
+        segment = build_segment;
+        reads_before = reads_accepted;
+        send_read(ADDR_ID, ID_VALUE, MASK_VALUE);
+        while (reads_accepted == reads_before) begin
+          @(posedge clk_noc);
+        end
+        repeat (offset) @(posedge clk_core);
+        if (domain == 0) begin
+          assert_core_reset(1'b0);
+          send_read(ADDR_PASS_COUNT, 32'd0, 128'hFFFF);
+          #(real'(RESET_NS));
+          release_resets(1'b1, 1'b0, 1'b1);
+        end else begin
+          assert_noc_reset();
+          send_read(ADDR_BAD_PACKETS, 32'(model_bad), 128'hFFFF);
+          #(real'(RESET_NS));
+          release_resets(1'b0, 1'b1, 1'b1);
+        end
+        wait_traffic_done("read after the reset");
+        text = reply_outcome(log_start, segment, ADDR_ID, outcome);
+        outcomes[domain][outcome]++;
+        note($sformatf("%s reset %0d clk_core cycles after the read was accepted: reply %s", pick(domain == 0, "core", "noc"),
+                       offset, text));
+        if (offset == 0 && outcome != 0) begin
+          fail("a reset in the cycle of the read left its reply");
+        end
+        if (offset == round_trip && outcome != 1) begin
+          fail("a reset after the round trip cut the reply");
+        end
+      end
+    end
+    note($sformatf("sweep outcomes, core: %0d none, %0d complete, %0d cut; noc: %0d none, %0d complete, %0d cut",
+                   outcomes[0][0], outcomes[0][1], outcomes[0][2], outcomes[1][0], outcomes[1][1], outcomes[1][2]));
+    final_reads();
+    check_silence();
+  endtask
+
+  task automatic run_hold_reset();
+    int cuts [4] = '{0, 255, 511, 512};
+    int segment;
+    int log_start;
+    bit closed;
+    for (int i = 0; i < 4; i++) begin
+      // An empty pass gives four windows quickly
+      send_zero_geometry();
+      send_empty_pass(0, 0);
+      while (expect_queue[1].size() > 0) begin
+        @(posedge clk_noc);
+      end
+      ready_stop_beats = cuts[i];
+      ready_stop_armed = 1'b1;
+      while (!(ready_force_low && m_axis_tvalid)) begin
+        @(posedge clk_noc);
+        if (traffic_done()) begin
+          fail("no window came to hold");
+          return;
+        end
+      end
+      wait_noc_cycles(random_range(1, 8));
+      wait_input_idle();
+
+      // Core reset while the beat waits for tready
+      segment = build_segment;
+      log_start = packet_log.size();
+      assert_core_reset(1'b0);
+      send_read(ADDR_ID, ID_VALUE, MASK_VALUE);
+      send_read(ADDR_SLOTS, 32'hFFFF_0000, MASK_VALUE);
+      #(real'(RESET_NS));
+      release_resets(1'b1, 1'b0, 1'b1);
+      wait_noc_cycles(random_range(4, 30));
+      ready_force_low = 1'b0;
+
+      // The held beat moves, then an aborted trailer counts it
+      closed = 1'b0;
+      while (!closed) begin
+        @(posedge clk_noc);
+        for (int j = log_start; j < packet_log.size(); j++) begin
+          if (packet_log[j].segment == segment && packet_log[j].kind == PKT_WINDOW) begin
+            closed = 1'b1;
+            if (!packet_log[j].aborted || packet_log[j].data_beats != cuts[i] || packet_log[j].lane != 0) begin
+              fail($sformatf("held window lane %0d closed %s after %0d data beats, expected aborted after %0d",
+                             packet_log[j].lane, pick(packet_log[j].aborted, "aborted", "complete"),
+                             packet_log[j].data_beats, cuts[i]));
+            end else begin
+              note($sformatf("window held across the core reset closed aborted after %0d data beats", cuts[i]));
+            end
+          end
+        end
+      end
+      wait_traffic_done("reads after the held reset");
+    end
+    if (case_name != "") begin
+      load_case();
+      if (!case_loaded) begin
+        return;
+      end
+      append_case();
+      wait_traffic_done({"case ", case_name, " after the held resets"});
+    end
+    final_reads();
+    check_silence();
+  endtask
+
+  // Main sequence
+  initial begin
+    string text;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("case_dir=%s", case_dir));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("gaps=%d", gap_percent));
+    void'($value$plusargs("time_limit_us=%f", time_limit_us));
+    trace = $test$plusargs("trace");
+    if ($value$plusargs("ready=%s", ready_setting)) begin
+      if (ready_setting == "bursts") begin
+        ready_bursts = 1'b1;
+      end else begin
+        ready_percent = ready_setting.atoi();
+      end
+    end
+    void'($value$plusargs("period_ns=%f", core_period));
+    random_state = (32'(seed) * 32'h9E37_79B9) ^ 32'h2545_F491;
+    if (random_state == '0) begin
+      random_state = 32'h1;
+    end
+    noc_phase = real'(random_range(0, 1249)) / 1000.0;
+    note($sformatf("test %s, case %s, seed %0d, clk_core %0.3f ns, clk_noc %0.3f ns at phase %0.3f ns, gaps %0d%%, ready %s",
+                   test_name, pick(case_name == "", "none", case_name), seed, core_period, noc_period, noc_phase,
+                   gap_percent, pick(ready_bursts, "in random bursts", $sformatf("%0d%%", ready_percent))));
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      packets_due[segment] = '{0, 0};
+      packets_done[segment] = '{0, 0};
+    end
+    reset_model();
+    start_clocks();
+    fork
+      begin
+        #(time_limit_us * 1000.0);
+        fail($sformatf("time limit of %0.0f us reached", time_limit_us));
+        finish_run();
+      end
+    join_none
+    power_up();
+    case (test_name)
+      "case", "workload", "backpressure": run_case();
+      "core_reset": run_core_reset();
+      "noc_reset": run_noc_reset();
+      "drain_reset": run_drain_reset();
+      "both_reset": run_both_reset();
+      "reset_sweep": run_reset_sweep();
+      "hold_reset": run_hold_reset();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
