@@ -50,7 +50,11 @@
       "+case=clip +seed=5 +credit_rate=30",
       "+case=skip +seed=6 +credit_rate=80",
       "+case=basic +seed=7 +reset_vox=4100",
-      "+case=basic +seed=8 +reset_beat=200"
+      "+case=basic +seed=8 +reset_beat=200",
+      "+case=depth +seed=9",
+      "+case=banks +seed=10 +reset_vox=796",
+      "+case=edges +seed=11 +credit_rate=70",
+      "+case=zero +seed=12 +credit_rate=100 +reset_beat=498"
     ]
   },
   "spec": "doc/specification.rst",

@@ -357,6 +357,9 @@ Port                   Dir    Width    Function
 ``scan_out``           out    4
 =====================  =====  =======  =================================================================
 
+The lane registers ``core_rst_n`` once at its pin, so its outputs take their reset values at the second
+``clk_core`` edge after the port falls, and a transfer in the first cycle after the port rises is kept.
+
 Lane registers 0 to 10 form the shadow set, which is copied to the active set on the ``vox_start``
 cycle, together with ``zlim_lo`` and ``zlim_hi``. Writes to other addresses are ignored. A group is
 marked finished by the column x = 31, y = 31 or by its skip marker, and its ``cmt_valid`` follows once

@@ -842,6 +842,200 @@ def lane_skip():
     return write_lane("skip", stimulus, drains, commits)
 
 
+# Geometry given as raw field words
+@dataclass(frozen=True)
+class RawView:
+    values: tuple
+
+    def fields(self):
+        return [value & 0xFFFFFFFF for value in self.values]
+
+    def geometry(self):
+        return model.Geometry.from_fields(self.fields())
+
+
+def newton_boundary_depth(low, high):
+    """Depth in [low, high) whose m * y0 lies nearest below a multiple of 2^23, among those where p + 1 moves y1."""
+    best = None
+    for d in range(low, high):
+        n = d.bit_length() - 1
+        m = d << (23 - n)
+        y0 = model.SEED[(m >> 17) & 63]
+        p, rest = divmod(m * y0, 1 << 23)
+        if (y0 * ((1 << 18) - p)) >> 17 == (y0 * ((1 << 18) - p - 1)) >> 17:
+            continue
+        if best is None or rest > best[1]:
+            best = (d, rest)
+    return best
+
+
+def depth_view(d, x0, zs, channels=4.5, rows=0.45):
+    """COS 0.5 and SIN 0 put the source d away from row Y = 0, footprint centred on the window."""
+    y1, n = model.reciprocal(d)
+    ku = min(-(-(round(channels * 65536) << (n + 1)) // y1), (1 << 24) - 1)
+    kv = min(-(-(round(rows * 65536) << (n + 1)) // y1), (1 << 24) - 1)
+    geometry = RawView((8192, 0, d, ku, kv, 0, 0, zs)).geometry()
+    columns = [model.project_column(geometry, x0 + x, 0) for x in range(model.TILE)]
+    check(not any(column.error for column in columns), f"depth {d} has a geometry error")
+    us = [column.u for column in columns]
+    vs = [model.row_position(geometry, columns[0].b, model.plane_offset(geometry, 0, plane))
+          for plane in range(model.PLANES)]
+    uc = 64 * 1024 - (min(us) + max(us) + 1024) // 2
+    vc = 8 * 1024 - (min(vs) + max(vs) + 1024) // 2
+    return RawView((8192, 0, d, ku, kv, uc, vc, zs))
+
+
+def lane_depth():
+    rng = random.Random(121)
+    x0, y0 = 500, -31
+    stimulus = LaneStimulus(rng)
+
+    def noise(plane, x, y):
+        return [rng.randrange(1000, 60000) for _ in range(model.VOXELS_PER_CYCLE)]
+
+    # Project one depth a pass, with the source beside row Y = 0 of the tile
+    chosen = []
+    for i, n in enumerate((8, 9, 10, 11, 13, 14, 15, 16, 17, 18, 19, 20, 21, 23)):
+        low = (1 << n) + (5 * i % 8) * (1 << n) // 8
+        d, rest = newton_boundary_depth(low, min(low + 32768, 2 << n))
+        view = depth_view(d, x0, zs=7 * 256 + 131)
+        stimulus.setup(view, x0, y0, 0)
+        stimulus.limits(0, 15)
+        stimulus.run_pass(["read"] * model.GROUPS, rows_of([31]), noise)
+        chosen.append((n, d, rest, view))
+    lane, drains, commits, passes = run_lane(stimulus)
+    for (n, d, rest, view), record in zip(chosen, passes):
+        column = model.project_column(view.geometry(), x0, 0)
+        report(f"depth 0x{d:06x}", f"n {n}, 2^23 - rest {(1 << 23) - rest}, A {column.a / 65536:.3f}, "
+               f"B {column.b / 65536:.3f}, landing {landing(record):.3f}")
+        check(landing(record) >= 0.9, f"lane_depth footprint at depth {d} misses the window")
+    return write_lane("depth", stimulus, drains, commits)
+
+
+def point_view(row, channel, zs=0):
+    """KU and KV of 0 send every tap of every column to one window position (in 1/1024 rows and channels)."""
+    return RawView((16384, 0, 1000 * 256, 0, 0, channel, row, zs))
+
+
+def lane_banks():
+    rng = random.Random(131)
+    x0, y0 = -16, -16
+    stimulus = LaneStimulus(rng)
+
+    def heavy(plane, x, y):
+        return [rng.randrange(40000, 65536) for _ in range(model.VOXELS_PER_CYCLE)]
+
+    # Reach 2^32 - 1 exactly at (15, 127) in the first pass, and pass it by one weight in the last
+    # The channel fraction 769 leaves weight 255 at channel 127 and sends the rest past channel 127.
+    def boundary_pass(last):
+        order = [(2 * g, x, 31) for g in range(model.GROUPS) for x in range(model.TILE)]
+        values = [65535] * 257 + [last] + [0] * (2 * len(order) - 258)
+        table = {key: values[2 * i:2 * i + 2] for i, key in enumerate(order)}
+        stimulus.setup(point_view(15 * 1024, 127 * 1024 + 769), x0, y0, 0)
+        stimulus.limits(0, 15)
+        stimulus.run_pass(["read"] * model.GROUPS, rows_of([31]), lambda plane, x, y: table[(plane, x, y)])
+
+    boundary_pass(514)
+
+    # Saturate one bank a pass, all in bank word 127
+    positions = [(12, 124), (12, 127), (13, 126), (13, 125), (14, 124), (14, 127), (15, 126), (15, 125)]
+    for row, channel in positions:
+        stimulus.setup(point_view(row * 1024, channel * 1024, zs=rng.randrange(1 << 12)), x0, y0, 0)
+        stimulus.limits(0, 15)
+        stimulus.run_pass(["read", "read"] + ["skip"] * (model.GROUPS - 2), rows_of([31]), heavy)
+    boundary_pass(515)
+    lane, drains, commits, passes = run_lane(stimulus)
+    exact, *saturating, over = passes
+    for (row, channel), record, (beats, status) in zip(positions, saturating, drains[1:]):
+        banks = {model.bank_of(r, c)[0] for r in range(model.ROWS) for c in range(model.CHANNELS)
+                 if (beats[32 * r + c // 4] >> (32 * (c % 4))) & 0xFFFFFFFF}
+        report(f"position ({row}, {channel})", f"bank {model.bank_of(row, channel)[0]}, banks written {sorted(banks)}, "
+               f"saturated {record['saturated']}, overflow {int(record['overflow'])}")
+        check(banks == {model.bank_of(row, channel)[0]} and record["overflow"], "lane_banks pass is not one saturated bank")
+    for name, record in (("exact", exact), ("one over", over)):
+        value = (record["window"][32 * 15 + 31] >> 96) & 0xFFFFFFFF
+        report(f"{name} pass", f"(15, 127) = 0x{value:08x}, overflow {int(record['overflow'])}, clip {record['clip']}")
+    check(not exact["overflow"] and over["overflow"], "lane_banks misses the 2^32 - 1 boundary")
+    check(sorted(model.bank_of(row, channel)[0] for row, channel in positions) == list(range(8)), "a bank is missing")
+
+    # Report where the last saturating pass starts, for a reset in it
+    voxel_lines = [line for line in stimulus.lines if line >> 60 == LANE_VOXEL]
+    starts = [i for i, line in enumerate(voxel_lines) if (line >> 58) & 1]
+    report("last saturating pass starts at voxel cycle", starts[-2] + 1)
+    return write_lane("banks", stimulus, drains, commits)
+
+
+def lane_edges():
+    rng = random.Random(141)
+    stimulus = LaneStimulus(rng)
+
+    def noise(plane, x, y):
+        return [rng.randrange(1000, 60000) for _ in range(model.VOXELS_PER_CYCLE)]
+
+    # Straddle channel 0, channel 127, row 0 and row 15
+    x0, y0 = -16, -16
+    for row, channel in ((8.0, 0.0), (8.0, 127.0), (0.0, 64.0), (15.0, 64.0)):
+        view = View(angle=0.0, ku=400.0, kv=400.0, zs=7.5 + 3 / 256)
+        view = place_window(view, x0, y0, 0, row=row, channel=channel)
+        stimulus.setup(view, x0, y0, 0)
+        stimulus.limits(0, 15)
+        stimulus.run_pass(["read"] * model.GROUPS, rows_of([0, 15, 31]), noise)
+
+    # Cross channel 0 at 2.5 rows a plane, so that the second voxel alone reaches its bank rows
+    view = View(angle=0.0, ku=400.0, kv=2500.0, zs=7.5 + 3 / 256)
+    view = place_window(view, x0, y0, 0, planes=range(5, 11), row=8.0, channel=0.0)
+    stimulus.setup(view, x0, y0, 0)
+    stimulus.limits(0, 15)
+    stimulus.run_pass(["read"] * model.GROUPS, rows_of([0, 15, 31]), noise)
+
+    # Split a group at the z-limits, then put the limits on group boundaries
+    x0, y0 = -30, 12
+    view = lane_view(30.0, x0, y0, zs=5.0 + 3 / 256)
+    for low, high in ((3, 10), (4, 9)):
+        stimulus.setup(view, x0, y0, 0)
+        stimulus.limits(low, high)
+        stimulus.run_pass(["read"] * model.GROUPS, rows_of([0, 10, 20, 31]), noise)
+    lane, drains, commits, passes = run_lane(stimulus)
+    for i, record in enumerate(passes):
+        report(f"pass {i}", f"clip {record['clip']}, written {record['written']}, dropped {dict(record['drops'])}, "
+               f"words {nonzero_words(record['window'])}")
+    *edges, steep, split, whole = passes
+    check(steep["drops"].get("span", 0) > 0 and steep["drops"].get("channel", 0) > 0 and steep["written"] > 0,
+          "lane_edges steep pass does not cross channel 0 with taps four rows down")
+    for record, reason in zip(edges, ("channel", "channel", "row", "row")):
+        check(record["drops"].get(reason, 0) > 0 and landing(record) >= 0.4, "lane_edges pass does not straddle its edge")
+    for record in (split, whole):
+        check(record["drops"].get("zlimit", 0) > 0 and landing(record) >= 0.9, "lane_edges limits pass misses the window")
+    return write_lane("edges", stimulus, drains, commits)
+
+
+def lane_zero():
+    rng = random.Random(151)
+    stimulus = LaneStimulus(rng)
+
+    def noise(plane, x, y):
+        return [rng.randrange(1000, 60000) for _ in range(model.VOXELS_PER_CYCLE)]
+
+    # Leave every field at its reset value, so that depth 0 makes every column a geometry error
+    stimulus.limits(0, 15)
+    stimulus.run_pass(["read"] + ["skip"] * (model.GROUPS - 1), rows_of([0, 31]), noise)
+
+    # Write COS, SOD, KU and KV, and leave the other fields and the tile origin at 0
+    d = 1000 * 256
+    y1, n = model.reciprocal(d)
+    fields = {0: 16384, 2: d, 3: ((3 * 65536) << (n + 1)) // y1, 4: (58000 << (n + 1)) // y1}
+    for address, data in fields.items():
+        stimulus.config(address, data)
+    stimulus.run_pass(["read"] * model.GROUPS, rows_of([0, 12, 31]), noise)
+    lane, drains, commits, passes = run_lane(stimulus)
+    for i, record in enumerate(passes):
+        report(f"pass {i}", f"clip {record['clip']}, geometry error {int(record['geometry_error'])}, "
+               f"written {record['written']}, words {nonzero_words(record['window'])}")
+    check(passes[0]["geometry_error"] and passes[0]["written"] == 0, "lane_zero first pass is not all geometry errors")
+    check(landing(passes[1]) >= 0.9, "lane_zero second pass misses the window")
+    return write_lane("zero", stimulus, drains, commits)
+
+
 CASES_LIST = [
     ("top_workload", top_workload),
     ("top_r1", top_r1),
@@ -854,6 +1048,10 @@ CASES_LIST = [
     ("lane_saturate", lane_saturate),
     ("lane_clip", lane_clip),
     ("lane_skip", lane_skip),
+    ("lane_depth", lane_depth),
+    ("lane_banks", lane_banks),
+    ("lane_edges", lane_edges),
+    ("lane_zero", lane_zero),
 ]
 
 

@@ -14,13 +14,16 @@ module lane_tb;
   localparam int RESET_CYCLES = 20;
   localparam int CLEAR_CYCLES = 128;
   localparam int CLEAR_SLACK = 16;
-  localparam int RESET_GRACE = 4;
+  // The pin register of core_rst_n and then the output registers take one cycle each, so outputs are quiet
+  // from the third sampled reset cycle on.
+  localparam int RESET_GRACE = 2;
   localparam int START_LATENCY = 4;
   localparam int IDLE_RISE_LIMIT = 32;
   localparam int COMMIT_TIMEOUT = 4096;
   localparam int IDLE_TIMEOUT = 4096;
   localparam int REPORT_LIMIT = 8;
   localparam int ERROR_LIMIT = 40;
+  localparam int LANE_REGISTERS = 11;
 
   localparam int PASS_IDLE = 0;
   localparam int PASS_RUNNING = 1;
@@ -129,6 +132,7 @@ module lane_tb;
   int after_release;
   int clears_checked;
   int credits_outstanding;
+  int drain_credits;
   int drain_active;
   int drain_beat;
   int drain_mismatches;
@@ -253,6 +257,8 @@ module lane_tb;
       if (reset_samples > RESET_GRACE) begin
         if (drn_valid)
           fail_check("drn_valid during reset");
+        if (drn_last)
+          fail_check("drn_last during reset");
         if (cmt_valid)
           fail_check("cmt_valid during reset");
         if (drn_idle)
@@ -615,7 +621,6 @@ module lane_tb;
   // Drain the finished window with random credits
   task automatic drain(input int stop_at_beat, output int stopped);
     int waited;
-    int credits;
     int target;
     int limit;
     stopped = 0;
@@ -637,14 +642,14 @@ module lane_tb;
     @(negedge clk_core);
 
     // Return credits until beat 511 arrives
-    credits = 0;
+    drain_credits = 0;
     waited = 0;
     limit = BEATS * 200 / credit_rate + 2048;
     while (drains_done < target) begin
       drive_idle();
-      if (credits < BEATS && int'(next_random() % 100) < credit_rate) begin
+      if (drain_credits < BEATS && int'(next_random() % 100) < credit_rate) begin
         drn_credit = 1'b1;
-        credits++;
+        drain_credits++;
       end
       @(negedge clk_core);
       if (stop_at_beat >= 0 && drain_active != 0 && drain_beat >= stop_at_beat) begin
@@ -653,7 +658,7 @@ module lane_tb;
       end
       waited++;
       if (waited > limit)
-        abort_run($sformatf("drain %0d has %0d of %0d beats after %0d cycles and %0d credits", drains_done, drain_beat, BEATS, waited, credits));
+        abort_run($sformatf("drain %0d has %0d of %0d beats after %0d cycles and %0d credits", drains_done, drain_beat, BEATS, waited, drain_credits));
     end
   endtask
 
@@ -695,18 +700,31 @@ module lane_tb;
     drive_idle();
   endtask
 
-  // Spoil the first configured register before a reset
-  // The replay rewrites it in the first cycle after the release, so a lost write there shows in the window.
-  task automatic spoil_first_config();
-    if (stimulus[0][63:60] != OP_CONFIG) begin
+  // Spoil every lane register before a reset
+  // Fields that a case leaves unwritten must read 0 after the reset, and the spoil values form a valid view so
+  // that a stale depth or angle turns error columns good. The first configured register gets its complement,
+  // because the replay rewrites it in the first cycle after the release. Credits go on during a drain, so that
+  // beats are still in flight when the reset arrives.
+  task automatic spoil_config();
+    logic [31:0] spoil [LANE_REGISTERS];
+    spoil = '{32'h0000_4000, 32'h0000_C000, 32'h0003_E800, 32'h0000_F000, 32'h0000_7000, 32'h0000_0C35,
+              32'h0000_0B1D, 32'h0000_0263, 32'h0000_0005, 32'h0000_FFF9, 32'h0000_0003};
+    if (stimulus[0][63:60] == OP_CONFIG && stimulus[0][39:32] < LANE_REGISTERS)
+      spoil[stimulus[0][39:32]] = ~stimulus[0][31:0];
+    else
       $display("note: the case does not begin with a cfg write");
-      return;
+    $display("spoiling the %0d lane registers before the reset", LANE_REGISTERS);
+    for (int address = 0; address < LANE_REGISTERS; address++) begin
+      drive_idle();
+      cfg_valid = 1'b1;
+      cfg_addr = 8'(address);
+      cfg_data = spoil[address];
+      if (drain_active != 0 && drain_credits < BEATS && int'(next_random() % 100) < credit_rate) begin
+        drn_credit = 1'b1;
+        drain_credits++;
+      end
+      @(negedge clk_core);
     end
-    drive_idle();
-    cfg_valid = 1'b1;
-    cfg_addr = stimulus[0][39:32];
-    cfg_data = ~stimulus[0][31:0];
-    @(negedge clk_core);
     drive_idle();
   endtask
 
@@ -799,8 +817,8 @@ module lane_tb;
       replay(reset_vox, -1, stopped, resume_line);
       if (stopped == 0)
         abort_run($sformatf("the case ended before voxel cycle %0d", reset_vox));
-      $display("reset after voxel cycle %0d of the first pass", reset_vox);
-      spoil_first_config();
+      $display("reset after voxel cycle %0d of the case", reset_vox);
+      spoil_config();
       apply_reset(resume_line, 0);
     end
 
@@ -809,8 +827,8 @@ module lane_tb;
       replay(0, reset_beat, stopped, resume_line);
       if (stopped == 0)
         abort_run($sformatf("the case ended before drain beat %0d", reset_beat));
-      $display("reset after %0d beats of the first drain", drain_beat);
-      spoil_first_config();
+      $display("spoil and reset from beat %0d of the first drain", drain_beat);
+      spoil_config();
       apply_reset(-1, 1);
     end
 
