@@ -19,6 +19,8 @@ module projector_tb;
   localparam real DRAIN_ABORT_SETTLE_NS = 1000.0;
   localparam real RECENT_WINDOW_NS = 80.0;
   localparam real NEVER = 1.0e18;
+  localparam real EDGE_CLEARANCE_NS = 0.01;
+  localparam int EDGE_COUNT_LIMIT = 1 << 20;
 
   // Design ports
   logic clk_core = 1'b0;
@@ -131,22 +133,99 @@ module projector_tb;
     end
   endfunction
 
+  // Reset pin history in clock edges
+  int core_fall_edges = 0;
+  int noc_fall_edges = 0;
+  int core_rise_edges = 0;
+  int noc_rise_edges = 0;
+  bit core_release_bound = 1'b0;
+  bit noc_release_bound = 1'b0;
+  real core_toggle_time = 0.0;
+  real noc_toggle_time = 0.0;
+
+  // Count an edge before it is seen, so that every block at the edge reads the same counts
+  function automatic void count_noc_edge();
+    if (!core_rst_n && core_fall_edges < EDGE_COUNT_LIMIT) begin
+      core_fall_edges++;
+    end
+    if (!noc_rst_n && noc_fall_edges < EDGE_COUNT_LIMIT) begin
+      noc_fall_edges++;
+    end
+    if (noc_rst_n && noc_rise_edges < EDGE_COUNT_LIMIT) begin
+      noc_rise_edges++;
+    end
+  endfunction
+
+  function automatic void count_core_edge();
+    if (core_rst_n && core_rise_edges < EDGE_COUNT_LIMIT) begin
+      core_rise_edges++;
+    end
+  endfunction
+
   // Clocks
   task automatic start_clocks();
+    noc_toggle_time = noc_phase;
     fork
       forever begin
         #(core_period / 2.0);
+        if (!clk_core) begin
+          count_core_edge();
+        end
         clk_core = ~clk_core;
+        core_toggle_time = $realtime;
       end
       begin
         #(noc_phase);
         forever begin
           #(noc_period / 2.0);
+          if (!clk_noc) begin
+            count_noc_edge();
+          end
           clk_noc = ~clk_noc;
+          noc_toggle_time = $realtime;
         end
       end
     join_none
   endtask
+
+  function automatic bit near_clock_edge();
+    real now;
+    now = $realtime;
+    return now - core_toggle_time < EDGE_CLEARANCE_NS || core_toggle_time + core_period / 2.0 - now < EDGE_CLEARANCE_NS
+           || now - noc_toggle_time < EDGE_CLEARANCE_NS || noc_toggle_time + noc_period / 2.0 - now < EDGE_CLEARANCE_NS;
+  endfunction
+
+  // Whether a reset must hold s_axis_tready low at this clk_noc edge, and why
+  function automatic bit input_reset_bound(output string reason);
+    reason = "";
+    if (!core_rst_n && core_fall_edges > RESET_WINDOW_EDGES) begin
+      reason = $sformatf("at clk_noc edge %0d after core_rst_n fell", core_fall_edges);
+    end else if (!noc_rst_n && noc_fall_edges > RESET_WINDOW_EDGES) begin
+      reason = $sformatf("at clk_noc edge %0d after noc_rst_n fell", noc_fall_edges);
+    end else if (core_rst_n && core_release_bound && core_rise_edges < SYNC_EDGES) begin
+      reason = $sformatf("after clk_core edge %0d of the core_rst_n release, before the logic is out of reset",
+                         core_rise_edges);
+    end else if (noc_rst_n && noc_release_bound && noc_rise_edges <= SYNC_EDGES) begin
+      reason = $sformatf("at clk_noc edge %0d after noc_rst_n rose, before the logic is out of reset", noc_rise_edges);
+    end
+    return reason != "";
+  endfunction
+
+  // Whether a noc reset must hold m_axis_tvalid low at this clk_noc edge, and why
+  function automatic bit output_reset_bound(output string reason);
+    reason = "";
+    if (!noc_rst_n && noc_fall_edges > RESET_WINDOW_EDGES) begin
+      reason = $sformatf("at clk_noc edge %0d after noc_rst_n fell", noc_fall_edges);
+    end else if (noc_rst_n && noc_release_bound && noc_rise_edges <= SYNC_EDGES) begin
+      reason = $sformatf("at clk_noc edge %0d after noc_rst_n rose, before the logic is out of reset", noc_rise_edges);
+    end
+    return reason != "";
+  endfunction
+
+  // Whether a transfer at this clk_noc edge falls before a core reset takes effect
+  function automatic bit in_core_reset_window();
+    return !core_rst_n && core_fall_edges >= 1 && core_fall_edges <= RESET_WINDOW_EDGES;
+  endfunction
 
   // Case files
   logic [143:0] case_in [CASE_LINES];
@@ -434,7 +513,11 @@ module projector_tb;
   function automatic void send_bad_packet(int kind);
     logic [7:0] unknown_types [5] = '{8'h00, 8'h06, 8'h7F, 8'h81, 8'hFF};
     int plane;
-    bit found;
+
+    // Fall back to an unknown type when no plane is loaded to repeat
+    if (kind == 8 && !model_table.first(plane)) begin
+      kind = 0;
+    end
     case (kind)
       0: begin
         put_beat(input_header(unknown_types[random_range(0, 4)], 2'd0, 16'd0, 16'd0, 16'd0, 16'd0, 5'd0, 32'd0),
@@ -480,11 +563,6 @@ module projector_tb;
         end
       end
       8: begin
-        found = model_table.first(plane);
-        if (!found) begin
-          send_bad_packet(0);
-          return;
-        end
         send_plane(plane);
         return;
       end
@@ -601,6 +679,8 @@ module projector_tb;
   real last_accept_time = 0.0;
   real last_progress = 0.0;
   bit powered_up = 1'b0;
+  int window_input_beats = 0;
+  int window_reads = 0;
 
   // Accepted traffic
   int packets_due [SEGMENTS][2];
@@ -704,6 +784,9 @@ module projector_tb;
       input_header_beat = beat.data;
       input_payload_beats = 0;
       input_discarding = beat.discard;
+      if (beat.discard && !in_core_reset_window()) begin
+        fail("bench: a header presented across a core reset was taken after the reset took effect");
+      end
     end else begin
       input_payload_beats++;
     end
@@ -711,14 +794,33 @@ module projector_tb;
       input_in_packet = 1'b0;
       if (!input_discarding) begin
         finish_input_packet(beat);
+      end else if (in_core_reset_window()) begin
+        note_cut_read(beat);
       end
       input_discarding = 1'b0;
     end
   endfunction
 
+  // A read taken before the core reset took effect may or may not be answered, so pair a reply if one comes
+  function automatic void note_cut_read(send_beat_t last_beat);
+    read_note_t read;
+    if (input_header_beat[7:0] != PKT_REG_READ || input_header_beat[31:16] != 16'd0 || input_payload_beats != 0) begin
+      return;
+    end
+    read.segment = int'(last_beat.segment);
+    read.address = input_header_beat[47:32];
+    read.status_drain_aborted = 2;
+    read.pass_epoch = pass_epoch;
+    read.windows_in_epoch = windows_in_epoch;
+    read.noc_epoch = noc_epoch;
+    read.accepted_at = $realtime;
+    read_notes.push_back(read);
+    window_reads++;
+  endfunction
+
   // Give up the packet in progress, which the noc reset drops. A whole packet is sent again, a cut remainder is not.
   function automatic void abandon_input_packet();
-    if (input_discarding) begin
+    if (input_discarding || !input_in_packet) begin
       while (send_index < send_queue.size() && !send_queue[send_index].last) begin
         send_index++;
       end
@@ -764,18 +866,21 @@ module projector_tb;
     bit accepted;
     logic [127:0] next_data;
     logic next_last;
+    string reason;
     next_valid = source_valid;
     if (!noc_rst_n) begin
       next_valid = 1'b0;
-      if (input_in_packet) begin
+      if (input_in_packet || (send_index < send_queue.size() && send_queue[send_index].discard)) begin
         abandon_input_packet();
       end
       gap_cycles = 0;
     end else begin
       accepted = source_valid && s_axis_tready;
       if (accepted) begin
-        if (!core_rst_n) begin
-          fail("s_axis accepted a beat while core_rst_n was asserted");
+        if (input_reset_bound(reason)) begin
+          fail({"s_axis accepted a beat ", reason}, "s_axis accepted a beat past the reset bound");
+        end else if (in_core_reset_window()) begin
+          window_input_beats++;
         end
         if (!input_in_packet && hold_new_packets && packets_allowed > 0) begin
           packets_allowed--;
@@ -836,7 +941,9 @@ module projector_tb;
   real beat_present_time = 0.0;
   real last_window_end = -1.0e9;
   int out_silent_cycles = 0;
-  bit noc_reset_handled = 1'b0;
+  bit noc_reset_pending = 1'b0;
+  bit noc_window_valid = 1'b0;
+  int window_output_beats = 0;
   packet_record_t packet_log[$];
 
   // Output results
@@ -847,6 +954,7 @@ module projector_tb;
   int noc_cut_packets = 0;
   int dropped_packets = 0;
   int timed_unchecked = 0;
+  int limits_checked = 0;
   int status_checks [2] = '{0, 0};
   int pass_cycles_epoch = -1;
   int pass_cycles_seen = 0;
@@ -996,13 +1104,28 @@ module projector_tb;
   endfunction
 
   function automatic void compare_beat(expect_beat_t expected, logic [127:0] data, logic last, string what);
+    logic [127:0] limits_mask;
     beats_checked++;
     if (expected.last != last) begin
       fail($sformatf("%s, %s: tlast %0d, expected %0d", packet_name(), what, last, expected.last), "tlast differs from the expected beat");
     end
-    if (((data ^ expected.data) & expected.mask) != '0) begin
+
+    // Judge a window's z-limits on their own, since a stale limit set shows here first
+    limits_mask = '0;
+    if (what == "header" && expected.data[7:0] == PKT_WINDOW) begin
+      limits_mask = expected.mask & MASK_LIMITS;
+    end
+    if (((data ^ expected.data) & expected.mask & ~limits_mask) != '0) begin
       fail($sformatf("%s, %s: got %032h, expected %032h (mask %032h)", packet_name(), what, data, expected.data,
                      expected.mask), "output beat differs from the expected beat");
+    end
+    if (limits_mask == MASK_LIMITS) begin
+      if (((data ^ expected.data) & limits_mask) != '0) begin
+        fail($sformatf("%s: z-limits [%0d, %0d], the model gives [%0d, %0d]", packet_name(), data[71:68], data[75:72],
+                       expected.data[71:68], expected.data[75:72]), "window z-limits differ from the model");
+      end else begin
+        limits_checked++;
+      end
     end
     case (expected.rule)
       RULE_BY_ADDRESS: check_timed_value(data[31:0]);
@@ -1158,7 +1281,9 @@ module projector_tb;
     end
     record_packet(complete, !complete, 1'b0);
     if (out_kind == PKT_WINDOW || !complete) begin
-      note($sformatf("%s: %0d data beats, %s", packet_name(), out_count, pick(complete, "complete", "aborted")));
+      note($sformatf("%s: %0d data beats, %s%s", packet_name(), out_count, pick(complete, "complete", "aborted"),
+                     pick(out_kind == PKT_WINDOW, $sformatf(", z-limits [%0d, %0d]", out_header[71:68], out_header[75:72]),
+                          "")));
     end
     out_in_packet = 1'b0;
   endfunction
@@ -1186,15 +1311,15 @@ module projector_tb;
     end
   endfunction
 
-  // Mark what a noc reset may lose. The packet on m_axis is cut, a window that the arbiter had begun is discarded,
-  // and replies already asked for may be dropped.
+  // Mark what a noc reset may lose, once the cycles before it takes effect are over. The packet on m_axis is cut, a
+  // window that the arbiter had begun is discarded, and replies already asked for may be dropped.
   function automatic void handle_noc_reset();
     bit next_window_optional;
     bit window_marked;
     int outstanding;
     int index;
     int seen;
-    next_window_optional = out_valid_before || $realtime - last_window_end < RECENT_WINDOW_NS;
+    next_window_optional = out_valid_before || noc_window_valid || $realtime - last_window_end < RECENT_WINDOW_NS;
     if (out_in_packet) begin
       noc_cut_packets++;
       if (out_queue >= 0) begin
@@ -1259,22 +1384,33 @@ module projector_tb;
 
   // Check and take m_axis
   always @(posedge clk_noc) begin
+    string reason;
+
+    // Check both ports against the reset bounds
+    if (powered_up && s_axis_tready && input_reset_bound(reason)) begin
+      fail({"s_axis_tready is high ", reason}, "s_axis_tready is high past the reset bound");
+    end
+    if (powered_up && m_axis_tvalid && output_reset_bound(reason)) begin
+      fail({"m_axis_tvalid is high ", reason}, "m_axis_tvalid is high past the reset bound");
+    end
+
+    // Beats that move before the noc reset takes effect are cut traffic, and are not compared
     if (!noc_rst_n) begin
-      if (powered_up && m_axis_tvalid) begin
-        fail("m_axis_tvalid is high while noc_rst_n is asserted");
+      if (noc_fall_edges <= RESET_WINDOW_EDGES) begin
+        noc_window_valid |= m_axis_tvalid;
+        if (m_axis_tvalid && m_axis_tready) begin
+          window_output_beats++;
+        end
       end
-      if (powered_up && s_axis_tready) begin
-        fail("s_axis_tready is high while noc_rst_n is asserted");
-      end
-      if (powered_up && !noc_reset_handled) begin
-        noc_reset_handled = 1'b1;
+      if (noc_reset_pending && noc_fall_edges >= RESET_WINDOW_EDGES) begin
+        noc_reset_pending = 1'b0;
         handle_noc_reset();
       end
       out_stalled = 1'b0;
     end else begin
-      noc_reset_handled = 1'b0;
-      if (powered_up && !core_rst_n && s_axis_tready) begin
-        fail("s_axis_tready is high while core_rst_n is asserted");
+      if (noc_reset_pending) begin
+        noc_reset_pending = 1'b0;
+        handle_noc_reset();
       end
       if (out_stalled) begin
         if (!m_axis_tvalid) begin
@@ -1352,6 +1488,9 @@ module projector_tb;
                    dropped_packets, timed_unchecked));
     note($sformatf("summary: %0d core resets, %0d noc resets, %0d first-cycle accesses, %0d PASS_CYCLES reads",
                    core_resets, noc_resets, first_cycle_accesses, pass_cycles_reads));
+    note($sformatf("summary: %0d s_axis and %0d m_axis beats moved before a reset took effect, %0d of them reads",
+                   window_input_beats, window_output_beats, window_reads));
+    note($sformatf("summary: z-limits of %0d window headers matched the model", limits_checked));
     report_errors();
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -1427,11 +1566,40 @@ module projector_tb;
   int core_resets = 0;
   int noc_resets = 0;
 
-  // Drop the traffic that a core reset ends. A cut input packet is still sent to its tlast, and the design must discard it.
-  function automatic void reset_input_stream(bit keep_remainder);
+  // Drive the reset pins clear of clock edges, where the order of simulation events would decide the sampled value
+  task automatic drive_resets(bit core, bit noc, logic level);
+    while (near_clock_edge()) begin
+      #(EDGE_CLEARANCE_NS);
+    end
+    if (core && core_rst_n != level) begin
+      if (level) begin
+        core_release_bound = core_fall_edges > RESET_WINDOW_EDGES;
+        core_rise_edges = 0;
+      end else begin
+        core_fall_edges = 0;
+      end
+      core_rst_n = level;
+    end
+    if (noc && noc_rst_n != level) begin
+      if (level) begin
+        noc_release_bound = noc_fall_edges > RESET_WINDOW_EDGES;
+        noc_rise_edges = 0;
+      end else begin
+        noc_fall_edges = 0;
+        noc_window_valid = 1'b0;
+        noc_reset_pending = powered_up;
+      end
+      noc_rst_n = level;
+    end
+  endtask
+
+  // Drop the traffic queued behind a core reset. The packet on s_axis is still sent to its tlast, since the beats
+  // taken before the reset takes effect are cut traffic and the design discards a cut packet up to its tlast.
+  function automatic void reset_input_stream();
     int cut;
     int last_index;
-    if (keep_remainder && input_in_packet) begin
+    cut = send_index;
+    if (input_in_packet || source_valid) begin
       last_index = send_index;
       while (!send_queue[last_index].last) begin
         last_index++;
@@ -1439,23 +1607,15 @@ module projector_tb;
       for (int i = send_index; i <= last_index; i++) begin
         send_queue[i].discard = 1'b1;
       end
-      input_discarding = 1'b1;
+      input_discarding = input_in_packet;
       cut = last_index + 1;
-    end else begin
-      if (keep_remainder && source_valid) begin
-        fail("bench: a core reset was asserted while a header was presented");
-      end
-      cut = input_in_packet ? input_packet_start : send_index;
-      send_index = cut;
-      input_in_packet = 1'b0;
-      input_discarding = 1'b0;
     end
     while (send_queue.size() > cut) begin
       void'(send_queue.pop_back());
     end
   endfunction
 
-  function automatic void begin_core_reset(bit keep_remainder);
+  function automatic void begin_core_reset();
     build_segment++;
     if (build_segment >= SEGMENTS) begin
       fail("bench: too many resets in one run");
@@ -1470,21 +1630,23 @@ module projector_tb;
     passes_since_clear = 0;
     accepted_planes.delete();
     reset_model();
-    reset_input_stream(keep_remainder);
+    reset_input_stream();
     hold_new_packets = 1'b1;
+    packets_allowed = 0;
     core_resets++;
   endfunction
 
-  task automatic assert_core_reset(bit keep_remainder);
+  task automatic assert_core_reset();
     random_delay();
-    core_rst_n = 1'b0;
-    begin_core_reset(keep_remainder);
-    note($sformatf("core_rst_n asserted%s", pick(keep_remainder && input_discarding, " inside an input packet", "")));
+    drive_resets(1'b1, 1'b0, 1'b0);
+    begin_core_reset();
+    note($sformatf("core_rst_n asserted%s", pick(input_discarding, " inside an input packet",
+                                                 pick(source_valid, " with a header presented", ""))));
   endtask
 
   task automatic assert_noc_reset();
     random_delay();
-    noc_rst_n = 1'b0;
+    drive_resets(1'b0, 1'b1, 1'b0);
     noc_epoch++;
     noc_resets++;
     hold_new_packets = 1'b1;
@@ -1493,12 +1655,9 @@ module projector_tb;
 
   // Release, presenting the next beat in the first clk_noc cycle after
   task automatic release_resets(bit core, bit noc, bit watch_first_cycle);
+    drive_resets(core, noc, 1'b1);
     if (core) begin
-      core_rst_n = 1'b1;
       core_release_time = $realtime;
-    end
-    if (noc) begin
-      noc_rst_n = 1'b1;
     end
     hold_new_packets = 1'b0;
     packets_allowed = 0;
@@ -1509,17 +1668,15 @@ module projector_tb;
 
   // Start both clocks with both resets asserted, then release them
   task automatic power_up();
-    core_rst_n = 1'b0;
-    noc_rst_n = 1'b0;
     #(real'(RESET_NS) + real'(random_range(0, 9000)) / 1000.0);
     if (chance(50)) begin
-      core_rst_n = 1'b1;
+      drive_resets(1'b1, 1'b0, 1'b1);
       #(real'(random_range(0, 5000)) / 1000.0);
-      noc_rst_n = 1'b1;
+      drive_resets(1'b0, 1'b1, 1'b1);
     end else begin
-      noc_rst_n = 1'b1;
+      drive_resets(1'b0, 1'b1, 1'b1);
       #(real'(random_range(0, 5000)) / 1000.0);
-      core_rst_n = 1'b1;
+      drive_resets(1'b1, 1'b0, 1'b1);
     end
     core_release_time = $realtime;
     last_progress = $realtime;
@@ -1610,7 +1767,7 @@ module projector_tb;
       fail("the case has no plane load to cut");
       return;
     end
-    assert_core_reset(1'b1);
+    assert_core_reset();
     if (!input_discarding) begin
       fail("bench: the plane load was not in progress at the reset");
     end
@@ -1647,7 +1804,7 @@ module projector_tb;
       return;
     end
     note($sformatf("STATUS 0x%08h shows a pass running", status));
-    assert_core_reset(1'b0);
+    assert_core_reset();
     send_read(ADDR_ID, ID_VALUE, MASK_VALUE);
     append_case();
     #(real'(RESET_NS));
@@ -1663,7 +1820,7 @@ module projector_tb;
     end
     wait_input_idle();
     aborted_before = aborted_packets;
-    assert_core_reset(1'b0);
+    assert_core_reset();
     send_read_rule(ADDR_STATUS, RULE_BY_ADDRESS, 0);
     append_case();
     #(real'(RESET_NS));
@@ -1815,19 +1972,18 @@ module projector_tb;
       skew = random_range(100, 4000);
       random_delay();
       if (iteration == 1) begin
-        core_rst_n = 1'b0;
-        begin_core_reset(1'b0);
+        drive_resets(1'b1, 1'b0, 1'b0);
+        begin_core_reset();
         #(real'(skew) / 1000.0);
-        noc_rst_n = 1'b0;
+        drive_resets(1'b0, 1'b1, 1'b0);
       end else if (iteration == 2) begin
-        noc_rst_n = 1'b0;
+        drive_resets(1'b0, 1'b1, 1'b0);
         #(real'(skew) / 1000.0);
-        core_rst_n = 1'b0;
-        begin_core_reset(1'b0);
+        drive_resets(1'b1, 1'b0, 1'b0);
+        begin_core_reset();
       end else begin
-        core_rst_n = 1'b0;
-        noc_rst_n = 1'b0;
-        begin_core_reset(1'b0);
+        drive_resets(1'b1, 1'b1, 1'b0);
+        begin_core_reset();
       end
       noc_epoch++;
       noc_resets++;
@@ -1940,7 +2096,7 @@ module projector_tb;
         end
         repeat (offset) @(posedge clk_core);
         if (domain == 0) begin
-          assert_core_reset(1'b0);
+          assert_core_reset();
           send_read(ADDR_PASS_COUNT, 32'd0, 128'hFFFF);
           #(real'(RESET_NS));
           release_resets(1'b1, 1'b0, 1'b1);
@@ -1996,7 +2152,7 @@ module projector_tb;
       // Core reset while the beat waits for tready
       segment = build_segment;
       log_start = packet_log.size();
-      assert_core_reset(1'b0);
+      assert_core_reset();
       send_read(ADDR_ID, ID_VALUE, MASK_VALUE);
       send_read(ADDR_SLOTS, 32'hFFFF_0000, MASK_VALUE);
       #(real'(RESET_NS));

@@ -27,6 +27,8 @@ package projector_tb_pkg;
   // Stated bounds
   localparam int PASS_CYCLES_BOUND = 9216 * 2 / VOXELS_PER_CYCLE;
   localparam int RESET_NS = 20;
+  localparam int SYNC_EDGES = 3;
+  localparam int RESET_WINDOW_EDGES = SYNC_EDGES + 1;
   localparam int RELEASE_TO_ACCEPT_CYCLES = 8;
 
   // Packet lengths
@@ -40,6 +42,7 @@ package projector_tb_pkg;
   localparam logic [127:0] MASK_WORD1 = 128'hFFFF_0000_0000;
   localparam logic [127:0] MASK_WINDOW_FLAGS = 128'hFF7 << 64;
   localparam logic [127:0] MASK_CLIP = 128'hFFFF << 48;
+  localparam logic [127:0] MASK_LIMITS = 128'hFF << 68;
   localparam logic [127:0] MASK_REPLY_HEADER = MASK_TYPE | MASK_LENGTH | MASK_WORD1;
   localparam logic [127:0] MASK_WINDOW_HEADER = MASK_REPLY_HEADER | MASK_LANE | MASK_CLIP | MASK_WINDOW_FLAGS;
   localparam logic [127:0] MASK_TRAILER = MASK_TYPE | 128'h100 | MASK_LENGTH;
