@@ -114,4 +114,18 @@ module async_fifo #(
     end
   end
 
+  // Check each side against the other side's own pointer, which only simulation can see. The
+  // pointers agree only while both sides are out of reset.
+  always @(posedge write_clk) begin
+    if (write_rst_n && read_rst_n && push) begin
+      assert (write_binary - read_binary != 4'd8);
+    end
+  end
+
+  always @(posedge read_clk) begin
+    if (write_rst_n && read_rst_n && pop) begin
+      assert (write_binary != read_binary);
+    end
+  end
+
 endmodule

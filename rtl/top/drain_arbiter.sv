@@ -168,8 +168,10 @@ module drain_arbiter (
         end
       end
       DATA: begin
-        if (window_end) begin
-          state_next = discarding ? IDLE : TRAILER;
+        if (window_end && discarding) begin
+          state_next = IDLE;
+        end else if (window_end) begin
+          state_next = TRAILER;
         end
       end
       TRAILER: begin

@@ -67,4 +67,11 @@ module output_buffer #(
 
   assign read_data = entry[read_pointer];
 
+  // Check the drain credits, which must keep a full buffer from being written
+  always @(posedge clk) begin
+    if (rst_n && flush_n && write_valid && !pop) begin
+      assert (count != (ADDRESS_BITS + 1)'(DEPTH));
+    end
+  end
+
 endmodule

@@ -296,7 +296,9 @@ module packet_decoder (
     end
   end
 
-  assign load_request = state == LOAD_WAIT;
+  // Withdraw the request during a noc reset. A grant given in the first cycle of the reset would
+  // reach the decoder after it has dropped the packet, and the slot would stay allocated.
+  assign load_request = state == LOAD_WAIT && flush_n;
   assign load_plane = head_data[47:32];
 
   // Count plane words

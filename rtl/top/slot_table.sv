@@ -35,6 +35,7 @@ module slot_table
   logic              loading;
   logic              armed;
   logic              request_seen;
+  logic [PLANES-1:0] plane_match;
   logic              resident;
   logic              decide;
   logic              grant_now;
@@ -45,15 +46,16 @@ module slot_table
   logic              abort_e0;
   logic [PLANES-1:0] retire_mask;
 
-  // Compare the requested plane with every occupied slot
+  // Compare the requested plane with every slot's number
   always_ff @(posedge clk) begin
-    resident <= 1'b0;
     for (int s = 0; s < PLANES; s++) begin
-      if (!free[s] && plane[s] == load_plane) begin
-        resident <= 1'b1;
-      end
+      plane_match[s] <= plane[s] == load_plane;
     end
   end
+
+  // Qualify the compare with the slot states of the deciding cycle. A slot that an abort or a
+  // retirement freed at the last edge still holds its plane number and must not count.
+  assign resident = |(plane_match & ~free);
 
   // Pick the lowest free slot
   always_comb begin
@@ -90,7 +92,8 @@ module slot_table
     end
   end
 
-  // Delay done and abort to the edge at which the last word reaches the macro
+  // Delay done and abort to the edge at which the last word reaches the macro. The load stays
+  // open until then, so that the next request is decided against the slot's final state.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_e0 <= 1'b0;
@@ -126,7 +129,7 @@ module slot_table
         free[first_free] <= 1'b0;
         load_slot <= first_free;
         loading <= 1'b1;
-      end else if (load_done || load_abort) begin
+      end else if (done_e0 || abort_e0) begin
         loading <= 1'b0;
       end
       if (done_e0) begin
