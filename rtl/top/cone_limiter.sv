@@ -447,9 +447,13 @@ module cone_limiter
   // Write the limits of the view
   assign empty = view_error || view_span || !found;
 
+  // Select the view's field by a constant index, since a variable part-select on the left simulates
+  // wrongly once Yosys has written it back as Verilog.
   always_ff @(posedge limiter_clock) begin
-    if (state == STORE) begin
-      zlimit[11*view +: 11] <= {view_error, view_span && !view_error, empty, empty ? 4'd0 : high, empty ? 4'd15 : low};
+    for (int i = 0; i < LANES; i++) begin
+      if (state == STORE && view == 2'(i)) begin
+        zlimit[11*i +: 11] <= {view_error, view_span && !view_error, empty, empty ? 4'd0 : high, empty ? 4'd15 : low};
+      end
     end
   end
 
