@@ -172,7 +172,7 @@ LANE_PROBE = """  always @(negedge clk_core) begin
   end
 """
 
-ICG_MODEL = """module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
+ICG_MODEL = """module ICGx1_ASAP7_75t_L (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
   logic enable_latched;
   always_latch begin
     if (!CLK) enable_latched = ENA | SE;

@@ -49,7 +49,7 @@ for file in "${design_files[@]}"; do
     *) sources+=("$root/$file") ;;
   esac
 done
-sources+=("$root/tb/models/fakeregfile_128x64.sv" "$root/tests/x_check/ICGx1_ASAP7_75t_R.v"
+sources+=("$root/tb/models/fakeregfile_128x64.sv" "$root/tests/x_check/ICGx1_ASAP7_75t_L.v"
           "$root/tests/x_check/${level}_x_tb.sv")
 if [ "$level" = projector ]; then
   cases=(tests/cases/top_r1.in.hex tests/cases/top_r1.out.hex)

@@ -3,7 +3,7 @@ include = "signoff/lane.limits.toml"
 design = "designs/lane.json"
 
 [files]
-synth = "build/lane/results/asap7/lane/base/1_synth.v"
+synth = "build/lane/synth.v"
 odb = "build/lane/results/asap7/lane/base/6_final.odb"
 gds = "build/lane/results/asap7/lane/base/6_final.gds"
 
@@ -24,3 +24,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched after placement"
+
+# Lane pins are registered inside the lane, so each side of the boundary gets about half a cycle
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.02, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# Tester interface during scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.2, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10

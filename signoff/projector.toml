@@ -3,7 +3,7 @@ include = "signoff/projector.limits.toml"
 design = "designs/projector.json"
 
 [files]
-synth = "build/projector/results/asap7/projector/base/1_synth.v"
+synth = "build/projector/synth.v"
 odb = "build/projector/results/asap7/projector/base/6_final.odb"
 gds = "build/projector/results/asap7/projector/base/6_final.gds"
 

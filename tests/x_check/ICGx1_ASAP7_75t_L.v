@@ -1,7 +1,7 @@
 // Clock gate cell model for the four-state check
 // This is the project's own behavioural model of the ASAP7 kit cell (a latch that is open while CLK is
 // low, with SE ahead of it), written for Icarus. It is not the kit's model and has no timing.
-module ICGx1_ASAP7_75t_R (
+module ICGx1_ASAP7_75t_L (
   input  wire CLK,
   input  wire ENA,
   input  wire SE,

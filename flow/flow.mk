@@ -1,0 +1,118 @@
+# Physical design targets
+FLOW_HOME ?= /opt/orfs/flow
+flow_root := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+KIT_DIR := $(flow_root)/build/kit/asap7
+kit_stamp := $(flow_root)/build/kit/.asap7.done
+FLOW_THREADS ?= 8
+FLOW_LEVELS ?= lane projector
+
+# DFFHQx4 has no scan twin, and the RTL instantiates its own clock gates, so the list differs
+# from the kit's. It must be given on make's command line, where the platform cannot overwrite it.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+
+# Macros of each level, for pictures
+IMAGE_MACROS_lane := fakeregfile_128x64
+IMAGE_MACROS_projector := fakeram_256x64
+
+# Run-time kit without the withdrawn macros
+.PHONY: kit
+kit: $(kit_stamp)
+
+$(kit_stamp): $(flow_root)/flow/kit_setup.sh $(flow_root)/flow/scripts/kit_prune.py
+	bash $(flow_root)/flow/kit_setup.sh $(KIT_DIR)
+	touch $@
+
+# Stages of one level through OpenROAD-flow-scripts, with a database kept after each
+define flow_level
+WORK_$(1) ?= $(flow_root)/build/$(1)
+results_$(1) = $$(WORK_$(1))/results/asap7/$(1)/base
+orfs_$(1) = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(flow_root)/flow/$(1)/config.mk \
+	WORK_HOME=$$(WORK_$(1)) \
+	PLATFORM_DIR=$(KIT_DIR) \
+	NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final
+.PHONY: $(1)-timing $(1)-image $(1)-check $(1)-withdrawn $(1)-early $(1)-clean
+
+$(1)-synth: $(kit_stamp)
+	$$(orfs_$(1)) synth
+	cp $$(results_$(1))/1_2_yosys.v $$(WORK_$(1))/synth.v
+	cp $$(results_$(1))/1_synth.odb $$(WORK_$(1))/synth.odb
+
+$(1)-floorplan: $(1)-synth
+	$$(orfs_$(1)) floorplan
+	cp $$(results_$(1))/2_floorplan.odb $$(WORK_$(1))/floorplan.odb
+
+$(1)-place: $(1)-floorplan
+	$$(orfs_$(1)) place
+	cp $$(results_$(1))/3_place.odb $$(WORK_$(1))/placed.odb
+	cp $$(results_$(1))/3_place.sdc $$(WORK_$(1))/placed.sdc
+
+$(1)-cts: $(1)-place
+	$$(orfs_$(1)) cts
+	cp $$(results_$(1))/4_cts.odb $$(WORK_$(1))/cts.odb
+
+$(1)-route: $(1)-cts
+	$$(orfs_$(1)) route
+	cp $$(results_$(1))/5_route.odb $$(WORK_$(1))/routed.odb
+
+$(1)-final: $(1)-route
+	$$(orfs_$(1)) finish
+	cp $$(results_$(1))/6_final.odb $$(WORK_$(1))/final.odb
+
+# Report placed timing at both corners
+$(1)-timing:
+	$$(orfs_$(1)) run RUN_SCRIPT=$(flow_root)/flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=3_place_timing
+
+# Draw the placed layout
+$(1)-image:
+	IMAGE_ODB=$$(WORK_$(1))/placed.odb IMAGE_DEF=$$(WORK_$(1))/placed.def \
+	  openroad -no_init -no_splash -exit $(flow_root)/flow/scripts/odb_to_def.tcl
+	KIT_DIR=$(KIT_DIR) IMAGE_DEF=$$(WORK_$(1))/placed.def IMAGE_FILE=$$(WORK_$(1))/placed.png \
+	  IMAGE_MACRO_LEFS="$$(foreach lef,$(IMAGE_MACROS_$(1)),$(KIT_DIR)/lef/$$(lef).lef)" \
+	  klayout -b -r $(flow_root)/flow/scripts/layout_image.py
+
+# Hold the databases to the floorplan and scan targets
+$(1)-check:
+	python3 $(flow_root)/scripts/check_floorplan.py --level $(1) $$(WORK_$(1))/floorplan.odb
+	python3 $(flow_root)/scripts/check_floorplan.py --level $(1) $$(WORK_$(1))/placed.odb
+
+$(1)-withdrawn:
+	python3 $(flow_root)/scripts/check_withdrawn.py $$(WORK_$(1))/synth.v $$(WORK_$(1))/placed.odb
+
+$(1)-early:
+	cd $(flow_root) && signoff run signoff/$(1).toml -j $(FLOW_THREADS) --early $$(WORK_$(1))/placed.odb --out $$(WORK_$(1))/signoff-early
+
+$(1)-clean:
+	rm -rf $$(WORK_$(1))
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# Projector top level: lane views and crossing checks
+
+# Lane views, as the lane flow writes them. A provisional set may be named on the command line.
+LANE_VIEWS ?= $(flow_root)/build/lane/views
+export LANE_VIEWS
+
+.PHONY: projector-views projector-crossings
+
+# Stop before synthesis when a lane view is missing
+projector-views:
+	@for view in lane.lef lane_slow.lib lane_fast.lib lane_typical.lib; do \
+	  test -f $(LANE_VIEWS)/$$view || { echo "projector-views: $(LANE_VIEWS)/$$view is missing"; exit 1; }; \
+	done
+	@echo "projector-views: $(LANE_VIEWS)"
+
+projector-synth: projector-views
+
+# Check the placed top in both modes: constraints complete (functional mode) and a bound on
+# every path between the two clocks
+projector-crossings: projector-views
+	for mode in func shift; do \
+	  KIT_DIR=$(KIT_DIR) DATABASE=$(WORK_projector)/placed.odb MODE_SDC=$(flow_root)/flow/projector/$$mode.sdc \
+	    MODE_CHECK_SETUP=$$([ $$mode = func ] && echo 1 || echo 0) \
+	    openroad -exit -no_init -threads $(FLOW_THREADS) $(flow_root)/flow/projector/check_crossings.tcl || exit 1; \
+	done
