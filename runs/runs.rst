@@ -1,0 +1,11 @@
+Runs
+====
+
+Each row is one flow run that decided something. Slack is at SS for setup and at FF for hold, on the
+placed database before the clock tree unless the stage says otherwise. Each run has a record beside this
+table.
+
+.. csv-table::
+   :header: Level, Run, Stage reached, WNS (ps), TNS (ns), Hold WNS (ps), Overflow, DRC, Cell area / core (um2), Record
+
+   lane, place 1, placement, -218.7, -115.7, -10.5, not run, not run, "8,477 / 15,486", lane_place_1.rst
