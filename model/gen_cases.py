@@ -612,6 +612,171 @@ def top_packets():
     return write_top("packets", stimulus, projector)
 
 
+# Edge geometry and slot reuse
+def texture_plane(rng, high):
+    return [[rng.randrange(1, high) for x in range(model.TILE)] for y in range(model.TILE)]
+
+
+def rising_depth():
+    """First depth of a seed interval at n = 19 whose reciprocal is above that of the depth before it."""
+    for i in range(63):
+        depth = ((1 << 23) + (i + 1) * (1 << 17)) >> 4
+        if model.reciprocal(depth)[0] > model.reciprocal(depth - 1)[0]:
+            return depth
+    raise CaseError("no seed interval starts with a rising reciprocal")
+
+
+def axial_view(depth, y0, ku, kv, uc, vc, zs):
+    """COS 1/256 and SIN 0 give d = SOD + Y and t = X, so the tile rows take 32 consecutive depths."""
+    return RawView((64, 0, depth - 1 - y0, ku, kv, uc, vc, zs))
+
+
+def centre_channel(view, x0, y0, channel):
+    geometry = view.geometry()
+    us = [column.u for column in (model.project_column(geometry, x0 + x, y0 + y)
+                                  for y in range(model.TILE) for x in range(model.TILE)) if not column.error]
+    values = list(view.values)
+    values[5] += channel * 1024 - (min(us) + max(us) + 1024) // 2
+    return RawView(tuple(values))
+
+
+def clipping_view(depth, x0, y0, base, channel):
+    """KU at which A reaches 2^20 in the rows just past the seed boundary but not at the corner rows."""
+    y1, n = model.reciprocal(depth)
+    ku = -(-(1 << (n + 21)) // y1)
+    kv = ((1 << 15) << (n + 1)) // y1
+    zs = (base + 8) * 256
+    return centre_channel(axial_view(depth, y0, ku, kv, 0, 8 * 1024, zs), x0, y0, channel)
+
+
+def stepping_view(depth, x0, y0, base, low, channel):
+    """Source far below the slab, with B one step higher in the rows just past the seed boundary."""
+    y1, n = model.reciprocal(depth)
+    corner = model.reciprocal(depth - 1)[0]
+    kv = (2000 << (n + 1)) // y1
+    while (kv * y1) >> (n + 1) == (kv * corner) >> (n + 1):
+        kv += 1
+    zs = -(1 << 23)
+    b = (kv * corner) >> (n + 1)
+    dz = (base + low) * 256 - zs
+    vc = -1024 - ((dz * b) >> 14)
+    ku = (1 << 16 << (n + 1)) // y1
+    return centre_channel(axial_view(depth, y0, ku, kv, 0, vc, zs), x0, y0, channel)
+
+
+def floor_views(x0, y0, base):
+    """Views whose planes 0 and 1 alone reach the window, just under row 16."""
+    views = []
+    for angle in (0.0, 4.0, 180.0, 184.0):
+        view = place_window(View(angle=angle, kv=1850.0, zs=base + 7.5), x0, y0, base)
+        geometry = replace(view, vc=0.0).geometry()
+        corners = [model.project_column(geometry, x0 + x, y0 + y) for y in (0, 31) for x in (0, 31)]
+        dz = model.plane_offset(geometry, base, 2)
+        values = list(view.fields())
+        values[6] = model.ROWS * 1024 - min(model.row_position(geometry, c.b, dz) for c in corners)
+        views.append(RawView(tuple(values)))
+    return views
+
+
+def near_views(x0, y0, base):
+    """Sources within 128 voxels of the tile, with scales that are not round numbers."""
+    settings = ((5.0, 70.0, 31.13, 27.29), (-5.0, 60.0, 27.71, 23.17), (3.0, 60.0, 29.37, 24.91),
+                (183.0, 90.0, 33.59, 29.03))
+    return [place_window(View(angle=angle, sod=sod, ku=ku, kv=kv, zs=base + 7.5 + 0.37 * i), x0, y0, base)
+            for i, (angle, sod, ku, kv) in enumerate(settings)]
+
+
+def geometry_pass_stimulus(rng):
+    x0, y0 = 198, -14
+    far = 65520
+    depth = rising_depth()
+    stimulus = TopStimulus()
+    for plane in range(model.PLANES):
+        stimulus.plane_load(plane, texture_plane(rng, 1024))
+
+    # Pass 0: near sources, retiring planes 0 to 9
+    send_views(stimulus, near_views(x0, y0, 0))
+    stimulus.pass_command(x0, y0, 0, 10)
+    for plane in range(16, 26):
+        stimulus.plane_load(plane, texture_plane(rng, 1024))
+
+    # Pass 1: A clips only in the rows past the seed boundary, and plane 25 is the last load
+    send_views(stimulus, [clipping_view(depth, x0, y0, 10, 40 + 16 * lane) for lane in range(model.LANES)])
+    stimulus.pass_command(x0, y0, 10, 0)
+
+    # Pass 2: only group 0 is inside any limits, and the pass retires every plane
+    send_views(stimulus, floor_views(x0, y0, 10))
+    stimulus.pass_command(x0, y0, 10, 16)
+    for plane in range(far, far + model.PLANES):
+        stimulus.plane_load(plane, texture_plane(rng, 1024))
+
+    # Pass 3: the low limit splits group 2
+    send_views(stimulus, [stepping_view(depth, x0, y0, far, 5, 30 + 20 * lane) for lane in range(model.LANES)])
+    stimulus.pass_command(x0, y0, far, 0)
+    stimulus.quiet()
+    for lane in range(model.LANES):
+        stimulus.register_read(model.REGISTER_ZLIMIT + 4 * lane)
+        for f in range(model.FIELDS):
+            stimulus.register_read(model.REGISTER_GEOMETRY + 0x20 * lane + 4 * f)
+    return stimulus, (x0, y0, depth)
+
+
+def split_taps(geometry, x0, y0, base, low):
+    """Columns whose plane below the low limit has its row-vi_0 tap at a window position that the next plane keeps."""
+    count = 0
+    for y in range(model.TILE):
+        for x in range(model.TILE):
+            column = model.project_column(geometry, x0 + x, y0 + y)
+            if column.error:
+                continue
+            channel = (column.u >> 10) + 1
+            first, second = (model.row_position(geometry, column.b, model.plane_offset(geometry, base, low - 1 + k))
+                             for k in range(2))
+            if (first >> 10 == second >> 10 and 0 <= first >> 10 < model.ROWS and 0 <= channel < model.CHANNELS
+                    and column.u & 1023):
+                count += 1
+    return count
+
+
+def top_geometry():
+    rng = random.Random(61)
+    stimulus, (x0, y0, depth) = geometry_pass_stimulus(rng)
+    projector = run_top(stimulus)
+    print_passes(projector)
+    near, clipping, floor, stepping = projector.finished
+
+    for lane, fields in enumerate(near.geometry):
+        geometry = model.Geometry.from_fields(fields)
+        depths = [model.project_column(geometry, x0 + x, y0 + y).d for y in range(model.TILE) for x in range(model.TILE)]
+        report(f"pass 0 lane {lane}", f"depth {min(depths) / 256:.1f} to {max(depths) / 256:.1f} voxels")
+        check(max(depths) < 1 << 15 and not near.lanes[lane]["geometry_error"], "pass 0 source is not near the tile")
+    check(all(landing(record) >= 0.5 for record in near.lanes), "pass 0 footprint misses the window")
+    check(x0 & 2 and y0 & 2 and all(model.Geometry.from_fields(fields).sin != 0 for fields in near.geometry),
+          "pass 0 depths do not depend on bit 1 of the tile origin")
+
+    grant = next(grant for grant in projector.grants if grant[0] == 25)
+    report("plane 25", f"slot {grant[1]}, the last load before pass 1")
+    check(grant[1] == 9 and not clipping.skipped[-1], "pass 1 does not read the last loaded slot")
+    for lane, record in enumerate(clipping.lanes):
+        check(record["geometry_error"] and not record["limits"].geometry_error and record["drops"]["geometry"] > 0,
+              f"pass 1 lane {lane} has no column error inside error-free corners")
+    report("pass 1 column errors", [record["drops"]["geometry"] // (4 * model.PLANES) for record in clipping.lanes])
+
+    check(all((record["limits"].low, record["limits"].high) == (0, 1) for record in floor.lanes)
+          and floor.skipped == [False] + [True] * (model.GROUPS - 1), "pass 2 reads more than group 0")
+
+    for lane, record in enumerate(stepping.lanes):
+        geometry = model.Geometry.from_fields(stepping.geometry[lane])
+        taps = split_taps(geometry, x0, y0, stepping.base, record["limits"].low)
+        report(f"pass 3 lane {lane}", f"limits {limits_text(record['limits'])}, {taps} columns with a split tap")
+        check(record["limits"].low % 2 == 1 and taps > 0, f"pass 3 lane {lane} has no tap split by the low limit")
+    for item in projector.finished:
+        check(not any(record["overflow"] for record in item.lanes), f"pass {item.number} saturates a sum")
+    report("depth past the seed boundary", f"0x{depth:06x}")
+    report("events", dict(projector.events))
+    return write_top("geometry", stimulus, projector)
+
+
 # Lane cases
 def lane_view(angle, x0, y0, base=0, planes=range(model.PLANES), **settings):
     return place_window(View(angle=angle, **settings), x0, y0, base, planes=planes)
@@ -1042,6 +1207,7 @@ CASES_LIST = [
     ("top_r2", top_r2),
     ("top_r3", top_r3),
     ("top_packets", top_packets),
+    ("top_geometry", top_geometry),
     ("lane_basic", lane_basic),
     ("lane_r4", lane_r4),
     ("lane_r5", lane_r5),

@@ -1727,15 +1727,50 @@ module projector_tb;
     end
   endtask
 
+  // Read every geometry word, which the core reset clears
+  function automatic void send_cleared_geometry_reads();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int field = 0; field < 8; field++) begin
+        send_read(16'(int'(ADDR_GEOMETRY) + 32 * lane + 4 * field), 32'd0, MASK_VALUE);
+      end
+    end
+  endfunction
+
+  // Split a list of case names joined by '+'
+  function automatic void split_case_names(string list, ref string names[$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == "+") begin
+        names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
   // Tests
   task automatic run_case();
-    load_case();
-    if (!case_loaded) begin
-      return;
+    string names[$];
+    split_case_names(case_name, names);
+    foreach (names[i]) begin
+      // Start each further case from a core reset, since every case begins on a cleared projector
+      if (i > 0) begin
+        assert_core_reset();
+        send_cleared_geometry_reads();
+        #(real'(RESET_NS));
+        release_resets(1'b1, 1'b0, 1'b1);
+        wait_traffic_done("geometry reads after the core reset");
+      end
+      case_name = names[i];
+      load_case();
+      if (!case_loaded) begin
+        return;
+      end
+      case_loaded = 1'b0;
+      append_case();
+      wait_traffic_done({"case ", case_name});
+      final_reads();
     end
-    append_case();
-    wait_traffic_done({"case ", case_name});
-    final_reads();
     check_silence();
     if (test_name == "workload") begin
       if (pass_max_value <= 0) begin
@@ -1806,6 +1841,7 @@ module projector_tb;
     note($sformatf("STATUS 0x%08h shows a pass running", status));
     assert_core_reset();
     send_read(ADDR_ID, ID_VALUE, MASK_VALUE);
+    send_cleared_geometry_reads();
     append_case();
     #(real'(RESET_NS));
     release_resets(1'b1, 1'b0, 1'b1);
