@@ -142,3 +142,39 @@ The supply is VDD and VSS at 0.7 V typical. The specification's macro power is 5
 lane, since the drops add. A lane has M1 and M2 rails with M5 and M6 straps, M5 straps over its banks,
 and its supply pins on M6. The top joins the lanes' M6 pins from M7 and builds an M7, M8 and M9 mesh fed
 at the chip's bump positions.
+
+Floorplan
+---------
+
+Utilization here means cells, taps and macros over the core area, as ``signoff`` counts it. The plan's
+first estimate of the lane (118 x 93 um) did not survive the first synthesis: the lane synthesized to
+5,456 um2 of cells and 3,971 flip-flops, and its eight banks take 2,247 um2. At 52% that needs a core of
+about 15,000 um2, so the lane outline is 143.0 x 111.8 um (1.28 to 1), which gave 52.2% at the
+floorplan. Widths are multiples of 0.432 um (sites and M5 tracks) and heights of 0.54 um (row pairs), so
+that mirrored copies stay on the same grid.
+
+==================  =====================================  =============================================
+Region              Place                                  Contents
+==================  =====================================  =============================================
+slab array          west, x 2 to about 88 um               16 slab macros in four columns, columns 0 and
+                                                           2 mirrored (MY) so that each pair of columns
+                                                           faces one pin channel, two macros below and
+                                                           two above a gap level with the bus channel
+lanes               2 x 2 grid east of the slab array      lanes 0 and 2 below the bus channel (R0),
+                                                           lanes 1 and 3 above it (MX), columns 10.4 um
+                                                           apart
+bus channel         between the lane rows, 11.9 um         the E3 to E5 registers of the slab bus, the
+                                                           drain bus
+east strip          east of the lanes                      drain arbiter, output FIFO and ``m_axis``
+                                                           pins, south of the keep-out
+keep-out            northeast corner, 50 x 40 um           nothing: no cells and no wires on any layer
+==================  =====================================  =============================================
+
+The die is 451.4 x 238.7 um (1.89 to 1). Its height is set by two lanes and the bus channel, and its
+width by the slab array, two lanes with their channel, and the keep-out, which the northeast lane must
+clear. Every channel beside a lane is at most 12 um wide. ``s_axis`` pins lie on the west edge,
+``m_axis`` pins on the east edge between 40 and 150 um, and clocks, resets and scan on the south edge.
+The lanes carry all their pins on their north edge (in their own frame), towards the bus channel.
+
+Lanes route on M1 to M6 and carry their supply pins on M6. The top routes signals on M1 to M7, and over
+the lanes only on M7. M8 and M9 carry power only.

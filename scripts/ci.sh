@@ -39,7 +39,7 @@ record kit $?
 
 # Start the function checks and the flow side by side
 start lane-function signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/signoff-lane
-start projector-function signoff run signoff/projector.toml --only lock,design,bench -j 3 --out build/ci/signoff-projector
+start projector-function signoff run signoff/projector.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-projector
 start lane-place make --no-print-directory lane-place FLOW_THREADS=5
 start projector-synth make --no-print-directory projector-synth FLOW_THREADS=4
 
