@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/proj_pkg.sv",
     "rtl/common/clock_gate.sv",
+    "rtl/common/prefix_adder.sv",
     "rtl/common/reciprocal.sv",
     "rtl/common/window_ram.sv",
     "rtl/lane/lane.sv",

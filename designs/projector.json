@@ -5,6 +5,7 @@
     "rtl/common/clock_gate.sv",
     "rtl/common/sync_bits.sv",
     "rtl/common/reset_sync.sv",
+    "rtl/common/prefix_adder.sv",
     "rtl/common/reciprocal.sv",
     "rtl/common/window_ram.sv",
     "rtl/lane/lane.sv",

@@ -9,3 +9,4 @@ table.
    :header: Level, Run, Stage reached, WNS (ps), TNS (ns), Hold WNS (ps), Overflow, DRC, Cell area / core (um2), Record
 
    lane, place 1, placement, -218.7, -115.7, -10.5, not run, not run, "8,477 / 15,486", lane_place_1.rst
+   lane, place 2, placement, -47.2, -1.6, -9.6, not run, not run, "8,526 / 15,486", lane_place_2.rst

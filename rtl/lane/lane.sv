@@ -38,12 +38,17 @@ module lane (
   localparam int BANKS = proj_pkg::BANKS;
 
   // Number the stages from the pin registers (stage 1)
-  localparam int RECIPROCAL_STAGE = 4;
+  localparam int ROTATION_LATENCY = 3;
+  localparam int MAGNIFICATION_LATENCY = 4;
+  localparam int DETECTOR_LATENCY = 3;
+  localparam int WEIGHTS_LATENCY = 3;
+  localparam int RECIPROCAL_STAGE = 1 + ROTATION_LATENCY;
   localparam int SCALE_STAGE = RECIPROCAL_STAGE + proj_pkg::RECIPROCAL_LATENCY;
-  localparam int HEIGHT_STAGE = SCALE_STAGE + 2;
-  localparam int DETECTOR_STAGE = SCALE_STAGE + 5;
+  localparam int STEP_STAGE = SCALE_STAGE + MAGNIFICATION_LATENCY;
+  localparam int HEIGHT_STAGE = STEP_STAGE - 1;
+  localparam int DETECTOR_STAGE = STEP_STAGE + DETECTOR_LATENCY;
   localparam int FOOTPRINT_STAGE = DETECTOR_STAGE + 1;
-  localparam int MERGE_STAGE = FOOTPRINT_STAGE + 2;
+  localparam int MERGE_STAGE = FOOTPRINT_STAGE + WEIGHTS_LATENCY;
   localparam int WRITE_STAGE = MERGE_STAGE + 3;
 
   // Tie off scan, stitched in the layout
@@ -235,7 +240,7 @@ module lane (
 
   lane_delay #(
     .WIDTH(10),
-    .DEPTH(SCALE_STAGE - 1)
+    .DEPTH(STEP_STAGE - ROTATION_LATENCY - 1)
   ) u_position_delay (
     .clk(column_clk),
     .in({vox_x_q, vox_y_q}),

@@ -56,12 +56,17 @@ module lane_bank #(
     write_value <= read_value;
   end
 
-  // Compare {word, half} for forwarding
+  // Compare {word, half} for forwarding and pick the add operand a cycle early
   logic write_update;
   logic write_zero;
   logic mask_high;
   logic mask_low;
   logic forward_hit;
+  logic select_forward;
+  logic select_high;
+  logic select_low;
+
+  assign forward_hit = read_update & write_update & read_word == write_word & read_half == write_half;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -69,28 +74,42 @@ module lane_bank #(
       write_zero <= 1'b0;
       mask_high <= 1'b0;
       mask_low <= 1'b0;
-      forward_hit <= 1'b0;
+      select_forward <= 1'b0;
+      select_high <= 1'b0;
+      select_low <= 1'b0;
     end
     else begin
       write_update <= read_update;
       write_zero <= read_drain | read_clear;
       mask_high <= read_drain | read_clear | (read_update & read_half);
       mask_low <= read_drain | read_clear | (read_update & ~read_half);
-      forward_hit <= read_update & write_update & read_word == write_word & read_half == write_half;
+      select_forward <= forward_hit;
+      select_high <= read_update & ~forward_hit & read_half;
+      select_low <= read_update & ~forward_hit & ~read_half;
     end
   end
 
   // Add to the stored half or to the sum still being written
-  logic [31:0] stored;
+  // The selects are one-hot or all low, so the operand is a single AND-OR level.
   logic [31:0] base;
-  logic [32:0] total;
+  logic [31:0] total;
+  logic        carry;
   logic [31:0] sum;
   logic [31:0] forward_sum;
 
-  assign stored = write_half ? read_data[63:32] : read_data[31:0];
-  assign base = forward_hit ? forward_sum : stored;
-  assign total = 33'(base) + 33'(write_value);
-  assign sum = total[32] ? 32'hFFFF_FFFF : total[31:0];
+  assign base = ({32{select_high}} & read_data[63:32]) | ({32{select_low}} & read_data[31:0]) | ({32{select_forward}} & forward_sum);
+
+  prefix_adder #(
+    .WIDTH(32)
+  ) u_adder (
+    .first(base),
+    .second(32'(write_value)),
+    .sum(total),
+    .carry(carry)
+  );
+
+  // Saturate on the carry out, and write zero to clear or drain
+  assign sum = (total | {32{carry}}) & ~{32{write_zero}};
 
   always_ff @(posedge data_clk) begin
     forward_sum <= sum;
@@ -102,7 +121,7 @@ module lane_bank #(
       overflow <= 1'b0;
     end
     else begin
-      overflow <= write_update & total[32];
+      overflow <= write_update & carry;
     end
   end
 
@@ -114,7 +133,7 @@ module lane_bank #(
     .read_data(read_data),
     .write_enable(write_update | write_zero),
     .write_address(write_word),
-    .write_data(write_zero ? 64'd0 : {sum, sum}),
+    .write_data({sum, sum}),
     .write_mask({{32{mask_high}}, {32{mask_low}}})
   );
 

@@ -24,33 +24,48 @@ module lane_detector #(
     height <= $signed({1'b0, 17'(base_plane) + 17'(plane), 8'd0}) - 26'(source_z);
   end
 
-  // Multiply, split at step bit 10
-  logic signed [33:0] channel_high_1;
-  logic signed [33:0] channel_low_1;
-  logic signed [36:0] row_high_1;
-  logic signed [36:0] row_low_1;
+  // Multiply by five-bit slices of the steps
+  logic signed [27:0] channel_part_1 [4];
+  logic signed [30:0] row_part_1 [4];
   logic        [19:0] row_step_1;
   logic               error_1;
 
   always_ff @(posedge clk) begin
-    channel_high_1 <= across * $signed({1'b0, channel_step[19:10]});
-    channel_low_1 <= across * $signed({1'b0, channel_step[9:0]});
-    row_high_1 <= height * $signed({1'b0, row_step[19:10]});
-    row_low_1 <= height * $signed({1'b0, row_step[9:0]});
+    for (int i = 0; i < 4; i++) begin
+      channel_part_1[i] <= across * $signed({1'b0, channel_step[5*i +: 5]});
+      row_part_1[i] <= height * $signed({1'b0, row_step[5*i +: 5]});
+    end
     row_step_1 <= row_step;
     error_1 <= geometry_error;
   end
 
-  // Add the centers and scale to s.10
+  // Add the centers to the high slices and the plane offsets to the low slices
+  // Voxel k is 256 k higher than the first, so its product gains k * B << 8.
+  logic signed [43:0] channel_high_2;
+  logic signed [43:0] channel_low_2;
+  logic signed [47:0] row_high_2;
+  logic signed [47:0] row_low_2 [Z];
+  logic               error_2;
+
+  always_ff @(posedge clk) begin
+    channel_high_2 <= (44'(channel_center) <<< 14) + (44'(channel_part_1[3]) <<< 15) + (44'(channel_part_1[2]) <<< 10);
+    channel_low_2 <= (44'(channel_part_1[1]) <<< 5) + 44'(channel_part_1[0]);
+    row_high_2 <= (48'(row_center) <<< 14) + (48'(row_part_1[3]) <<< 15) + (48'(row_part_1[2]) <<< 10);
+    for (int k = 0; k < Z; k++) begin
+      row_low_2[k] <= (48'(row_part_1[1]) <<< 5) + 48'(row_part_1[0]) + $signed({18'd0, 30'(k * row_step_1) << 8});
+    end
+    error_2 <= error_1;
+  end
+
+  // Sum and scale to s.10
   logic signed [43:0] channel_total;
   logic signed [47:0] row_total [Z];
 
-  assign channel_total = (44'(channel_center) <<< 14) + (44'(channel_high_1) <<< 10) + 44'(channel_low_1);
+  assign channel_total = channel_high_2 + channel_low_2;
 
-  // Voxel k is 256 k higher than the first, so its product gains k * B << 8
   always_comb begin
     for (int k = 0; k < Z; k++) begin
-      row_total[k] = (48'(row_center) <<< 14) + (48'(row_high_1) <<< 10) + 48'(row_low_1) + $signed({18'd0, 30'(k * row_step_1) << 8});
+      row_total[k] = row_high_2 + row_low_2[k];
     end
   end
 
@@ -59,7 +74,7 @@ module lane_detector #(
     for (int k = 0; k < Z; k++) begin
       row[k] <= 34'(row_total[k] >>> 14);
     end
-    error <= error_1;
+    error <= error_2;
   end
 
 endmodule

@@ -11,34 +11,49 @@ module lane_magnification (
   output logic        geometry_error
 );
 
-  // Multiply, split at reciprocal bit 9
-  logic [32:0] channel_high_1;
-  logic [32:0] channel_low_1;
-  logic [32:0] row_high_1;
-  logic [32:0] row_low_1;
+  // Multiply by five-bit slices of the reciprocal
+  logic [28:0] channel_part_1 [4];
+  logic [28:0] row_part_1 [4];
   logic [4:0]  shift_1;
   logic        error_1;
 
   always_ff @(posedge clk) begin
-    channel_high_1 <= 33'(channel_scale) * 33'(recip[17:9]);
-    channel_low_1 <= 33'(channel_scale) * 33'(recip[8:0]);
-    row_high_1 <= 33'(row_scale) * 33'(recip[17:9]);
-    row_low_1 <= 33'(row_scale) * 33'(recip[8:0]);
+    for (int i = 0; i < 4; i++) begin
+      channel_part_1[i] <= 29'(channel_scale) * 29'(5'(recip >> (5 * i)));
+      row_part_1[i] <= 29'(row_scale) * 29'(5'(recip >> (5 * i)));
+    end
     shift_1 <= shift;
     error_1 <= depth_error;
   end
 
-  // Sum the partial products
-  logic [41:0] channel_product_2;
-  logic [41:0] row_product_2;
+  // Join the slices at reciprocal bit 10
+  logic [33:0] channel_high_2;
+  logic [33:0] channel_low_2;
+  logic [33:0] row_high_2;
+  logic [33:0] row_low_2;
   logic [4:0]  shift_2;
   logic        error_2;
 
   always_ff @(posedge clk) begin
-    channel_product_2 <= (42'(channel_high_1) << 9) + 42'(channel_low_1);
-    row_product_2 <= (42'(row_high_1) << 9) + 42'(row_low_1);
+    channel_high_2 <= (34'(channel_part_1[3]) << 5) + 34'(channel_part_1[2]);
+    channel_low_2 <= (34'(channel_part_1[1]) << 5) + 34'(channel_part_1[0]);
+    row_high_2 <= (34'(row_part_1[3]) << 5) + 34'(row_part_1[2]);
+    row_low_2 <= (34'(row_part_1[1]) << 5) + 34'(row_part_1[0]);
     shift_2 <= shift_1;
     error_2 <= error_1;
+  end
+
+  // Sum the halves
+  logic [41:0] channel_product_3;
+  logic [41:0] row_product_3;
+  logic [4:0]  shift_3;
+  logic        error_3;
+
+  always_ff @(posedge clk) begin
+    channel_product_3 <= (42'(channel_high_2) << 10) + 42'(channel_low_2);
+    row_product_3 <= (42'(row_high_2) << 10) + 42'(row_low_2);
+    shift_3 <= shift_2;
+    error_3 <= error_2;
   end
 
   // Normalize and clamp to 2^20 - 1
@@ -47,15 +62,15 @@ module lane_magnification (
   logic        channel_clip;
   logic        row_clip;
 
-  assign channel_shifted = channel_product_2 >> shift_2;
-  assign row_shifted = row_product_2 >> shift_2;
+  assign channel_shifted = channel_product_3 >> shift_3;
+  assign row_shifted = row_product_3 >> shift_3;
   assign channel_clip = |channel_shifted[41:20];
   assign row_clip = |row_shifted[41:20];
 
   always_ff @(posedge clk) begin
     channel_step <= channel_clip ? 20'hFFFFF : channel_shifted[19:0];
     row_step <= row_clip ? 20'hFFFFF : row_shifted[19:0];
-    geometry_error <= error_2 | channel_clip | row_clip;
+    geometry_error <= error_3 | channel_clip | row_clip;
   end
 
 endmodule

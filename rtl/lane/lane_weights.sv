@@ -36,30 +36,41 @@ module lane_weights #(
     keep_1 <= keep;
   end
 
+  // Join the halves of each product
+  logic [25:0]     channel_product_2 [Z];
+  logic [25:0]     row_product_2 [Z];
+  logic [25:0]     corner_product_2 [Z];
+  logic [15:0]     voxel_2 [Z];
+  logic [TAPS-1:0] keep_2;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < Z; k++) begin
+      channel_product_2[k] <= (26'(channel_high_1[k]) << 5) + 26'(channel_low_1[k]);
+      row_product_2[k] <= (26'(row_high_1[k]) << 5) + 26'(row_low_1[k]);
+      corner_product_2[k] <= (26'(corner_high_1[k]) << 5) + 26'(corner_low_1[k]);
+      voxel_2[k] <= voxel_1[k];
+    end
+    keep_2 <= keep_1;
+  end
+
   // Form the four tap products
   // Every tap lies in 0 to 2^26 - 1, so the sums are formed modulo 2^26.
-  logic [25:0] channel_product [Z];
-  logic [25:0] row_product [Z];
-  logic [25:0] corner_product [Z];
   logic [25:0] product [TAPS];
 
   always_comb begin
     for (int k = 0; k < Z; k++) begin
-      channel_product[k] = (26'(channel_high_1[k]) << 5) + 26'(channel_low_1[k]);
-      row_product[k] = (26'(row_high_1[k]) << 5) + 26'(row_low_1[k]);
-      corner_product[k] = (26'(corner_high_1[k]) << 5) + 26'(corner_low_1[k]);
-      product[4*k] = (26'(voxel_1[k]) << 10) - channel_product[k] - row_product[k] + corner_product[k];
-      product[4*k+1] = channel_product[k] - corner_product[k];
-      product[4*k+2] = row_product[k] - corner_product[k];
-      product[4*k+3] = corner_product[k];
+      product[4*k] = (26'(voxel_2[k]) << 10) - channel_product_2[k] - row_product_2[k] + corner_product_2[k];
+      product[4*k+1] = channel_product_2[k] - corner_product_2[k];
+      product[4*k+2] = row_product_2[k] - corner_product_2[k];
+      product[4*k+3] = corner_product_2[k];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < TAPS; i++) begin
-      tap[i] <= keep_1[i] ? product[i] : '0;
+      tap[i] <= keep_2[i] ? product[i] : '0;
     end
-    tap_keep <= keep_1;
+    tap_keep <= keep_2;
   end
 
 endmodule
