@@ -116,3 +116,16 @@ projector-crossings: projector-views
 	    MODE_CHECK_SETUP=$$([ $$mode = func ] && echo 1 || echo 0) \
 	    openroad -exit -no_init -threads $(FLOW_THREADS) $(flow_root)/flow/projector/check_crossings.tcl || exit 1; \
 	done
+
+# Lane views from the latest lane database, one corner a session, so that the fast view keeps the
+# fast clock-to-output delays
+LANE_VIEW_SOURCE ?= 3_place
+.PHONY: lane-views
+lane-views:
+	mkdir -p $(WORK_lane)/views
+	for corner in slow fast typical; do \
+	  $(orfs_lane) do-generate_abstract ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) CORNERS=$$corner \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' || exit 1; \
+	  cp $(results_lane)/lane_$$corner.lib $(WORK_lane)/views/lane_$$corner.lib; \
+	done
+	cp $(results_lane)/lane.lef $(WORK_lane)/views/lane.lef

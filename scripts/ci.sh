@@ -40,13 +40,18 @@ record kit $?
 # Start the function checks and the flow side by side
 start lane-function signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/signoff-lane
 start projector-function signoff run signoff/projector.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-projector
-start lane-place make --no-print-directory lane-place FLOW_THREADS=5
-start projector-synth make --no-print-directory projector-synth FLOW_THREADS=4
+start lane-place make --no-print-directory lane-place FLOW_THREADS=7
 
-for name in lane-function projector-function lane-place projector-synth; do
+for name in lane-function projector-function lane-place; do
   wait "${pids[$name]}"
   record "$name" $?
 done
+
+# Write the placed lane's views and synthesize the top against them
+make --no-print-directory lane-views FLOW_THREADS=8 > build/ci/lane-views.log 2>&1
+record lane-views $?
+make --no-print-directory projector-synth FLOW_THREADS=8 > build/ci/projector-synth.log 2>&1
+record projector-synth $?
 
 # Judge constraints, taps and the floorplan of what was built
 if [ -f build/lane/placed.odb ]; then

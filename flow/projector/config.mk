@@ -1,0 +1,70 @@
+# Projector top-level settings
+LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_DIR := $(abspath $(LEVEL_DIR)/..)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = projector
+export DESIGN_NICKNAME = projector
+export PLATFORM = asap7
+
+# Sources. The lane is a hardened block and enters as its LEF and Liberty views only.
+PROJECTOR_VERILOG ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
+export VERILOG_FILES = $(PROJECTOR_VERILOG)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(LEVEL_DIR)/func.sdc
+export LEVEL_SDC = $(LEVEL_DIR)/func.sdc
+export SCAN_EN_FREE = 1
+
+# Lane views, as the lane flow writes them
+LANE_VIEWS ?= $(PROJECT_DIR)/build/lane/views
+export LANE_LEF = $(LANE_VIEWS)/lane.lef
+
+# Slab macros and lanes
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(LANE_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(LANE_VIEWS)/lane_slow.lib
+
+# Libraries: LVT first, so that flops and clock buffers are LVT. The slab macro has one typical
+# view, which both corners read.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(LANE_VIEWS)/lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(LANE_VIEWS)/lane_fast.lib
+
+# Synthesis
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Outline, 1.89 to 1, which the lane grid, the slab array and the keep-out set. The width is a
+# multiple of 0.432 um and the height of 0.54 um, as in the lane, so that lanes and slab macros
+# sit on the same sites, rows and tracks in every orientation.
+export DIE_AREA = 0 0 451.44 238.68
+export CORE_AREA = 0.864 1.08 450.576 237.6
+export UTILIZATION_TARGET = 52
+export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/post_floorplan.tcl
+
+# Macros, taps and grid
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
+# Routing layers: signals up to M7, and M8 and M9 for the supply only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.60
+export SCAN_CHAINS = clk_noc {0 1} clk_core {2 3 4 5 6 7}
+export SCAN_ASYNC_INPUTS = core_rst_n noc_rst_n
+export SCAN_CHAIN_MAX = 1500
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+
+# Clock tree, then the SDC again with the tree's arrivals and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
