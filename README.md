@@ -16,22 +16,30 @@ south edge in mirrored pairs, pins along the north edge towards the top's bus ch
 ## Status
 
 The design is **not signed off**. The RTL of both levels, the reference model, both testbenches, the
-protocol models and the flow through placement of each level are in place. Clock tree, routing, the
-hand-off views and a full `signoff run` are not done yet, and the placed lane still misses setup.
+protocol models and the flow through placement of each level are in place. The placed lane is within 5%
+of the period at SS. The top misses by 684 ps at placement, because its own logic came out at three
+times the planned size and the floorplan leaves it only narrow channels. The whole design is about twice
+the planned 112,000 instances (`runs/sizing.rst`). Clock tree, routing, the hand-off views and a full
+`signoff run` are not done yet.
 
 ## Targets and results
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| `clk_core` at SS, setup | 1.0 GHz, slack within 5% of the period after placement | lane WNS -218.7 ps | `runs/lane_place_1.rst` |
-| Pass of 16 planes, four views (at Z = 2) | at most 9,216 cycles | 8,220 cycles | projector bench, workload run |
+| `clk_core` at SS, setup, after placement | slack within 5% of the period (-50 ps) | lane -47.2 ps; projector -683.7 ps | `runs/lane_place_2.rst`, `runs/projector_place_1.rst` |
+| Pass of 16 planes, four views (at Z = 2) | at most 9,216 cycles | 8,223 cycles | projector bench, workload run |
 | Slab read to lane input | 6 cycles | 6 cycles at every lane | `scripts/slab_latency.py` |
-| SLVT share | at most 28% a level | lane 6.5% placed, projector 20.5% synthesized | `scripts/slvt_share.py` |
+| SLVT share | at most 28% a level | lane 8.2% placed, projector 14.8% placed | flow placement reports |
 | Lane starting utilization | 52% | 52.2% | lane floorplan check |
-| Size | about 112,000 placed instances | lane 48,378 placed; about 226,000 in all (estimate) | `runs/sizing.rst` |
+| Size | about 112,000 placed instances | 232,577 placed cells (4 x 46,245 + 47,597), taps aside | `runs/sizing.rst` |
 | Withdrawn shapes | none in any netlist or database | none in the lane's netlist and placed database | `scripts/check_withdrawn.py` |
-| Mutants (lane) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff run --only mutants` |
-| Coverage (lane) | 90% lines and branches | 99.4%, 98.8% | `signoff run --only coverage` |
+| Mutants | 26 of 30, 14 of 20 | lane 29 of 30, 18 of 20; projector 30 of 30, 20 of 20 | `signoff run --only mutants` |
+| Coverage | 90% of lines and branches | lane 99.5%, 98.7%; projector passes | `signoff run --only coverage` |
+| Keep-out, pin sides, channels | as the floorplan section | placed by the top's scripts; not yet checked on the top | `flow/projector` |
+
+The figures come from the commit that adds this table's last run record, and each run record names its
+own commit. Clock tree, routing, static IR drop, DRC, LVS and a full `signoff run` have not been run at
+either level.
 
 ## Tools
 
