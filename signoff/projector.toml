@@ -33,3 +33,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched after placement"
+
+# Scan, clock and reset pins in functional mode. scan_en holds the chains still, so scan_in and
+# scan_out carry no functional data; the budgets only keep every port constrained and driven.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10

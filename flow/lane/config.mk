@@ -40,9 +40,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # Outline, fixed for the top's floorplan. The width is a multiple of 0.432 um (sites and M5
 # tracks) and the height of 0.54 um (row pairs), so that mirrored copies stay on grid.
 # The first synthesis (flat, 5,460 um2 of cells, 290 um2 of scan growth) sized it for 52% at the
-# planned aspect ratio.
-export DIE_AREA = 0 0 142.992 111.78
-export CORE_AREA = 0.864 1.08 142.128 110.7
+# planned aspect ratio, and the timing stages added after it (6,084 um2 of cells) widened it.
+export DIE_AREA = 0 0 149.04 111.78
+export CORE_AREA = 0.864 1.08 148.176 110.7
 export UTILIZATION_TARGET = 52
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl

@@ -37,11 +37,11 @@ export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
-# Outline, 1.89 to 1, which the lane grid, the slab array and the keep-out set. The width is a
+# Outline, 1.94 to 1, which the lane grid, the slab array and the keep-out set. The width is a
 # multiple of 0.432 um and the height of 0.54 um, as in the lane, so that lanes and slab macros
 # sit on the same sites, rows and tracks in every orientation.
-export DIE_AREA = 0 0 451.44 238.68
-export CORE_AREA = 0.864 1.08 450.576 237.6
+export DIE_AREA = 0 0 463.536 238.68
+export CORE_AREA = 0.864 1.08 462.672 237.6
 export UTILIZATION_TARGET = 52
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/post_floorplan.tcl

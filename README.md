@@ -30,7 +30,7 @@ the planned 112,000 instances (`runs/sizing.rst`). Clock tree, routing, the hand
 | Pass of 16 planes, four views (at Z = 2) | at most 9,216 cycles | 8,223 cycles | projector bench, workload run |
 | Slab read to lane input | 6 cycles | 6 cycles at every lane | `scripts/slab_latency.py` |
 | SLVT share | at most 28% a level | lane 8.2% placed, projector 14.8% placed | flow placement reports |
-| Lane starting utilization | 52% | 52.2% | lane floorplan check |
+| Lane starting utilization | 52% | 52.0% at 149.0 x 111.8 um | lane floorplan check |
 | Size | about 112,000 placed instances | 232,577 placed cells (4 x 46,245 + 47,597), taps aside | `runs/sizing.rst` |
 | Withdrawn shapes | none in any netlist or database | none in the lane's netlist and placed database | `scripts/check_withdrawn.py` |
 | Mutants | 26 of 30, 14 of 20 | lane 29 of 30, 18 of 20; projector 30 of 30, 20 of 20 | `signoff run --only mutants` |
