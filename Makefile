@@ -7,6 +7,13 @@ LEVELS := lane projector
 
 -include flow/flow.mk
 
+# Both levels through placement
+.PHONY: all
+all:
+	$(MAKE) lane-place
+	$(MAKE) lane-views
+	$(MAKE) projector-place
+
 # Reference cases
 .PHONY: cases
 cases:

@@ -8,9 +8,9 @@ The design is one top level (`projector`) with a 16-macro slab buffer, rebanked 
 after the 256x256 and 256x128 shapes were withdrawn, and four copies of one hardened partition (`lane`)
 with eight `fakeregfile_128x64` window banks each: 48 macros in all.
 
-![placed lane](runs/lane_placed_1.png)
+![placed lane](runs/lane_placed_2.png)
 
-The picture is the lane after its first placement (`runs/lane_placed_1.rst`): eight banks along the
+The picture is the lane after its second placement (`runs/lane_place_2.rst`): eight banks along the
 south edge in mirrored pairs, pins along the north edge towards the top's bus channel.
 
 ## Status
@@ -37,8 +37,9 @@ the planned 112,000 instances (`runs/sizing.rst`). Clock tree, routing, the hand
 | Coverage | 90% of lines and branches | lane 99.5%, 98.7%; projector passes | `signoff run --only coverage` |
 | Keep-out, pin sides, channels | as the floorplan section | placed by the top's scripts; not yet checked on the top | `flow/projector` |
 
-The figures come from the commit that adds this table's last run record, and each run record names its
-own commit. Clock tree, routing, static IR drop, DRC, LVS and a full `signoff run` have not been run at
+Each figure comes from the run named beside it, and each run record names the commit it ran on. The
+lane was widened from 143.0 to 149.0 um after its second placement, so its placed figures are from the
+narrower outline. Clock tree, routing, static IR drop, DRC, LVS and a full `signoff run` have not been run at
 either level.
 
 ## Tools
@@ -52,6 +53,7 @@ Verilator, Icarus Verilog 13, KLayout and Python 3.11. `make model` installs Deb
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: the checks that CI runs (see below) |
+| `make` | Places the lane, writes its views and places the projector |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make model` | Runs the two Murphi models, outside CI |
 | `make lane-place`, `make projector-place` | Runs a level through placement, a database kept after each stage |
@@ -62,6 +64,15 @@ Verilator, Icarus Verilog 13, KLayout and Python 3.11. `make model` installs Deb
 `--only lock,design,bench` on the projector, the lane flow through global and detailed placement,
 `signoff run --early` on the placed lane and on the synthesized projector, and the floorplan, scan and
 withdrawn-shape checks. Make `build/` a link to a folder outside the checkout before a long run.
+
+## Known weaknesses
+
+- OpenROAD-flow-scripts redoes a stage when its inputs are newer, not when their content changes. After
+  a change to a level's settings, remove that level's results from the changed stage on (or the level's
+  build folder) before running it again.
+- The lane views for the top are written from the placed lane, with ideal clocks and estimated
+  parasitics, so the top's timing against them is an estimate.
+- The projector's floorplan has not been run since the lane was widened to 149.0 um.
 
 ## Documents
 
