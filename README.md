@@ -76,6 +76,7 @@ withdrawn-shape checks. Make `build/` a link to a folder outside the checkout be
 
 ## Documents
 
-The specification (`doc/specification.rst`) and the interface (`doc/interface.rst`) define the design.
-`doc/design_review.rst` holds the review findings and their tests, `doc/cases.rst` the test cases,
-`doc/models.rst` the protocol models, and `runs/` the run records.
+The documents in `doc/` are the specification, which gives the structure, clocking, memories, floorplan
+and budgets, and the interface specification, which defines ports, packets, registers, the arithmetic
+and the resets. Beside them are the design review with each finding's test, the test cases, the
+protocol models, the verification summary and the integration notes. `runs/` holds the run records.
