@@ -33,3 +33,13 @@ This run is judged at global placement and went no further. The fix needs room f
 wider die or a region for the limiter and the decoder beside the slab array, and less logic in the top
 (the two 129-bit FIFOs, the output buffer and the limiter hold most of its 9,194 flip-flops). That work
 is open.
+
+A second run on the same die capped cell density at 30% in the bus channel and in the gap between the
+lane columns, because the placer had packed most of the top's logic into the bus channel. The caps are
+lifted after global placement, before legalization. That run reached a setup WNS of -627.7 ps and a TNS
+of -27.7 ns (289 endpoints) at SS, with 107,302 overflowing global-route edges, so the caps alone do not
+fix the top. Its worst paths are the limiter's multiply and reciprocal, spread from x 46 to 431 um, and
+the core reset synchronized into ``clk_noc`` at the south pins, 450 um from the stream ports it flushes
+(-77 ps). Every crossing path met its 1.0 ns bound, the worst arriving at 157 ps. Neither run has been
+repeated since the lane was widened to 149.0 um, and the lane views for the wider lane have not been
+written.

@@ -62,7 +62,7 @@ export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = clk_noc {0 1} clk_core {2 3 4 5 6 7}
 export SCAN_ASYNC_INPUTS = core_rst_n noc_rst_n
 export SCAN_CHAIN_MAX = 1500
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_global_place.tcl
 
 # Clock tree, then the SDC again with the tree's arrivals and repair
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,0 +1,15 @@
+# Global placement wrap-up at the top
+
+# Lift the density caps on the channels before legalization. The detailed placer takes a partial
+# blockage as a hard one and would search for a place outside the channel for every cell in it.
+set lifted 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+    incr lifted
+  }
+}
+puts "post_global_place: $lifted channel density caps lifted"
+
+# Stitch the scan chains
+source [file join [file dirname [info script]] .. scripts scan_stitch.tcl]
