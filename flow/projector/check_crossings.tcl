@@ -20,8 +20,8 @@ puts "check_crossings: read $::env(MODE_SDC)"
 # read as unclocked there and only the crossings are judged.
 set faults 0
 if {$::env(MODE_CHECK_SETUP)} {
-  set warnings [check_setup -verbose]
-  if {$warnings ne "" && $warnings != 0} {
+  if {![check_setup -verbose]} {
+    puts "check_crossings: check_setup found faults"
     incr faults
   }
 }
