@@ -210,7 +210,8 @@ Z-limits and the row-span rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 When a pass command is decoded, the limiter computes d and B for the four corner columns of the tile
-(x and y each 0 or 31) of every view, from the shadow geometry. For view i:
+(x and y each 0 or 31) of every view, from the shadow geometry. It finishes at most 3,530 core cycles
+after the cycle in which the command is taken. For view i:
 
 * If a corner has a geometry error, the limits are empty and ZLIMIT_i bit 10 is set.
 * With Bmax the largest corner B, the row-span rule is ``(Z-1) * Bmax < 2^17``. If it is broken, the

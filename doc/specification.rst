@@ -106,6 +106,28 @@ waits for a plane. The specified bound is 9,216 cycles for a pass of 16 planes a
 retirement stalls included and window drains excluded. In steady state a pass retires two planes, which
 are reloaded during the next pass in 2 x 256 cycles, so no stall is expected after the first pass.
 
+Cone-angle limiter
+------------------
+
+The limiter works through the four views one after the other, and through the four corners of each view
+one after the other, on one small datapath: a 34-bit accumulator with its adder, a 20-bit multiplier
+register that is consumed one bit a cycle, and a 32-bit operand register, which is the only register
+that reads the shadow geometry. Every product of the projection arithmetic (Interface, Projection
+arithmetic) is formed exactly in 20 cycles, so the limiter follows the formulas step by step and has no
+reciprocal pipeline of its own.
+
+For each corner the accumulator forms 64 SOD + Y COS - X SIN in two products, and d is its bits 29:6.
+The operand register shifts d left until bit 23 is set, which gives m and n. The products for p and y1
+follow, then those for A and B, each shifted right by n + 1 in the accumulator, one bit a cycle. A
+corner with a geometry error ends its view at once. The row of plane 0 comes from one more product,
+dz B, and each further plane adds 256 B to it, so the 16 planes take one cycle each. Because B is never
+negative, each corner's row grows with the plane, and the limits are the lowest plane that any corner
+puts at or above row -1 and the highest that any corner puts below row 16. This is the interface's rule.
+
+A corner takes at most 220 cycles, a view 882. A pass command that waits behind a running pass finds its
+limits ready long before that pass ends, so the limiter adds time only to a pass whose command arrives
+while the lanes are already idle.
+
 Timing plan
 -----------
 

@@ -23,108 +23,113 @@ module cone_limiter
 );
 
   localparam int Z = VOXELS_PER_CYCLE;
-  localparam int L = RECIPROCAL_LATENCY;
+  localparam int HIGH = 34;
+  localparam int LOW = 20;
+  localparam int OPERAND = 32;
+  localparam int SEEDS = 64;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     IDLE,
-    FIELDS,
-    DEPTH,
-    DEPTH_WAIT,
-    SCALE,
-    SCALE_WAIT,
-    CHECK,
+    VIEW_START,
+    DEPTH_LOAD,
+    DEPTH_BASE,
+    DEPTH_COS,
+    DEPTH_MOVE,
+    DEPTH_SIN,
+    DEPTH_CHECK,
+    NORMALIZE,
+    ESTIMATE_LOAD,
+    ESTIMATE,
+    REFINE_LOAD,
+    REFINE_BASE,
+    REFINE,
+    CHANNEL_LOAD,
+    CHANNEL,
+    CHANNEL_SHIFT,
+    ROW_LOAD,
+    ROW,
+    ROW_SHIFT,
+    OFFSET_LOAD,
+    OFFSET_BASE,
+    OFFSET_SUB,
+    PLANE_LOAD,
+    PLANE,
+    PLANE_FETCH,
+    PLANE_BASE,
     SCAN,
-    SCAN_WAIT,
     STORE
   } state_t;
 
-  typedef enum logic [2:0] {
-    OP_YCOS,
-    OP_XSIN,
-    OP_KU,
-    OP_KV,
-    OP_DZB
-  } operation_t;
+  // Seed of interval i, 2^40 / (2^23 + (2i + 1) * 2^16), as in the lane's reciprocal
+  function automatic logic [16:0] seed_entry(input int index);
+    longint unsigned denominator;
+    denominator = (64'd1 << 23) + (64'(2 * index + 1) << 16);
+    return 17'((64'd1 << 40) / denominator);
+  endfunction
 
-  typedef struct packed {
-    operation_t operation;
-    logic [1:0] corner;
-    logic [3:0] plane;
-  } tag_t;
+  function automatic logic [17*SEEDS-1:0] seed_table_init();
+    logic [17*SEEDS-1:0] table_bits;
+    for (int i = 0; i < SEEDS; i++) begin
+      table_bits[17*i +: 17] = seed_entry(i);
+    end
+    return table_bits;
+  endfunction
 
-  state_t             state;
-  logic [1:0]         view;
-  logic [5:0]         step;
-  logic               limiter_clock;
+  localparam logic [17*SEEDS-1:0] SEED_TABLE = seed_table_init();
 
-  logic signed [15:0] cosine;
-  logic signed [15:0] sine;
-  logic [23:0]        sod;
-  logic [23:0]        ku;
-  logic [23:0]        kv;
-  logic signed [23:0] vc;
-  logic signed [23:0] zs;
+  state_t                    state;
+  logic [1:0]                view;
+  logic [1:0]                corner;
+  logic [4:0]                step;
+  logic [3:0]                shifts;
+  logic                      limiter_clock;
 
-  logic               issue_valid;
-  tag_t               issue_tag;
-  logic signed [25:0] issue_a;
-  logic signed [20:0] issue_b;
-  logic signed [16:0] corner_x;
-  logic signed [16:0] corner_y;
+  logic signed [HIGH-1:0]    high;
+  logic [LOW-1:0]            low;
+  logic [LOW-1:0]            multiplier;
+  logic signed [OPERAND-1:0] operand;
+  logic [5:0]                seed_index;
+  logic [16:0]               seed;
 
-  logic               m0_valid;
-  tag_t               m0_tag;
-  logic signed [25:0] m0_a;
-  logic signed [20:0] m0_b;
-  logic               m1_valid;
-  tag_t               m1_tag;
-  logic signed [20:0] piece_low [3];
-  logic signed [20:0] piece_high [3];
-  logic               m2_valid;
-  tag_t               m2_tag;
-  logic signed [33:0] partial_low;
-  logic signed [33:0] partial_middle;
-  logic signed [32:0] partial_high;
-  logic [4:0]         p_shift;
-  logic               p_valid;
-  tag_t               p_tag;
-  logic signed [46:0] product;
-  logic               q_valid;
-  tag_t               q_tag;
-  logic signed [33:0] q_value;
-  logic signed [32:0] hold;
-  logic [41:0]        shifted;
-  logic               clip;
+  logic                      multiply;
+  logic                      shift_only;
+  logic                      add_only;
+  logic                      signed_multiplier;
+  logic                      negate_mode;
+  logic                      last_step;
+  logic                      negate;
+  logic                      gate;
+  logic signed [HIGH-1:0]    addend;
+  logic                      carry_in;
+  logic signed [HIGH-1:0]    sum;
+  logic [6:0]                remainder_sum;
 
-  logic               depth_valid;
-  logic [1:0]         depth_corner;
-  logic               depth_overflow;
-  logic signed [25:0] depth;
-  logic signed [28:0] distance;
-  logic [17:0]        recip;
-  logic [4:0]         recip_shift;
-  logic               depth_error;
-  logic [L-1:0]       recip_valid;
-  logic [1:0]         recip_corner [L];
-  logic [L-1:0]       recip_overflow;
+  logic signed [15:0]        tile_origin;
+  logic                      tile_offset;
+  logic signed [16:0]        coordinate;
+  logic [23:0]               depth;
+  logic                      depth_error;
+  logic [17:0]               inverse;
+  logic [19:0]               rows_per_plane;
+  logic                      span_now;
+  logic                      row_above;
+  logic                      row_below;
 
-  logic [17:0]        inverse [4];
-  logic [4:0]         shift_amount [4];
-  logic [19:0]        rows_per_plane [4];
-  logic [3:0]         corner_error;
-  logic               view_error;
-  logic               view_span;
-  logic               span_now;
-  logic signed [25:0] dz;
-  logic signed [33:0] v_max;
-  logic signed [33:0] v_min;
-  logic               s_valid;
-  logic [3:0]         s_plane;
-  logic               found;
-  logic [3:0]         low;
-  logic [3:0]         high;
-  logic               busy;
-  logic               empty;
+  logic signed [15:0]        cosine;
+  logic signed [15:0]        sine;
+  logic [23:0]               sod;
+  logic [23:0]               ku;
+  logic [23:0]               kv;
+  logic signed [23:0]        vc;
+  logic signed [23:0]        zs;
+
+  logic                      view_error;
+  logic                      view_span;
+  logic                      low_seen;
+  logic                      high_seen;
+  logic [3:0]                lowest;
+  logic [3:0]                highest;
+  logic                      empty;
 
   // Run the datapath clock only while the limiter works
   clock_gate u_gate (
@@ -134,129 +139,81 @@ module cone_limiter
     .gated_clk(limiter_clock)
   );
 
-  // Register the geometry of the current view, which takes the FIELDS cycle
-  always_ff @(posedge limiter_clock) begin
-    if (state == FIELDS) begin
-      cosine <= view_cos[16*view +: 16];
-      sine <= view_sin[16*view +: 16];
-      sod <= view_sod[24*view +: 24];
-      ku <= view_ku[24*view +: 24];
-      kv <= view_kv[24*view +: 24];
-      vc <= view_vc[24*view +: 24];
-      zs <= view_zs[24*view +: 24];
-    end
-  end
-
-  // Choose the operands of the shared multiplier
-  assign corner_x = 17'(tile_x0) + (step[1] ? 17'sd31 : 17'sd0);
-  assign corner_y = 17'(tile_y0) + (step[2] ? 17'sd31 : 17'sd0);
-
-  always_comb begin
-    issue_valid = 1'b0;
-    issue_tag = '{OP_YCOS, 2'd0, 4'd0};
-    issue_a = '0;
-    issue_b = '0;
-    case (state)
-      DEPTH: begin
-        issue_valid = 1'b1;
-        issue_tag.corner = step[2:1];
-        if (step[0]) begin
-          issue_tag.operation = OP_XSIN;
-          issue_a = 26'(corner_x);
-          issue_b = 21'(sine);
-        end else begin
-          issue_tag.operation = OP_YCOS;
-          issue_a = 26'(corner_y);
-          issue_b = 21'(cosine);
-        end
-      end
-      SCALE: begin
-        issue_valid = 1'b1;
-        issue_tag.corner = step[2:1];
-        issue_b = $signed({3'd0, inverse[step[2:1]]});
-        if (step[0]) begin
-          issue_tag.operation = OP_KV;
-          issue_a = $signed({2'd0, kv});
-        end else begin
-          issue_tag.operation = OP_KU;
-          issue_a = $signed({2'd0, ku});
-        end
-      end
-      SCAN: begin
-        issue_valid = 1'b1;
-        issue_tag.operation = OP_DZB;
-        issue_tag.corner = step[1:0];
-        issue_tag.plane = step[5:2];
-        issue_a = dz;
-        issue_b = $signed({1'd0, rows_per_plane[step[1:0]]});
-      end
-      default: begin
-        issue_valid = 1'b0;
-      end
-    endcase
-  end
-
-  // Step through the views
+  // Step through views, corners and operations
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       view <= '0;
+      corner <= '0;
       step <= '0;
       done <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           if (start) begin
-            state <= FIELDS;
+            state <= VIEW_START;
             view <= '0;
-            step <= '0;
             done <= 1'b0;
           end
         end
-        FIELDS: begin
-          state <= DEPTH;
+        VIEW_START: begin
+          state <= DEPTH_LOAD;
+          corner <= '0;
         end
-        DEPTH: begin
-          step <= step + 6'd1;
-          if (step == 6'd7) begin
-            state <= DEPTH_WAIT;
+        DEPTH_LOAD: state <= DEPTH_BASE;
+        DEPTH_BASE: state <= DEPTH_COS;
+        DEPTH_MOVE: state <= DEPTH_SIN;
+        DEPTH_CHECK: state <= depth_error ? STORE : NORMALIZE;
+        NORMALIZE: begin
+          if (operand[23]) begin
+            state <= ESTIMATE_LOAD;
+          end
+        end
+        ESTIMATE_LOAD: state <= ESTIMATE;
+        REFINE_LOAD: state <= REFINE_BASE;
+        REFINE_BASE: state <= REFINE;
+        CHANNEL_LOAD: state <= CHANNEL;
+        ROW_LOAD: state <= high != '0 ? STORE : ROW;
+        OFFSET_LOAD: state <= high != '0 ? STORE : OFFSET_BASE;
+        OFFSET_BASE: state <= OFFSET_SUB;
+        OFFSET_SUB: state <= PLANE_LOAD;
+        PLANE_LOAD: state <= PLANE;
+        PLANE_FETCH: state <= PLANE_BASE;
+        PLANE_BASE: state <= SCAN;
+        DEPTH_COS, DEPTH_SIN, ESTIMATE, REFINE, CHANNEL, ROW, PLANE: begin
+          step <= step + 5'd1;
+          if (last_step) begin
             step <= '0;
+            case (state)
+              DEPTH_COS: state <= DEPTH_MOVE;
+              DEPTH_SIN: state <= DEPTH_CHECK;
+              ESTIMATE: state <= REFINE_LOAD;
+              REFINE: state <= CHANNEL_LOAD;
+              CHANNEL: begin
+                state <= CHANNEL_SHIFT;
+                step <= 5'(shifts);
+              end
+              ROW: begin
+                state <= ROW_SHIFT;
+                step <= 5'(shifts);
+              end
+              default: state <= PLANE_FETCH;
+            endcase
           end
         end
-        DEPTH_WAIT: begin
-          if (!busy) begin
-            state <= SCALE;
-          end
-        end
-        SCALE: begin
-          step <= step + 6'd1;
-          if (step == 6'd7) begin
-            state <= SCALE_WAIT;
+        CHANNEL_SHIFT, ROW_SHIFT: begin
+          step <= step + 5'd1;
+          if (step == 5'd23) begin
             step <= '0;
-          end
-        end
-        SCALE_WAIT: begin
-          if (!busy) begin
-            state <= CHECK;
-          end
-        end
-        CHECK: begin
-          if (|corner_error || span_now) begin
-            state <= STORE;
-          end else begin
-            state <= SCAN;
+            state <= state == CHANNEL_SHIFT ? ROW_LOAD : OFFSET_LOAD;
           end
         end
         SCAN: begin
-          step <= step + 6'd1;
-          if (step == 6'd63) begin
-            state <= SCAN_WAIT;
+          step <= step + 5'd1;
+          if (step == 5'(PLANES - 1)) begin
             step <= '0;
-          end
-        end
-        SCAN_WAIT: begin
-          if (!busy) begin
-            state <= STORE;
+            corner <= corner + 2'd1;
+            state <= corner == 2'd3 ? STORE : DEPTH_LOAD;
           end
         end
         STORE: begin
@@ -265,194 +222,193 @@ module cone_limiter
             state <= IDLE;
             done <= 1'b1;
           end else begin
-            state <= FIELDS;
+            state <= VIEW_START;
           end
         end
-        default: begin
-          state <= IDLE;
-        end
+        default: state <= IDLE;
       endcase
     end
   end
 
-  // Move valid bits on the free-running clock
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      m0_valid <= 1'b0;
-      m1_valid <= 1'b0;
-      m2_valid <= 1'b0;
-      p_valid <= 1'b0;
-      q_valid <= 1'b0;
-      depth_valid <= 1'b0;
-      recip_valid <= '0;
-      s_valid <= 1'b0;
-    end else begin
-      m0_valid <= issue_valid;
-      m1_valid <= m0_valid;
-      m2_valid <= m1_valid;
-      p_valid <= m2_valid;
-      q_valid <= p_valid;
-      depth_valid <= q_valid && q_tag.operation == OP_XSIN;
-      recip_valid <= {recip_valid[L-2:0], depth_valid};
-      s_valid <= q_valid && q_tag.operation == OP_DZB && q_tag.corner == 2'd3;
-    end
-  end
+  // Decode the operation of the shared adder
+  assign multiply = state == DEPTH_COS || state == DEPTH_SIN || state == ESTIMATE || state == REFINE
+                 || state == CHANNEL || state == ROW || state == PLANE;
+  assign shift_only = state == CHANNEL_SHIFT || state == ROW_SHIFT;
+  assign add_only = state == DEPTH_BASE || state == REFINE_BASE || state == OFFSET_BASE
+                 || state == OFFSET_SUB || state == PLANE_BASE || state == SCAN;
+  assign signed_multiplier = state == DEPTH_COS || state == DEPTH_SIN;
+  assign negate_mode = state == DEPTH_SIN || state == OFFSET_SUB;
+  assign last_step = step == 5'(LOW - 1);
 
-  assign busy = m0_valid || m1_valid || m2_valid || p_valid || q_valid || depth_valid || |recip_valid || s_valid;
+  // The multiplier's top bit weighs -2^19 when it is signed, so its step subtracts
+  assign negate = negate_mode ^ (signed_multiplier && last_step);
+  assign gate = add_only || (multiply && multiplier[0]);
+  assign addend = gate ? HIGH'(operand) ^ {HIGH{negate}} : '0;
 
-  // Multiply in three stages, from 13 x 7 bit pieces through three rows to their sum
+  // Carry the scan's fraction of a row into the row
+  assign remainder_sum = {1'b0, low[LOW-1 -: 6]} + {1'b0, multiplier[5:0]};
+  assign carry_in = (gate && negate) || (state == SCAN && remainder_sum[6]);
+  assign sum = high + addend + HIGH'(carry_in);
+
+  // Form the corner's tile coordinate, Y for the cosine product and X for the sine product
+  assign tile_origin = state == DEPTH_LOAD ? tile_y0 : tile_x0;
+  assign tile_offset = state == DEPTH_LOAD ? corner[1] : corner[0];
+  assign coordinate = 17'(tile_origin) + (tile_offset ? 17'sd31 : 17'sd0);
+
+  // Extract d = SOD + ((Y*COS - X*SIN) >> 6) from the accumulator, which holds 64*SOD + Y*COS - X*SIN
+  assign depth = {high[9:0], low[19:6]};
+  assign depth_error = high[HIGH-1] || high[12:10] != '0 || {high[9:0], low[19:14]} == '0;
+
+  // The refined reciprocal y1 sits at bit 17 of y0 * (2^18 - p)
+  assign inverse = {high[14:0], low[19:17]};
+  assign rows_per_plane = low;
+  assign span_now = 22'(rows_per_plane) * 22'(Z - 1) >= 22'(1 << 17);
+
+  assign seed = SEED_TABLE[17*seed_index +: 17];
+
+  // A multiply is 20 steps of add and shift right through {high, low}. It turns a start value H held in
+  // high into H + operand * multiplier, exactly, and every value stays within 2^33 in magnitude.
   always_ff @(posedge limiter_clock) begin
-    m0_tag <= issue_tag;
-    m0_a <= issue_a;
-    m0_b <= issue_b;
-  end
-
-  always_ff @(posedge limiter_clock) begin
-    m1_tag <= m0_tag;
-    for (int i = 0; i < 3; i++) begin
-      logic signed [7:0] slice;
-      slice = i == 2 ? 8'($signed(m0_b[20:14])) : $signed({1'b0, m0_b[7*i +: 7]});
-      piece_low[i] <= $signed({1'b0, m0_a[12:0]}) * slice;
-      piece_high[i] <= $signed(m0_a[25:13]) * slice;
-    end
-  end
-
-  always_ff @(posedge limiter_clock) begin
-    m2_tag <= m1_tag;
-    partial_low <= 34'(piece_low[0]) + $signed({piece_high[0], 13'd0});
-    partial_middle <= 34'(piece_low[1]) + $signed({piece_high[1], 13'd0});
-    partial_high <= 33'(piece_low[2]) + $signed({piece_high[2][19:0], 13'd0});
-  end
-
-  always_ff @(posedge limiter_clock) begin
-    p_tag <= m2_tag;
-    p_shift <= shift_amount[m2_tag.corner];
-    product <= 47'(partial_low) + 47'($signed({partial_middle, 7'd0})) + $signed({partial_high, 14'd0});
-  end
-
-  // Scale the KU and KV products by the reciprocal's shift
-  assign shifted = product[41:0] >> p_shift;
-  assign clip = |shifted[41:20];
-
-  always_ff @(posedge limiter_clock) begin
-    q_tag <= p_tag;
-    case (p_tag.operation)
-      OP_YCOS: begin
-        if (p_valid) begin
-          hold <= product[32:0];
-        end
+    case (state)
+      DEPTH_LOAD, ESTIMATE_LOAD, REFINE_LOAD, CHANNEL_LOAD, ROW_LOAD, OFFSET_LOAD, PLANE_LOAD: begin
+        high <= '0;
+        low <= '0;
       end
-      OP_XSIN: begin
-        q_value <= 34'(hold) - 34'($signed(product[32:0]));
+      DEPTH_MOVE: begin
+        high <= {high[HIGH-LOW-1:0], low};
+        low <= '0;
       end
-      OP_KU, OP_KV: begin
-        q_value <= {13'd0, clip, clip ? 20'hFFFFF : shifted[19:0]};
+      SCAN: begin
+        high <= sum;
+        low[LOW-1 -: 6] <= remainder_sum[5:0];
       end
       default: begin
-        q_value <= 34'($signed(product[46:14])) + 34'(vc);
+        if (multiply || shift_only) begin
+          high <= sum >>> 1;
+          low <= {sum[0], low[LOW-1:1]};
+        end else if (add_only) begin
+          high <= sum;
+        end
       end
     endcase
   end
 
-  // Form the depth d = SOD + s for the reciprocal
-  assign distance = 29'($signed(q_value[33:6])) + 29'(sod);
-
+  // Load the multiplier, which rotates back to its value after a full multiply
   always_ff @(posedge limiter_clock) begin
-    depth <= distance[25:0];
-    depth_overflow <= distance[28:25] != {4{distance[25]}};
-    depth_corner <= q_tag.corner;
+    case (state)
+      DEPTH_LOAD, DEPTH_MOVE: multiplier <= LOW'(coordinate);
+      ESTIMATE_LOAD: multiplier <= LOW'(seed);
+      // Multiply by ~p from a start of y0, since y0 + y0 * ~p = y0 * (2^18 - p) for p < 2^18
+      REFINE_LOAD: multiplier <= {2'b00, ~high[20:3]};
+      CHANNEL_LOAD: multiplier <= LOW'(inverse);
+      OFFSET_LOAD: multiplier <= rows_per_plane;
+      default: begin
+        if (multiply) begin
+          multiplier <= {multiplier[0], multiplier[LOW-1:1]};
+        end
+      end
+    endcase
   end
 
-  reciprocal u_reciprocal (
-    .clk(limiter_clock),
-    .depth(depth),
-    .recip(recip),
-    .shift(recip_shift),
-    .depth_error(depth_error)
-  );
-
-  always_ff @(posedge limiter_clock) begin
-    recip_corner[0] <= depth_corner;
-    recip_overflow[0] <= depth_overflow;
-    for (int j = 1; j < L; j++) begin
-      recip_corner[j] <= recip_corner[j-1];
-      recip_overflow[j] <= recip_overflow[j-1];
-    end
-  end
-
-  // Keep the per-corner results of the view
-  always_ff @(posedge limiter_clock) begin
-    if (state == DEPTH && step == 6'd0) begin
-      corner_error <= '0;
-    end else if (recip_valid[L-1]) begin
-      inverse[recip_corner[L-1]] <= recip;
-      shift_amount[recip_corner[L-1]] <= recip_shift;
-      corner_error[recip_corner[L-1]] <= corner_error[recip_corner[L-1]] | depth_error | recip_overflow[L-1];
-    end else if (q_valid && (q_tag.operation == OP_KU || q_tag.operation == OP_KV)) begin
-      corner_error[q_tag.corner] <= corner_error[q_tag.corner] | q_value[20];
-    end
-    if (q_valid && q_tag.operation == OP_KV) begin
-      rows_per_plane[q_tag.corner] <= q_value[19:0];
-    end
-  end
-
-  // Check the row-span rule against the largest B of the view
+  // Select the fields of the current view
   always_comb begin
-    span_now = 1'b0;
-    for (int c = 0; c < 4; c++) begin
-      if (22'(rows_per_plane[c]) * 22'(Z - 1) >= 22'(1 << 17)) begin
-        span_now = 1'b1;
+    cosine = '0;
+    sine = '0;
+    sod = '0;
+    ku = '0;
+    kv = '0;
+    vc = '0;
+    zs = '0;
+    for (int i = 0; i < LANES; i++) begin
+      if (view == 2'(i)) begin
+        cosine = view_cos[16*i +: 16];
+        sine = view_sin[16*i +: 16];
+        sod = view_sod[24*i +: 24];
+        ku = view_ku[24*i +: 24];
+        kv = view_kv[24*i +: 24];
+        vc = view_vc[24*i +: 24];
+        zs = view_zs[24*i +: 24];
       end
     end
   end
 
+  // Load the multiplicand or addend, and normalize the depth in place
   always_ff @(posedge limiter_clock) begin
-    if (state == CHECK) begin
-      view_error <= |corner_error;
-      view_span <= span_now;
-      dz <= $signed({2'd0, base_plane, 8'd0}) - 26'(zs);
-    end else if (state == SCAN && step[1:0] == 2'd3) begin
-      dz <= dz + 26'sd256;
+    case (state)
+      DEPTH_LOAD: operand <= OPERAND'({sod, 6'd0});
+      DEPTH_BASE: operand <= OPERAND'(cosine);
+      DEPTH_MOVE: operand <= OPERAND'(sine);
+      DEPTH_CHECK: operand <= OPERAND'(depth);
+      NORMALIZE: begin
+        if (!operand[23]) begin
+          operand <= operand << 1;
+        end
+      end
+      REFINE_LOAD: operand <= OPERAND'(seed);
+      CHANNEL_LOAD: operand <= OPERAND'(ku);
+      ROW_LOAD: operand <= OPERAND'(kv);
+      OFFSET_LOAD: operand <= OPERAND'({base_plane, 8'd0});
+      OFFSET_BASE: operand <= OPERAND'(zs);
+      PLANE_LOAD: operand <= {high[OPERAND-7:0], 6'd0};
+      PLANE_FETCH: operand <= OPERAND'(vc);
+      PLANE_BASE: operand <= OPERAND'(multiplier[19:6]);
+      default: begin
+      end
+    endcase
+  end
+
+  // Count the normalizing shifts, 23 - n, and keep the seed index of the normalized depth
+  always_ff @(posedge limiter_clock) begin
+    if (state == DEPTH_CHECK) begin
+      shifts <= '0;
+    end else if (state == NORMALIZE) begin
+      seed_index <= operand[22:17];
+      if (!operand[23]) begin
+        shifts <= shifts + 4'd1;
+      end
     end
   end
 
-  // Find the extreme row of the four corners for each plane
-  always_ff @(posedge limiter_clock) begin
-    if (q_valid && q_tag.operation == OP_DZB) begin
-      if (q_tag.corner == 2'd0 || q_value > v_max) begin
-        v_max <= q_value;
-      end
-      if (q_tag.corner == 2'd0 || q_value < v_min) begin
-        v_min <= q_value;
-      end
-      s_plane <= q_tag.plane;
-    end
-  end
+  // Collect the view's flags and the planes that reach the window
+  assign row_above = high >= -HIGH'(1024);
+  assign row_below = high < HIGH'(16384);
 
-  // Record the first and last plane that reaches the window
+  // Each corner's row grows with the plane, so the planes inside the limits run from the lowest
+  // plane that any corner puts at row -1 or below to the highest that any corner puts above row 16.
   always_ff @(posedge limiter_clock) begin
-    if (state == CHECK) begin
-      found <= 1'b0;
-      low <= '0;
-      high <= '0;
-    end else if (s_valid && v_max >= -34'sd1024 && v_min < 34'sd16384) begin
-      found <= 1'b1;
-      high <= s_plane;
-      if (!found) begin
-        low <= s_plane;
-      end
+    if (state == VIEW_START) begin
+      view_error <= 1'b0;
+      view_span <= 1'b0;
+      low_seen <= 1'b0;
+      high_seen <= 1'b0;
+      lowest <= '0;
+      highest <= '0;
+    end
+    if ((state == DEPTH_CHECK && depth_error) || ((state == ROW_LOAD || state == OFFSET_LOAD) && high != '0)) begin
+      view_error <= 1'b1;
+    end
+    if (state == OFFSET_LOAD && span_now) begin
+      view_span <= 1'b1;
+    end
+    if (state == SCAN && row_above && (!low_seen || step[3:0] < lowest)) begin
+      low_seen <= 1'b1;
+      lowest <= step[3:0];
+    end
+    if (state == SCAN && row_below && (!high_seen || step[3:0] > highest)) begin
+      high_seen <= 1'b1;
+      highest <= step[3:0];
     end
   end
 
   // Write the limits of the view
-  assign empty = view_error || view_span || !found;
+  assign empty = view_error || view_span || !low_seen || !high_seen || lowest > highest;
 
   // Select the view's field by a constant index, since a variable part-select on the left simulates
   // wrongly once Yosys has written it back as Verilog.
   always_ff @(posedge limiter_clock) begin
     for (int i = 0; i < LANES; i++) begin
       if (state == STORE && view == 2'(i)) begin
-        zlimit[11*i +: 11] <= {view_error, view_span && !view_error, empty, empty ? 4'd0 : high, empty ? 4'd15 : low};
+        zlimit[11*i +: 11] <= {view_error, view_span && !view_error, empty, empty ? 4'd0 : highest, empty ? 4'd15 : lowest};
       end
     end
   end

@@ -54,8 +54,8 @@ module register_file (
   logic        read_step2;
   logic        read_geometry;
   logic        read_local;
+  logic [31:0] read_word;
   logic [31:0] geometry_word;
-  logic [31:0] local_word;
   logic [31:0] local_next;
 
   // Decode CONTROL
@@ -144,6 +144,16 @@ module register_file (
     endcase
   end
 
+  // Select the geometry word by a decoded index, which maps to a smaller mux than a shifted part-select
+  always_comb begin
+    geometry_word = '0;
+    for (int w = 0; w < 32; w++) begin
+      if (reply_address[6:2] == 5'(w)) begin
+        geometry_word = geometry_shadow[32*w +: 32];
+      end
+    end
+  end
+
   // Read in three steps. The first waits a cycle so that a geometry write decoded just
   // before the read has reached the shadow set.
   always_ff @(posedge clk) begin
@@ -174,24 +184,24 @@ module register_file (
     end
   end
 
+  assign read_geometry = reply_address[15:7] == 9'b0000_0001_0 && reply_address[1:0] == 2'b00;
+  assign read_local = reply_address[15:6] == 10'd0 && reply_address[1:0] == 2'b00;
+
   always_ff @(posedge clk) begin
     if (read_step1) begin
-      geometry_word <= geometry_shadow[32*reply_address[6:2] +: 32];
-      local_word <= local_next;
-      read_geometry <= reply_address[15:7] == 9'b0000_0001_0 && reply_address[1:0] == 2'b00;
-      read_local <= reply_address[15:6] == 10'd0 && reply_address[1:0] == 2'b00;
+      if (read_geometry) begin
+        read_word <= geometry_word;
+      end else if (read_local) begin
+        read_word <= local_next;
+      end else begin
+        read_word <= 32'd0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_step2) begin
-      if (read_geometry) begin
-        reply_data <= geometry_word;
-      end else if (read_local) begin
-        reply_data <= local_word;
-      end else begin
-        reply_data <= 32'd0;
-      end
+      reply_data <= read_word;
     end
   end
 

@@ -45,6 +45,7 @@ module slot_table
   logic              done_e0;
   logic              abort_e0;
   logic [PLANES-1:0] retire_mask;
+  logic [11:0]       base_next;
 
   // Compare the requested plane with every slot's number
   always_ff @(posedge clk) begin
@@ -166,13 +167,17 @@ module slot_table
     assign plane[s] = number;
   end
 
-  // Locate the planes of the pass
+  // Locate the planes of the pass. A plane is in the pass when its offset from the base, modulo
+  // 2^16, is below 16, so its upper bits equal those of the base, or those of the base plus 16
+  // when its low bits wrap below the base's.
+  assign base_next = lookup_base[15:4] + 12'd1;
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < PLANES; s++) begin
-      logic [15:0] offset;
-      offset = plane[s] - lookup_base;
+      logic [4:0] offset;
+      offset = {1'b0, plane[s][3:0]} - {1'b0, lookup_base[3:0]};
       slot_offset[4*s +: 4] <= offset[3:0];
-      slot_in_pass[s] <= !free[s] && offset[15:4] == '0;
+      slot_in_pass[s] <= !free[s] && plane[s][15:4] == (offset[4] ? base_next : lookup_base[15:4]);
     end
   end
 
