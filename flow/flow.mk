@@ -5,6 +5,7 @@ KIT_DIR := $(flow_root)/build/kit/asap7
 kit_stamp := $(flow_root)/build/kit/.asap7.done
 FLOW_THREADS ?= 8
 FLOW_LEVELS ?= lane projector
+VIEW_SOURCE ?= 6_final
 
 # DFFHQx4 has no scan twin, and the RTL instantiates its own clock gates, so the list differs
 # from the kit's. It must be given on make's command line, where the platform cannot overwrite it.
@@ -34,7 +35,7 @@ orfs_$(1) = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final
-.PHONY: $(1)-timing $(1)-image $(1)-check $(1)-withdrawn $(1)-early $(1)-clean
+.PHONY: $(1)-timing $(1)-image $(1)-check $(1)-withdrawn $(1)-early $(1)-handoff $(1)-clean
 
 $(1)-synth: $(kit_stamp)
 	$$(orfs_$(1)) synth
@@ -85,6 +86,23 @@ $(1)-withdrawn:
 $(1)-early:
 	cd $(flow_root) && signoff run signoff/$(1).toml -j $(FLOW_THREADS) --early $$(WORK_$(1))/placed.odb --out $$(WORK_$(1))/signoff-early
 
+# Hand-off views: Liberty one corner a session (with several loaded, the fast view gets the slow
+# clock-to-output), the abstract, and the netlist, parasitics, constraints and layout when routed
+$(1)-handoff:
+	rm -rf $$(WORK_$(1))/views
+	mkdir -p $$(WORK_$(1))/views
+	for corner in slow fast typical; do \
+	  $$(orfs_$(1)) run RUN_SCRIPT=$(flow_root)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$$$corner \
+	    VIEW_SOURCE=$(VIEW_SOURCE) VIEW_DIR=$$(WORK_$(1))/views CORNERS=$$$$corner; \
+	  test -s $$(WORK_$(1))/views/$(1)_$$$$corner.lib || { echo "$(1)-handoff: no $$$$corner view"; exit 1; }; \
+	done
+	test -s $$(WORK_$(1))/views/$(1).lef
+	if [ $(VIEW_SOURCE) = 6_final ]; then \
+	  for kind in v spef sdc gds; do \
+	    cp $$(results_$(1))/6_final.$$$$kind $$(WORK_$(1))/views/$(1).$$$$kind || exit 1; \
+	  done; \
+	fi
+
 $(1)-clean:
 	rm -rf $$(WORK_$(1))
 endef
@@ -117,15 +135,6 @@ projector-crossings: projector-views
 	    openroad -exit -no_init -threads $(FLOW_THREADS) $(flow_root)/flow/projector/check_crossings.tcl || exit 1; \
 	done
 
-# Lane views from the latest lane database, one corner a session, so that the fast view keeps the
-# fast clock-to-output delays
-LANE_VIEW_SOURCE ?= 3_place
+# Lane views for the top, from the lane's final database unless another stage is named
 .PHONY: lane-views
-lane-views:
-	mkdir -p $(WORK_lane)/views
-	for corner in slow fast typical; do \
-	  $(orfs_lane) do-generate_abstract ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) CORNERS=$$corner \
-	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' || exit 1; \
-	  cp $(results_lane)/lane_$$corner.lib $(WORK_lane)/views/lane_$$corner.lib; \
-	done
-	cp $(results_lane)/lane.lef $(WORK_lane)/views/lane.lef
+lane-views: lane-handoff

@@ -28,6 +28,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Synthesis
 export ADDER_MAP_FILE :=
@@ -67,6 +68,10 @@ export SCAN_CHAIN_MAX = 1500
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 
 # Clock tree, then the SDC again with the tree's arrivals and repair
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
+export CTS_DETACH_MASTERS = fakeregfile_128x64
+export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 

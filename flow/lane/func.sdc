@@ -13,8 +13,11 @@ if {![info exists ::env(SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# Port drive and load
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# Port drive and load. Timing views are written without the driving cell, which
+# write_timing_model would otherwise count into every arc of the view.
+if {![info exists ::env(VIEW_NO_DRIVER)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # On-chip variation of 5% on every cell and net
