@@ -2,9 +2,13 @@
 include = "signoff/projector.limits.toml"
 design = "designs/projector.json"
 
+# Database stage that the layout checks read: 6_final for sign-off, an earlier one for a quick look
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/projector/synth.v"
-odb = "build/projector/results/asap7/projector/base/6_final.odb"
+odb = "build/projector/results/asap7/projector/base/$stage.odb"
 gds = "build/projector/results/asap7/projector/base/6_final.gds"
 
 [[mode]]
@@ -43,3 +47,25 @@ input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
+
+# Clock-domain crossings, the same in both modes. The FIFO pointers cross Gray coded into
+# two-stage synchronizers. Synthesis keeps one register for the top bit of a binary write count and
+# of its Gray count, which are equal, so that register is named as well.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_input_fifo.read_gray", "u_input_fifo.write_gray", "u_input_fifo.write_binary[3]",
+        "u_output_fifo.read_gray", "u_output_fifo.write_gray", "u_output_fifo.write_binary[3]"]
+reason = "Gray-coded FIFO pointers, each bit into its own two-stage synchronizer"
+
+# Each reset pin is asserted asynchronously and released through a synchronizer in each clock
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "noc_rst_n"]
+reason = "reset pins, synchronized into clk_core and clk_noc before use"
+
+# FIFO words are read only from entries that the synchronized write pointer has passed
+[[crossing]]
+scheme = "qualified"
+from = ["u_input_fifo.u_storage.g_entry[*].value", "u_output_fifo.u_storage.g_entry[*].value"]
+to = ["u_packet_decoder.landing_beat", "u_stream_output.landing_beat"]
+reason = "FIFO storage held stable from its write until the synchronized pointer releases it to the reader"
