@@ -16,6 +16,10 @@ window of R7. R6 rests on the back-pressure run and on assertions in the FIFOs a
 was checked on the placed lane only, by the floorplan check (52.2% at the floorplan) and ``signoff run
 --early``. R10 stays open until the top is routed and its crossing paths are reported.
 
+A second review of the plan worked five more cases through it (S1 to S5). S1 to S3 were already handled
+by the design and now have the tests named here. S4 was a fault and was fixed. S5 narrows the sizing
+parameter to the values that can meet the pass bound.
+
 ====  ========  ==========================================  ==========================================  ==========================================  ===========
 ID    Severity  Failing case                                Fix                                         Test or run                                 State
 ====  ========  ==========================================  ==========================================  ==========================================  ===========
@@ -54,4 +58,29 @@ R10   medium    A bound of one ``clk_noc`` period on the    Every crossing has `
                 FIFO pointers lets bits arrive a cycle      with ``-ignore_clock_latency`` and          storage path of the routed top, and the
                 apart, and the storage paths were timed as  ``set_false_path -hold``.                   crossings check of ``signoff``.
                 synchronous.
+S1    high      A pass of skipped groups alone retires all  None needed. A skipped group waits until    Case top_r1 now ends with this pass, a      passes
+                16 planes, and only planes 0 and 1 are      the planes that its pass retires are        SLOTS read (all free) and a pass over the
+                loaded before its command. Markers sent     readable, so each marker follows the loads  next tile in all 16 slots. Slot model with
+                ahead of the loads would free slots that    of its group.                               passes that retire all their planes and
+                hold no plane, and 14 slots would stay                                                  the skip rule as built. Without the wait
+                full for good.                                                                          both fail, and the next tile stalls.
+S2    high      Pass N waits, and a one-beat write to lane  None needed. ``pass_waiting`` holds until   Case top_r2 puts the write right behind     passes
+                0's geometry follows its command. Released  ``vox_start`` has left E5, and the write    each waiting pass (the model shows 1,280
+                at E0, the write would reach the shadow     passes three more registers on its way to   words of lane 0 that would differ).
+                set by E4, before ``vox_start`` reaches     the shadow set.                             Assertions in the decoder and the pass
+                the lane at E6.                                                                         control. Released at launch, both fail.
+S3    medium    Credits returned as beats enter the         None needed. A lane starts a window with    Back-pressure run: ``m_axis_tready`` low    passes
+                buffer, or lanes that start with eight,     no credit, and a credit is issued only      for 400 cycles after data beat 507 of lane
+                overflow the shared buffer while            while buffer, output FIFO and beats in      0, across the change to lane 1, windows
+                ``m_axis_tready`` is low.                   flight hold fewer than 16.                  against the model. Assertions on the
+                                                                                                        buffer write and the FIFO push, which fire
+                                                                                                        with eight more credits.
+S4    high      ``core_rst_n`` falls just before a          The ``clk_core`` logic's reset is held off  Reset sweep run: one-beat geometry writes   passes
+                ``clk_core`` edge and just after a          four cycles after its synchronizer, to the  at every ``clk_noc`` edge across a core
+                ``clk_noc`` edge. The decoder is in reset   eighth edge, and the minimum reset length   reset in this phase, none in effect after
+                from 3 ns, while ``s_axis_tready`` is       is 24 ns. Beats taken in the cut are        it. Assertion at the top on every input
+                still high at 3.75 ns and 5 ns.             discarded with the input FIFO.              transfer, which fails without the fix.
+S5    medium    At Z = 3 a pass reads six groups of 1,024   Z is 1 or 2. The top stops elaboration for  Verilator and slang elaboration at Z = 3    passes
+                columns, 6,144 cycles, which is the whole   any other value, and the model refuses it.  (error) and at Z = 2 (clean).
+                proportional pass bound.
 ====  ========  ==========================================  ==========================================  ==========================================  ===========

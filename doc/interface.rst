@@ -290,10 +290,19 @@ Resets
 domain and then used as a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous reset.
 A reset therefore takes effect, in its own domain, at the third rising edge of that domain's clock after
 the pin falls, and ends at the third edge after the pin rises. The other domain sees it three of its own
-edges later. Transfers in the cycles before a reset takes effect belong to the traffic that the reset
-cuts, and may or may not have been acted on. Each reset must stay low for at least 20 ns (20
-``clk_core`` and 16 ``clk_noc`` cycles), alone or together, so that the other domain's synchronizer also
-sees it. After power-up both must be asserted.
+edges later. The one exception is the entry of the ``clk_core`` logic into a core reset, which is held off
+by four more ``clk_core`` cycles: its registers take their reset values at the eighth ``clk_core`` edge
+after ``core_rst_n`` falls, more than 7 ns after it. The last ``clk_noc`` edge at which ``s_axis_tready``
+can still be high (below) comes at most 5.0 ns after the fall, or 6.25 ns if the synchronizer resolves an
+edge late, so the port never takes a beat once the logic behind it is in reset. The release is not
+delayed.
+
+Transfers in the cycles before a reset takes effect belong to the traffic that the reset cuts, and may or
+may not have been acted on. A beat that ``s_axis`` takes in those cycles and that has not reached the
+decoder is discarded with the contents of the input FIFO, and no such beat takes effect after the reset.
+Each reset must stay low for at least 24 ns (24 ``clk_core`` and more than 19 ``clk_noc`` cycles), alone
+or together, so that the other domain's synchronizer also sees it and the ``clk_core`` logic still spends
+20 cycles in reset after the four-cycle hold-off. After power-up both must be asserted.
 
 In the clauses below, "while the logic is in reset" runs from the edge at which the reset takes effect in
 the domain named. Both pins are also sampled by three ``clk_noc`` flip-flops, so ``s_axis_tready`` is low
@@ -328,7 +337,7 @@ Every lane port is registered inside the lane at its pins, and all are on ``clk_
 Port                   Dir    Width    Function
 =====================  =====  =======  =================================================================
 ``clk_core``           in     1
-``core_rst_n``         in     1        synchronous reset, active low, from the top's synchronizer
+``core_rst_n``         in     1        synchronous reset, active low, the top's core reset registered
 ``cfg_valid``          in     1        writes ``cfg_data`` to lane register ``cfg_addr``
 ``cfg_addr``           in     8        0 to 7 geometry fields, 8 tile X0, 9 tile Y0, 10 base plane
 ``cfg_data``           in     32

@@ -49,9 +49,10 @@ off at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% on-chip variatio
 macros, whose views are typical only. Figures that rest on those macro views are estimates.
 
 ``core_rst_n`` and ``noc_rst_n`` are sampled by three flip-flops of their own domain and then used as
-synchronous resets, because no ASAP7 scan flip-flop has an asynchronous reset. The lane gets the top's
-synchronized core reset, registered once more, on its ``core_rst_n`` port. What each reset does, and its
-minimum length, are in the interface specification.
+synchronous resets, because no ASAP7 scan flip-flop has an asynchronous reset. The top holds off the
+assertion of its synchronized core reset by four ``clk_core`` cycles, so that ``s_axis_tready`` is low
+before any ``clk_core`` logic enters reset, and the lane gets that reset, registered once more, on its
+``core_rst_n`` port. What each reset does, and its minimum length, are in the interface specification.
 
 Memories
 --------
@@ -105,6 +106,11 @@ read pipeline, the lane pipeline to the last bank write and commit, and any cycl
 waits for a plane. The specified bound is 9,216 cycles for a pass of 16 planes and four views, with
 retirement stalls included and window drains excluded. In steady state a pass retires two planes, which
 are reloaded during the next pass in 2 x 256 cycles, so no stall is expected after the first pass.
+
+``VOXELS_PER_CYCLE`` (Z) may be 1 or 2, and the top does not elaborate with any other value. At Z = 3 the
+16 planes make six groups, the last of one plane, so a pass reads for 6 x 1,024 = 6,144 cycles. That is
+the whole proportional bound (9,216 x 2 / 3) and leaves nothing for the pipeline fill. At Z = 1 the
+16,384 read cycles leave 2,048 of the bound of 18,432.
 
 Timing plan
 -----------

@@ -424,10 +424,37 @@ def top_r1():
                     model.REGISTER_ZLIMIT + 12, model.REGISTER_CLIP + 4, model.REGISTER_STATUS,
                     model.REGISTER_PASS_MAX):
         stimulus.register_read(address)
+
+    # Pass 3 has empty limits and retires all 16 planes, which frees every slot
+    views = [replace(view, vc=view.vc - 40.0) for view in helical_views(6, x0, y0)]
+    send_views(stimulus, views)
+    stimulus.pass_command(x0, y0, 6, model.PLANES)
+
+    # Pass 4 is the same, but only its first two planes are loaded before its command
+    markers_base = 22
+    for plane in (markers_base, markers_base + 1):
+        stimulus.plane_load(plane, phantom_plane(rng, x0, y0, plane))
+    views = [replace(view, vc=view.vc - 40.0) for view in helical_views(markers_base, x0, y0)]
+    send_views(stimulus, views)
+    stimulus.pass_command(x0, y0, markers_base, model.PLANES)
+    for plane in range(markers_base + 2, markers_base + model.PLANES):
+        stimulus.plane_load(plane, phantom_plane(rng, x0, y0, plane))
+    stimulus.quiet()
+    stimulus.register_read(model.REGISTER_SLOTS)
+
+    # Pass 5 reads the next tile, whose 16 planes need every slot
+    tile_base = markers_base + model.PLANES
+    for plane in range(tile_base, tile_base + model.PLANES):
+        stimulus.plane_load(plane, phantom_plane(rng, x0, y0, plane))
+    send_views(stimulus, helical_views(tile_base, x0, y0))
+    stimulus.pass_command(x0, y0, tile_base, 0)
+    stimulus.quiet()
+    stimulus.register_read(model.REGISTER_SLOTS)
+    stimulus.register_read(model.REGISTER_PASS_COUNT)
     projector = run_top(stimulus)
 
     print_passes(projector)
-    first, second, third = projector.finished
+    first, second, third, flush, markers, tile = projector.finished
     check(all(record["limits"].low >= 2 for record in first.lanes) and first.skipped[0],
           "pass 0 does not skip group 0")
     grant = next(grant for grant in projector.grants if grant[0] == 16)
@@ -438,6 +465,16 @@ def top_r1():
     check(all(third.skipped) and all(record["limits"].empty for record in third.lanes),
           "pass 2 limits are not all empty")
     check(all(nonzero_words(record["window"]) == 0 for record in third.lanes), "empty pass writes a window")
+    for item in (flush, markers):
+        check(all(item.skipped) and all(record["limits"].empty for record in item.lanes),
+              f"pass {item.number} reads a group")
+    reloads = [grant for grant in projector.grants if tile_base <= grant[0] < tile_base + model.PLANES]
+    freed = sorted(grant[1] for grant in reloads if grant[2] is not None and grant[2][0] == markers.number)
+    report("pass 4", f"{model.PLANES - 2} of its planes loaded after its command, "
+           f"{len(freed)} of its slots taken by the next tile")
+    check(freed == list(range(model.SLOTS)), "pass 4 does not free all 16 slots")
+    check(not any(tile.skipped) and all(nonzero_words(record["window"]) > 0 for record in tile.lanes),
+          "pass 5 does not read the next tile into every window")
     report("events", dict(projector.events))
     return write_top("r1", stimulus, projector)
 
@@ -450,15 +487,24 @@ def r2_views(angle, base, x0, y0, planes):
     return views
 
 
-def r2_stimulus(planes, geometries, x0, y0):
+R2_VC_ADDRESS = model.REGISTER_GEOMETRY + 4 * 6
+R2_VC_VALUE = round(1024 * 3.5)
+
+
+def r2_stimulus(planes, geometries, x0, y0, early_write=None):
     stimulus = TopStimulus()
     for plane in range(model.PLANES):
         stimulus.plane_load(plane, planes[plane])
 
-    # Pass 0 follows its last record at once, then G1, P1, G2, P2 back to back
-    for views in geometries:
+    # Pass 0 follows its last record at once, then G1, P1, G2, P2 back to back. A one-beat write of
+    # lane 0's row centre follows each waiting pass command at once, ahead of the next records.
+    for number, views in enumerate(geometries):
         send_views(stimulus, views)
+        if number == early_write:
+            stimulus.register_write(R2_VC_ADDRESS, R2_VC_VALUE)
         stimulus.pass_command(x0, y0, 0, 0)
+        if number > 0:
+            stimulus.register_write(R2_VC_ADDRESS, R2_VC_VALUE)
     stimulus.quiet()
     for lane in range(model.LANES):
         stimulus.register_read(model.REGISTER_ZLIMIT + 4 * lane)
@@ -485,6 +531,13 @@ def top_r2():
                     if (p >> (32 * k)) & 0xFFFFFFFF != (q >> (32 * k)) & 0xFFFFFFFF)
     report("P1 window words that differ when P1 runs on G2", differing)
     check(differing > 1000, "P1 windows do not tell G1 from G2")
+
+    # Run P1 with the write that follows it, as if the write reached lane 0 before P1 started
+    early = run_top(r2_stimulus(planes, geometries, x0, y0, early_write=1))
+    differing = sum(1 for p, q in zip(projector.finished[1].lanes[0]["window"], early.finished[1].lanes[0]["window"])
+                    for k in range(4) if (p >> (32 * k)) & 0xFFFFFFFF != (q >> (32 * k)) & 0xFFFFFFFF)
+    report("P1 lane 0 window words that differ when the write behind P1 lands early", differing)
+    check(differing > 500, "P1 lane 0 window does not show the write behind P1")
     limits = [[record["limits"] for record in item.lanes] for item in projector.finished]
     check(limits[0] != limits[1] != limits[2], "the three passes share their z-limits")
     check(any(limit.low > 0 or limit.high < 15 for limit in limits[0]), "pass 0 limits are the full slab")

@@ -4,6 +4,8 @@ from collections import Counter
 from dataclasses import dataclass, field
 
 VOXELS_PER_CYCLE = 2
+if VOXELS_PER_CYCLE not in (1, 2):
+    raise ValueError("VOXELS_PER_CYCLE must be 1 or 2 to meet the pass bound")
 LANES = 4
 PLANES = 16
 GROUPS = PLANES // VOXELS_PER_CYCLE
@@ -407,6 +409,10 @@ class Projector:
         while any(not item.done for item in self.passes):
             self._step("the stimulus waits for quiet")
         self.passes = []
+
+        # An empty table is the same in every timing, so later slot choices are known again
+        if all(plane is None for plane in self.slots):
+            self.slot_order_uncertain = False
 
     def finish(self):
         if self._beats:

@@ -21,6 +21,10 @@ module projector_tb;
   localparam real NEVER = 1.0e18;
   localparam real EDGE_CLEARANCE_NS = 0.01;
   localparam int EDGE_COUNT_LIMIT = 1 << 20;
+  localparam int STALL_BEATS_LEFT = 4;
+  localparam int STALL_CYCLES = 400;
+  localparam int PHASE_WRITES = 24;
+  localparam real PHASE_GAP_NS = 0.3;
 
   // Design ports
   logic clk_core = 1'b0;
@@ -137,6 +141,7 @@ module projector_tb;
   int core_fall_edges = 0;
   int noc_fall_edges = 0;
   int core_rise_edges = 0;
+  int core_fall_core_edges = 0;
   int noc_rise_edges = 0;
   bit core_release_bound = 1'b0;
   bit noc_release_bound = 1'b0;
@@ -159,6 +164,9 @@ module projector_tb;
   function automatic void count_core_edge();
     if (core_rst_n && core_rise_edges < EDGE_COUNT_LIMIT) begin
       core_rise_edges++;
+    end
+    if (!core_rst_n && core_fall_core_edges < EDGE_COUNT_LIMIT) begin
+      core_fall_core_edges++;
     end
   endfunction
 
@@ -187,6 +195,10 @@ module projector_tb;
       end
     join_none
   endtask
+
+  function automatic real next_core_rise();
+    return clk_core ? core_toggle_time + core_period : core_toggle_time + core_period / 2.0;
+  endfunction
 
   function automatic bit near_clock_edge();
     real now;
@@ -682,6 +694,33 @@ module projector_tb;
   int window_input_beats = 0;
   int window_reads = 0;
 
+  // Core reset phase record: clk_noc edges after the fall with a beat presented or accepted
+  bit phase_watch = 1'b0;
+  int phase_presented = 0;
+  int phase_accepted = 0;
+  int phase_core_edges = 0;
+
+  bit phase_after_release = 1'b0;
+  logic [31:0] phase_values [int];
+
+  function automatic void note_phase_write(logic [127:0] header);
+    int offset;
+    offset = int'(header[47:32]) - int'(ADDR_GEOMETRY);
+    if (phase_after_release && core_rst_n && header[7:0] == PKT_REG_WRITE && offset >= 0 && offset < 4 * PHASE_WRITES) begin
+      phase_values[offset / 4] = header[127:96];
+    end
+  endfunction
+
+  function automatic void note_phase_edge(bit accepted);
+    if (source_valid) begin
+      phase_presented |= 1 << core_fall_edges;
+    end
+    if (accepted) begin
+      phase_accepted |= 1 << core_fall_edges;
+      phase_core_edges = core_fall_core_edges;
+    end
+  endfunction
+
   // Accepted traffic
   int packets_due [SEGMENTS][2];
   int packets_done [SEGMENTS][2];
@@ -876,15 +915,23 @@ module projector_tb;
       gap_cycles = 0;
     end else begin
       accepted = source_valid && s_axis_tready;
+      if (phase_watch && !core_rst_n && core_fall_edges <= RESET_WINDOW_EDGES) begin
+        note_phase_edge(accepted);
+      end
       if (accepted) begin
         if (input_reset_bound(reason)) begin
           fail({"s_axis accepted a beat ", reason}, "s_axis accepted a beat past the reset bound");
         end else if (in_core_reset_window()) begin
           window_input_beats++;
         end
+        if (powered_up && !core_rst_n && core_fall_core_edges >= CORE_RESET_ENTRY_EDGES) begin
+          fail($sformatf("s_axis accepted a beat %0d clk_core edges after core_rst_n fell, when the clk_core logic is in reset",
+                         core_fall_core_edges), "s_axis accepted a beat while the clk_core logic is in reset");
+        end
         if (!input_in_packet && hold_new_packets && packets_allowed > 0) begin
           packets_allowed--;
         end
+        note_phase_write(send_queue[send_index].data);
         note_input_beat(send_queue[send_index]);
         send_index++;
         last_accept_time = $realtime;
@@ -1577,6 +1624,7 @@ module projector_tb;
         core_rise_edges = 0;
       end else begin
         core_fall_edges = 0;
+        core_fall_core_edges = 0;
       end
       core_rst_n = level;
     end
@@ -1749,9 +1797,61 @@ module projector_tb;
   endfunction
 
   // Tests
+  // Hold m_axis_tready low near the end of the first window, long enough to fill the output buffer and
+  // FIFO with the rest of it and the start of the next lane's window
+  int stall_lane = -1;
+  int stall_log = 0;
+
+  task automatic stall_across_lane_change();
+    ready_stop_beats = WINDOW_BEATS - STALL_BEATS_LEFT + 1;
+    ready_stop_armed = 1'b1;
+    while (!ready_force_low) begin
+      @(posedge clk_noc);
+    end
+    stall_lane = int'(out_header[9:8]);
+    stall_log = packet_log.size();
+    note($sformatf("m_axis_tready held low for %0d cycles after data beat %0d of window lane %0d", STALL_CYCLES,
+                   out_count - 1, stall_lane));
+    wait_noc_cycles(STALL_CYCLES);
+    ready_force_low = 1'b0;
+  endtask
+
+  function automatic void check_stall();
+    bit closed;
+    bit followed;
+    closed = 1'b0;
+    followed = 1'b0;
+    if (stall_lane < 0) begin
+      fail("no window reached the stall point");
+      return;
+    end
+    for (int i = stall_log; i < packet_log.size(); i++) begin
+      if (packet_log[i].kind != PKT_WINDOW) begin
+        continue;
+      end
+      if (!closed) begin
+        closed = packet_log[i].lane == stall_lane && packet_log[i].complete;
+      end else begin
+        followed = packet_log[i].lane == (stall_lane + 1) % LANES && packet_log[i].complete;
+        break;
+      end
+    end
+    if (!closed || !followed) begin
+      fail($sformatf("the stalled window of lane %0d and the next lane's window did not both arrive complete",
+                     stall_lane));
+    end else begin
+      note($sformatf("windows of lanes %0d and %0d complete across the stall", stall_lane, (stall_lane + 1) % LANES));
+    end
+  endfunction
+
   task automatic run_case();
     string names[$];
     split_case_names(case_name, names);
+    if (test_name == "backpressure") begin
+      fork
+        stall_across_lane_change();
+      join_none
+    end
     foreach (names[i]) begin
       // Start each further case from a core reset, since every case begins on a cleared projector
       if (i > 0) begin
@@ -1772,6 +1872,9 @@ module projector_tb;
       final_reads();
     end
     check_silence();
+    if (test_name == "backpressure") begin
+      check_stall();
+    end
     if (test_name == "workload") begin
       if (pass_max_value <= 0) begin
         fail("PASS_MAX was not read, or no pass finished");
@@ -2157,8 +2260,72 @@ module projector_tb;
     end
     note($sformatf("sweep outcomes, core: %0d none, %0d complete, %0d cut; noc: %0d none, %0d complete, %0d cut",
                    outcomes[0][0], outcomes[0][1], outcomes[0][2], outcomes[1][0], outcomes[1][1], outcomes[1][2]));
+    run_reset_phase();
     final_reads();
     check_silence();
+  endtask
+
+  // Cut a stream of one-beat writes with a core reset that falls just after a clk_noc edge and just before a
+  // clk_core edge, the phase in which the clk_noc side sees it last relative to the clk_core logic
+  task automatic run_reset_phase();
+    int accepted_before;
+    real gap;
+    string accepted_edges;
+    repeat (PHASE_WRITES) send_write(ADDR_UNMAPPED, next_random());
+    phase_after_release = 1'b0;
+    phase_values.delete();
+    accepted_before = input_packets;
+    while (input_packets < accepted_before + 8) begin
+      @(posedge clk_noc);
+    end
+
+    // Fall 0.02 ns after a clk_noc edge that a clk_core edge follows within 0.3 ns
+    gap = 0.0;
+    while (!(gap > 3.0 * EDGE_CLEARANCE_NS && gap < PHASE_GAP_NS)) begin
+      @(posedge clk_noc);
+      gap = next_core_rise() - $realtime;
+    end
+    #(2.0 * EDGE_CLEARANCE_NS);
+    phase_presented = 0;
+    phase_accepted = 0;
+    phase_core_edges = 0;
+    phase_watch = 1'b1;
+    drive_resets(1'b1, 1'b0, 1'b0);
+    begin_core_reset();
+    note($sformatf("core_rst_n asserted %0.3f ns after a clk_noc edge and %0.3f ns before a clk_core edge",
+                   2.0 * EDGE_CLEARANCE_NS, gap - 2.0 * EDGE_CLEARANCE_NS));
+
+    // Keep one-beat writes to different geometry words presented while the reset takes effect
+    for (int i = 0; i < PHASE_WRITES; i++) begin
+      send_write(ADDR_GEOMETRY + 16'(4 * i), 32'(i + 1));
+    end
+    hold_new_packets = 1'b0;
+    #(real'(RESET_NS));
+    phase_watch = 1'b0;
+    phase_after_release = 1'b1;
+    release_resets(1'b1, 1'b0, 1'b1);
+    wait_traffic_done("one-beat writes across the phased core reset");
+
+    // A beat was presented at every edge up to the bound, and none was taken once the clk_core logic was in reset
+    accepted_edges = "";
+    for (int edge_number = 1; edge_number <= RESET_WINDOW_EDGES; edge_number++) begin
+      if (!phase_presented[edge_number]) begin
+        fail($sformatf("bench: no write presented at clk_noc edge %0d after the fall", edge_number));
+      end
+      if (phase_accepted[edge_number]) begin
+        accepted_edges = {accepted_edges, $sformatf(" %0d", edge_number)};
+      end
+    end
+    note($sformatf("writes accepted at clk_noc edges%s after the fall, the last with %0d clk_core edges passed; the clk_core logic enters reset at edge %0d",
+                   pick(accepted_edges == "", " (none)", accepted_edges), phase_core_edges, CORE_RESET_ENTRY_EDGES));
+    // A write taken before the reset is cleared by it, so only the words written after the release hold a value
+    note($sformatf("%0d of %0d geometry words written after the release", phase_values.size(), PHASE_WRITES));
+    for (int i = 0; i < PHASE_WRITES; i++) begin
+      send_read(ADDR_GEOMETRY + 16'(4 * i), phase_values.exists(i) ? phase_values[i] : 32'd0, MASK_VALUE);
+    end
+    send_read(ADDR_ID, ID_VALUE, MASK_VALUE);
+    send_read(ADDR_BAD_PACKETS, 32'd0, 128'hFFFF);
+    wait_traffic_done("reads after the phased core reset");
   endtask
 
   task automatic run_hold_reset();

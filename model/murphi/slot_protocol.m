@@ -5,7 +5,6 @@ const
   LANE_COUNT: 2;
   PASS_COUNT: 2;
   PASS_PLANES: 4;
-  RETIRE_PLANES: 2;
   PLANE_COUNT: 8;
   COLUMN_COUNT: 2;
   QUEUE_DEPTH: 2;
@@ -21,6 +20,7 @@ type
   group_total: 0..PASS_PLANES;
   member_index: 0..1;
   group_size: 1..2;
+  retire_size: 1..PASS_PLANES;
   column_index: 0..COLUMN_COUNT-1;
   stream_index: 0..STREAM_LENGTH;
   queue_fill: 0..QUEUE_DEPTH;
@@ -59,10 +59,11 @@ type
   end;
 
 var
-  -- host stream order and group size, fixed at start
+  -- host stream order, group size and planes retired by each pass, fixed at start
   pass0_position: stream_index;
   pass1_position: stream_index;
   planes_per_group: group_size;
+  retire_planes: retire_size;
 
   -- packet decoder
   stream_position: stream_index;
@@ -108,7 +109,7 @@ end;
 
 function base_plane(pass: pass_index): plane_index;
 begin
-  return pass * RETIRE_PLANES;
+  return pass * retire_planes;
 end;
 
 function group_plane(pass: pass_index; group: group_index; member: member_index): plane_index;
@@ -172,6 +173,21 @@ begin
   return true;
 end;
 
+-- The planes of a group that its pass retires
+function group_retired_readable(pass: pass_index; group: group_index): boolean;
+var plane: plane_index;
+begin
+  for m: member_index do
+    if m < planes_per_group then
+      plane := group_plane(pass, group, m);
+      if plane < base_plane(pass) + retire_planes & !is_readable(plane) then
+        return false;
+      endif;
+    endif;
+  endfor;
+  return true;
+end;
+
 function queues_have_room(): boolean;
 begin
   return forall l: lane_index do lanes[l].fill < QUEUE_DEPTH endforall;
@@ -208,7 +224,7 @@ begin
   for m: member_index do
     if m < planes_per_group then
       plane := group_plane(retire_pass, group, m);
-      if plane < base_plane(retire_pass) + RETIRE_PLANES then
+      if plane < base_plane(retire_pass) + retire_planes then
 
         -- check ownership before the slot returns to the pool
         assert is_resident(plane) "retired plane is not in the slot table";
@@ -252,11 +268,13 @@ begin
 end;
 
 
-ruleset p0: 0..4; p1: 5..7; z: group_size do
+-- A pass retires two of its four planes, as in steady state, or all four
+ruleset p0: 0..4; p1: 5..7; z: group_size; r: 1..2 do
   startstate "reset"
     pass0_position := p0;
     pass1_position := p1;
     planes_per_group := z;
+    retire_planes := 2 * r;
 
     stream_position := 0;
     loading := false;
@@ -444,11 +462,11 @@ begin
   endif;
 endrule;
 
--- A skipped group waits for its planes like a read group, so that its retirement never
+-- A skipped group waits for the planes that its pass retires, so that its retirement never
 -- frees a slot that is still loading or a plane that has not arrived.
 rule "skip marker"
   sequencer = SequencerRunning & next_group < group_count() & !running_read[next_group]
-  & group_readable(running_pass, next_group) & queues_have_room()
+  & group_retired_readable(running_pass, next_group) & queues_have_room()
 ==>
 var message: voxel_message;
 begin
@@ -595,7 +613,11 @@ cover "pass of markers only"
 
 cover "skip marker waits for its planes"
   sequencer = SequencerRunning & next_group < group_count() & !running_read[next_group]
-  & !group_readable(running_pass, next_group);
+  & !group_retired_readable(running_pass, next_group);
+
+cover "pass of markers retires planes loaded after its command"
+  sequencer = SequencerRunning & retire_planes = PASS_PLANES & !is_resident(base_plane(running_pass) + PASS_PLANES - 1)
+  & forall g: group_index do g >= group_count() | !running_read[g] endforall;
 
 cover "second pass waits while the first runs"
   waiting & retire_active;

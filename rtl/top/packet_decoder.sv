@@ -413,6 +413,13 @@ module packet_decoder (
     end
   end
 
+  // Check that no geometry write leaves while a pass waits, since the lanes have not copied its shadow set
+  always @(posedge clk) begin
+    if (rst_n && geometry_write) begin
+      assert (!pass_waiting);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (writer_busy) begin
       geometry_lane <= record_lane;

@@ -216,6 +216,14 @@ module pass_control
     end
   end
 
+  // Check the hold against the read pipeline. vox_start is on the lane ports (past E5) while the count
+  // reads 6, and no geometry write may leave the decoder before then.
+  always @(posedge clk) begin
+    if (rst_n && counting && cycle_count <= 32'd6) begin
+      assert (pass_waiting);
+    end
+  end
+
   // Capture the count in the cycle after the last commit arrived, which then equals the pass length
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -24,7 +24,15 @@ module projector
 
   localparam int Z = VOXELS_PER_CYCLE;
 
+  // Allow one or two voxels a cycle. Three give six groups of 1,024 reads, which alone fill the
+  // proportional pass bound of 6,144 cycles.
+  if (Z != 1 && Z != 2) begin : g_voxels_per_cycle_check
+    $error("VOXELS_PER_CYCLE is %0d, and the projector supports 1 or 2", Z);
+  end
+
   // Resets
+  logic core_reset_sync_n;
+  logic [3:0] core_reset_delay;
   logic core_reset_n;
   logic noc_reset_n;
   logic core_reset_noc_n;
@@ -128,7 +136,7 @@ module projector
   reset_sync u_core_reset_sync (
     .clk(clk_core),
     .async_rst_n(core_rst_n),
-    .rst_n(core_reset_n)
+    .rst_n(core_reset_sync_n)
   );
 
   reset_sync u_noc_reset_sync (
@@ -148,6 +156,22 @@ module projector
     .async_rst_n(noc_rst_n),
     .rst_n(noc_reset_core_n)
   );
+
+  // Hold off the clk_core logic's reset for four cycles. s_axis_tready falls on the fourth clk_noc edge
+  // after the pin, and no beat may be taken once the logic behind the port is in reset, even when the
+  // clk_noc synchronizer resolves an edge late. Release is not delayed.
+  always_ff @(posedge clk_core) begin
+    core_reset_delay <= {core_reset_delay[2:0], core_reset_sync_n};
+  end
+
+  assign core_reset_n = core_reset_sync_n || |core_reset_delay;
+
+  // Check that the input port takes no beat while the clk_core logic is in reset
+  always @(posedge clk_noc) begin
+    if (s_axis_tvalid && s_axis_tready) begin
+      assert (core_reset_n);
+    end
+  end
 
   // Empty both FIFOs on either reset
   assign core_flush_n = core_reset_n && noc_reset_core_n;

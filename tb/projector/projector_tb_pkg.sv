@@ -26,9 +26,11 @@ package projector_tb_pkg;
 
   // Stated bounds
   localparam int PASS_CYCLES_BOUND = 9216 * 2 / VOXELS_PER_CYCLE;
-  localparam int RESET_NS = 20;
+  localparam int RESET_NS = 24;
   localparam int SYNC_EDGES = 3;
   localparam int RESET_WINDOW_EDGES = SYNC_EDGES + 1;
+  localparam int CORE_RESET_HOLD_EDGES = 4;
+  localparam int CORE_RESET_ENTRY_EDGES = SYNC_EDGES + CORE_RESET_HOLD_EDGES + 1;
   localparam int RELEASE_TO_ACCEPT_CYCLES = 8;
 
   // Packet lengths
