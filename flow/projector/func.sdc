@@ -25,8 +25,11 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
-# Port drive and load
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# Port drive and load. Timing views are written without the driving cell, which
+# write_timing_model would otherwise count into every arc of the view.
+if {![info exists ::env(VIEW_NO_DRIVER)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Stream ports on clk_noc, against the mean clock arrival at the port registers
@@ -109,7 +112,7 @@ set_input_delay 0 -clock clk_core $reset_ports
 set_input_delay 0 -clock clk_noc $reset_ports -add_delay
 
 # Core reset pin, asynchronous, into the first stages of its synchronizers in both domains
-set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_cells {u_core_reset_sync*stage1* u_core_reset_noc_sync*stage1*}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_cells {u_core_reset_sync*stage1* u_core_reset_noc_sync*stage1* u_core_reset_output_sync*stage1*}]
 # Core reset pin: the synchronizers' first stages resolve metastability, so no hold check applies
 set_false_path -hold -from [get_ports core_rst_n]
 

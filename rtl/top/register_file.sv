@@ -54,8 +54,9 @@ module register_file (
   logic        read_step2;
   logic        read_geometry;
   logic        read_local;
-  logic [31:0] read_word;
-  logic [31:0] geometry_word;
+  logic [31:0] local_word;
+  logic [31:0] view_word [4];
+  logic [31:0] field_word [4];
   logic [31:0] local_next;
 
   // Decode CONTROL
@@ -144,12 +145,14 @@ module register_file (
     endcase
   end
 
-  // Select the geometry word by a decoded index, which maps to a smaller mux than a shifted part-select
+  // Select each view's field word by a decoded index, beside that view's shadow registers
   always_comb begin
-    geometry_word = '0;
-    for (int w = 0; w < 32; w++) begin
-      if (reply_address[6:2] == 5'(w)) begin
-        geometry_word = geometry_shadow[32*w +: 32];
+    for (int v = 0; v < 4; v++) begin
+      field_word[v] = '0;
+      for (int f = 0; f < 8; f++) begin
+        if (reply_address[4:2] == 3'(f)) begin
+          field_word[v] = geometry_shadow[32*(8*v+f) +: 32];
+        end
       end
     end
   end
@@ -187,21 +190,26 @@ module register_file (
   assign read_geometry = reply_address[15:7] == 9'b0000_0001_0 && reply_address[1:0] == 2'b00;
   assign read_local = reply_address[15:6] == 10'd0 && reply_address[1:0] == 2'b00;
 
+  // Register the four view words and the local word, then pick one. The shadow set spreads over
+  // the die, so its select is split across the two steps that the read already takes.
   always_ff @(posedge clk) begin
     if (read_step1) begin
-      if (read_geometry) begin
-        read_word <= geometry_word;
-      end else if (read_local) begin
-        read_word <= local_next;
-      end else begin
-        read_word <= 32'd0;
+      for (int v = 0; v < 4; v++) begin
+        view_word[v] <= field_word[v];
       end
+      local_word <= local_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_step2) begin
-      reply_data <= read_word;
+      if (read_geometry) begin
+        reply_data <= view_word[reply_address[6:5]];
+      end else if (read_local) begin
+        reply_data <= local_word;
+      end else begin
+        reply_data <= 32'd0;
+      end
     end
   end
 
