@@ -7,12 +7,24 @@ LEVELS := lane projector
 
 -include flow/flow.mk
 
-# Both levels through placement
+# Both levels to GDS, with their hand-off views. The top is built against the lane's final views.
 .PHONY: all
 all:
-	$(MAKE) lane-place
-	$(MAKE) lane-views
-	$(MAKE) projector-place
+	$(MAKE) lane-final
+	$(MAKE) lane-handoff
+	$(MAKE) projector-final
+	$(MAKE) projector-handoff
+
+# Sign-off of both levels, then the project's own checks of what sign-off does not measure
+.PHONY: signoff own-checks
+signoff: all
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(FLOW_THREADS) --out build/signoff/$$level || exit 1; \
+	done
+	$(MAKE) own-checks
+
+own-checks:
+	bash scripts/own_checks.sh
 
 # Reference cases
 .PHONY: cases

@@ -48,7 +48,7 @@ for name in lane-function projector-function lane-place; do
 done
 
 # Write the placed lane's views and synthesize the top against them
-make --no-print-directory lane-views FLOW_THREADS=8 > build/ci/lane-views.log 2>&1
+make --no-print-directory lane-views VIEW_SOURCE=3_place FLOW_THREADS=8 > build/ci/lane-views.log 2>&1
 record lane-views $?
 make --no-print-directory projector-synth FLOW_THREADS=8 > build/ci/projector-synth.log 2>&1
 record projector-synth $?

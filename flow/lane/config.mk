@@ -77,3 +77,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 
 # Keep 10 ps of hold margin, since hold inside a block reads a few ps worse in flat timing
 export HOLD_SLACK_MARGIN = 10
+
+# Repair the worst fifth of the failing endpoints in each round. Repairing all of them after global
+# routing took half an hour on the lane and gained under a picosecond a minute at the end.
+export TNS_END_PERCENT = 20

@@ -22,6 +22,10 @@ if {[llength $banks] != 8} {
 set bank_width [expr {[[[$block findInst [lindex $banks 0]] getMaster] getWidth] / double($dbu)}]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
+# Raise the banks to a multiple of 2.16 um. Their pins lie 60 nm above a 48 nm step, so only an
+# origin on the 48 nm step puts them on the M4 tracks (12 nm + 48 nm k), and 2.16 um is also a row
+# pair. At the core's edge (1.08 um) every pin was half a track off, and the router failed there.
+set bank_bottom [expr {ceil($core_bottom / 2.16 - 1e-6) * 2.16}]
 set pair_pitch [expr {[$core dx] / double($dbu) / 4}]
 set back_gap 2.16
 set channel [expr {$pair_pitch - 2 * $bank_width - $back_gap}]
@@ -34,8 +38,8 @@ foreach {mirrored upright} $banks pair {0 1 2 3} {
   # Snap both to the site grid
   set left [expr {$core_left + round(($left - $core_left) / $site) * $site}]
   set right [expr {$core_left + round(($right - $core_left) / $site) * $site}]
-  place_macro -macro_name $mirrored -location [list $left $core_bottom] -orientation MY -exact
-  place_macro -macro_name $upright -location [list $right $core_bottom] -orientation R0 -exact
+  place_macro -macro_name $mirrored -location [list $left $bank_bottom] -orientation MY -exact
+  place_macro -macro_name $upright -location [list $right $bank_bottom] -orientation R0 -exact
 }
 
 # Report the result

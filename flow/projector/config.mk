@@ -30,6 +30,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(LANE_VIEWS)/lane_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(LANE_VIEWS)/lane_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(LANE_VIEWS)/lane_typical.lib
 
 # Synthesis
 export ADDER_MAP_FILE :=
@@ -40,8 +41,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # Outline, 1.94 to 1, which the lane grid, the slab array and the keep-out set. The width is a
 # multiple of 0.432 um and the height of 0.54 um, as in the lane, so that lanes and slab macros
 # sit on the same sites, rows and tracks in every orientation.
-export DIE_AREA = 0 0 463.536 238.68
-export CORE_AREA = 0.864 1.08 462.672 237.6
+export DIE_AREA = 0 0 469.584 238.68
+export CORE_AREA = 0.864 1.08 468.72 237.6
 export UTILIZATION_TARGET = 52
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/post_floorplan.tcl
@@ -65,6 +66,15 @@ export SCAN_CHAIN_MAX = 1500
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_global_place.tcl
 
 # Clock tree, then the SDC again with the tree's arrivals and repair
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
+export CTS_DETACH_MASTERS = fakeram_256x64
+export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# Repair the worst fifth of the failing endpoints in each round. Repairing all of them after global
+# routing took half an hour on the lane and gained under a picosecond a minute at the end.
+export TNS_END_PERCENT = 20
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/pre_final_report.tcl

@@ -27,7 +27,7 @@ set slab_height [expr {[$slab_master getHeight] / double($dbu)}]
 # tracks) and y on 4.32 um (M4 tracks, which the pins sit on, and row pairs).
 set slab_columns {}
 set x [snap_up 2.0 0.432]
-foreach {orient gap} {MY 8.4 R0 2.0 MY 8.4 R0 0.0} {
+foreach {orient gap} {MY 11.0 R0 2.0 MY 11.0 R0 0.0} {
   lappend slab_columns [list $x $orient]
   set x [snap_up [expr {$x + $slab_width + $gap}] 0.432]
 }

@@ -4,7 +4,8 @@
 # same root, so that the macro is clocked with the registers around it
 set block [ord::get_db_block]
 
-# Return the net of the port that a clock net descends from, through buffers and gates
+# Return the net that a clock net descends from through buffers alone: a port's net, or a clock
+# gate's output, so that a macro is never fed from behind another enable than its own
 proc cts_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     if {[llength [$net getBTerms]] > 0} {
@@ -19,9 +20,12 @@ proc cts_root {net} {
     if {$driver eq "NULL"} {
       return $net
     }
+    if {![regexp {^(BUF|INV|CLKBUF)} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
     set next NULL
     foreach iterm [[$driver getInst] getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in {A CLK}} {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] eq "A"} {
         set next [$iterm getNet]
       }
     }
@@ -116,6 +120,8 @@ puts "post_cts: $moved macros given their own clock buffer"
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+# Allow hold buffers up to 40% of the cells. The tree balances gated branches only coarsely, and
+# the top's hold repair stopped at the default 20% with misses left.
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

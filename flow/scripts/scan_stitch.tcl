@@ -96,8 +96,9 @@ proc scan_fanin {iterm {levels 6}} {
   return $found
 }
 
-# Collect scan flops by clock domain
+# Collect scan flops by clock domain, and note the clock net of each
 set domains {}
+set ::scan_gate_of {}
 set location {}
 foreach inst [$block getInsts] {
   if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
@@ -109,6 +110,7 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   dict lappend domains $root $name
+  dict set ::scan_gate_of $name [[[$inst findITerm CLK] getNet] getName]
   set box [$inst getBBox]
   dict set location $name [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -286,6 +288,9 @@ proc scan_output_connect {block buffer_master index chain_net} {
 
 # Order a domain's flops into chains: strips of equal count by x, each walked in 5.4 um bands
 # from the north edge down, alternating direction, so that neighbours on a chain sit close.
+# Within a strip, the flops behind one clock gate stay together, in the order in which the walk
+# first meets their gate. The tree balances gated branches only coarsely against the rest, so a
+# chain that hopped between branches at every flop needed thousands of hold buffers.
 proc scan_order {names location follower count dbu} {
   set glued {}
   foreach name $names {
@@ -326,9 +331,19 @@ proc scan_order {names location follower count dbu} {
       set along [expr {($row % 2) ? -$x : $x}]
       lappend keyed [list $row $along $members]
     }
+    set walk [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+    set rank {}
+    set grouped {}
+    foreach unit $walk {
+      set gate [dict get $::scan_gate_of [lindex $unit 2 0]]
+      if {![dict exists $rank $gate]} {
+        dict set rank $gate [dict size $rank]
+      }
+      lappend grouped [list [dict get $rank $gate] [lindex $unit 2]]
+    }
     set order {}
-    foreach unit [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-      lappend order {*}[lindex $unit 2]
+    foreach unit [lsort -integer -index 0 $grouped] {
+      lappend order {*}[lindex $unit 1]
     }
     lappend strips $order
   }
