@@ -69,3 +69,90 @@ the hierarchy and every layout check wait for the routed levels. The top bench c
 design, so "no FIFO written while full" rests on assertions in the RTL, which the bench runs trip if they
 fire. The workload holds only three passes, which is a short sample for the throughput figure and for
 the activity that power analysis will use.
+
+Scan shift simulation
+---------------------
+
+``scripts/scan_shift.sh`` shifts a pseudo-random pattern through every scan chain of a stitched level in a
+gate-level simulation and compares each scan output with its scan input. You give it the level and its
+database or netlist. For the top you also give the lane's, because the lanes are simulated from their own
+netlist inside the top, so the chains 8 to 23 are checked from the top's pins through each lane::
+
+   scripts/scan_shift.sh lane build/lane/final.odb
+   scripts/scan_shift.sh --lane build/lane/final.odb projector build/projector/final.odb
+
+A database is written out as Verilog by OpenROAD first. The kit has no Verilog models of its cells, so
+``scripts/scan/cell_models.py`` generates them at run time from the Liberty functions of the kit's typical
+libraries (LVT, RVT and SLVT). Flip-flops and latches follow their ``ff`` and ``latch`` groups. The clock
+gate's Liberty view is a state table, so it is modelled from its class (``latch_posedge_precontrol``) as a
+latch that is open while the clock is low and takes the enable or the test enable. The slab macros and
+window banks have no function in Liberty and become black boxes with their outputs tied low. They are on no
+chain.
+
+``scripts/scan/chains.py`` then traces the chains through the netlist. It follows each ``scan_in`` bit through
+buffers and inverters to a scan flip-flop's scan input, from that flip-flop's output to the next one, and on
+to a ``scan_out`` bit, which must have the same index. The trace gives each chain's length and polarity. It
+counts the inversion of every flip-flop (the scan flip-flop has only a QN output) and of every inverter, and
+takes the flip-flop's scan input and polarity from its ``next_state`` function. It also checks that every
+flip-flop's scan enable and every clock gate's test enable come from ``scan_en`` without inversion, that the
+flip-flops of a chain share one clock, and that no scan flip-flop is left off the chains.
+
+The simulation (Verilator) runs the level as the shift constraints set it up. ``scan_en`` is held at 1 by
+their case analysis, each clock runs at its 10 ns period from its own port, and all chains shift on the same
+edges. The resets are held inactive and every other input is random in every cycle. The pattern runs for
+three times the longest chain plus 16 cycles, so that at least twice the longest chain's length of bits
+leaves every chain. A chain passes when each of those bits equals the bit shifted in its traced length
+earlier, inverted where the trace says so. A failing chain is reported with the shift and polarity that it
+shows instead, or as stuck.
+
+.. csv-table::
+   :header: Level, Netlist, Chains, Flip-flops a chain, Result
+
+   lane, "placed database of an earlier lane", 4, "992 to 993 (3,971)", "pass, all non-inverting"
+   projector, "provisional placed netlist, lanes as above", 24, "805 to 1,351 (25,078)", "pass, all non-inverting"
+
+A copy of the lane netlist with one scan input tied low (flip-flop 795 of chain 0) fails as it should. The
+trace stops after 794 flip-flops and the simulation sees chain 0 stuck at 0.
+
+Most of the run time is Verilator's build, about 4 minutes for a lane and 15 minutes for the top with its
+lanes on three threads. The shift itself takes seconds. The simulation has no delays and two states, so
+it checks the chains' connections, order and polarity, while flat timing in the shift mode checks their
+timing.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` times the top with its four lanes flat in OpenSTA. It links the top's netlist with
+the lane's netlist, so that each lane instance is the lane module, and reads one corner's Liberty of the kit
+with the slab macro's and the banks' views. The mode's top constraints are read as after the clock tree,
+with the lane's own cell derates added, and the clocks are propagated. The top's SPEF is read for the top
+and the lane's SPEF for each lane instance (``read_spef -path``). Each corner and mode is timed in a session
+of its own, by default SS and FF in ``func`` and ``shift``::
+
+   scripts/flat_timing.sh --top-spef build/projector/views/projector.spef \
+     --lane-spef build/lane/views/lane.spef build/projector/final.odb build/lane/final.odb
+
+Each session prints one line with the worst setup and hold slack, their totals, the worst slack of the paths
+through the lanes' inputs and through their outputs, and the annotation count. Its report holds the read
+messages and the worst paths across a lane boundary in full. The script does not judge slack, which
+sign-off does. It fails when a session cannot run: a missing file, an error in a read step, a cell without
+a model, a lane not linked, more than 20 nets without parasitics or 20 warnings from ``read_spef``
+(``--unannotated-max``), or no constrained path.
+
+Routed databases do not exist yet, so the mechanics were tested on the placed netlists. ``--no-parasitics``
+times without wires and ``--ideal-clocks`` keeps the clocks ideal for a netlist without a tree. Both are
+printed on every line that they affect. The SPEF reading was tested with placement estimates that OpenROAD
+wrote as SPEF, which annotated every one of 247,196 nets. A top SPEF written for the wrong design failed on
+209,782 ``read_spef`` warnings. The figures below come from placed netlists and are not timing results.
+
+.. csv-table::
+   :header: Corner, Mode, "Setup WNS (ps)", "Hold WNS (ps)", "Across lanes, setup in and out (ps)", "Across lanes, hold in and out (ps)"
+
+   SS, func, -175.1, -11.3, "780.1, 650.0", "24.0, 68.0"
+   SS, shift, 867.6, -7.4, "6,886.3, 9,696.7", "24.0, 68.0"
+   FF, func, 194.6, -18.1, "825.0, 762.7", "8.5, 30.4"
+   FF, shift, 930.0, -17.7, "6,925.0, 9,823.1", "8.5, 30.8"
+
+These four sessions ran without parasitics and with ideal clocks, in 147 s together on two threads.
+One SPEF is read for both corners, as the flow writes one. A session of the placed top with parasitics and
+propagated clocks took 2 to 9 minutes.
