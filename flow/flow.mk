@@ -138,3 +138,10 @@ projector-crossings: projector-views
 # Lane views for the top, from the lane's final database unless another stage is named
 .PHONY: lane-views
 lane-views: lane-handoff
+
+# Supply feed points under the assumed bump pads, from the top's M9 straps, for sign-off's drop
+# analysis. The output is committed.
+.PHONY: projector-sources
+projector-sources:
+	openroad -no_init -no_splash -exit -python $(flow_root)/scripts/bump_sources.py \
+	  $(results_projector)/2_floorplan.odb $(flow_root)/signoff/projector.sources.toml

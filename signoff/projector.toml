@@ -1,5 +1,5 @@
 # Projector top level
-include = "signoff/projector.limits.toml"
+include = ["signoff/projector.limits.toml", "signoff/projector.sources.toml"]
 design = "designs/projector.json"
 
 # Database stage that the layout checks read: 6_final for sign-off, an earlier one for a quick look
