@@ -21,7 +21,7 @@ Clocks and resets
 edge. The stream ports are timed on ``clk_noc`` with 500 ps of input delay and 625 ps of output delay,
 counted from the mean clock arrival at the port registers, so the chip's clock tree must deliver
 ``clk_noc`` to the projector with the latency that the top level's own tree assumes. Both resets may be
-asserted at any time and must stay low for at least 20 ns. They are synchronized inside, and a reset
+asserted at any time and must stay low for at least 24 ns. They are synchronized inside, and a reset
 takes effect three edges of its own clock after the pin falls.
 
 Scan

@@ -39,10 +39,10 @@ The whole target, with generation and compilation, takes about 55 s.
 Slot protocol model
 -------------------
 
-The model is a message model. The host stream holds eight plane loads and two pass commands. Pass 0
-reads planes 0 to 3 and retires planes 0 and 1, and pass 1 reads planes 2 to 5 and retires planes 2
-and 3. Loads of planes 4 to 7 need the slots that the passes free. The start state chooses the group
-size Z (1 or 2) and where each pass command sits among the loads, so every stream of this size that
+The model is a message model. The host stream holds eight plane loads and two pass commands. Each pass
+reads four planes and retires the first R of them, and pass 1 starts at plane R, so loads of the later
+planes need the slots that the passes free. The start state chooses R (1 to 4, so that a pass can retire
+every plane it read), the group size Z (1 or 2) and where each pass command sits among the loads, so every stream of this size that
 sends its loads in plane order and keeps the host's ordering rule below is checked. The cone-angle limiter finishes at any time after the
 command is taken and chooses any set of groups to read, so every pattern of skipped groups is covered.
 

@@ -7,7 +7,7 @@ module projector_x_tb;
 
   localparam real CORE_HALF_NS = 0.5;
   localparam real NOC_HALF_NS = 0.625;
-  localparam real RESET_NS = 20.0;
+  localparam real RESET_NS = 24.0;
   localparam int NOC_EFFECT_EDGES = 4;
   localparam int LANE_EFFECT_EDGES = 2;
   localparam int READY_DELAY_EDGES = 8;
