@@ -2,9 +2,13 @@
 include = "signoff/lane.limits.toml"
 design = "designs/lane.json"
 
+# Database stage that the layout checks read: 6_final for sign-off, an earlier one for a quick look
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/lane/synth.v"
-odb = "build/lane/results/asap7/lane/base/6_final.odb"
+odb = "build/lane/results/asap7/lane/base/$stage.odb"
 gds = "build/lane/results/asap7/lane/base/6_final.gds"
 
 [[mode]]
