@@ -11,5 +11,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 puts "post_global_place: $lifted channel density caps lifted"
 
+source [file join [file dirname [info script]] clear_keepout.tcl]
+
 # Stitch the scan chains
 source [file join [file dirname [info script]] .. scripts scan_stitch.tcl]
