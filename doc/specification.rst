@@ -179,13 +179,15 @@ first estimate of the lane (118 x 93 um) did not survive the first synthesis: th
 5,456 um2 of cells and 3,971 flip-flops, and its eight banks take 2,247 um2. At 52% that needs a core of
 about 15,000 um2, so the lane outline became 143.0 x 111.8 um, which gave 52.2% at the floorplan. The
 pipeline stages added to close timing brought the cells to 6,084 um2, and the outline is now 149.0 x
-111.8 um (1.33 to 1), at 52.0%. Widths are multiples of 0.432 um (sites and M5 tracks) and heights of 0.54 um (row pairs), so
-that mirrored copies stay on the same grid.
+111.8 um (1.33 to 1), at 52.0%. Widths are multiples of 0.432 um (sites and M5 tracks) and heights of
+0.54 um (row pairs), so that mirrored copies stay on the same grid. The banks stand 2.16 um above the
+lane's origin and the slab macros on multiples of 4.32 um, because a macro pin lies 60 nm above a 48 nm
+step and only then meets an M4 track.
 
 ==================  =====================================  =============================================
 Region              Place                                  Contents
 ==================  =====================================  =============================================
-slab array          west, x 2 to about 88 um               16 slab macros in four columns, columns 0 and
+slab array          west, x 2 to about 94 um               16 slab macros in four columns, columns 0 and
                                                            2 mirrored (MY) so that each pair of columns
                                                            faces one pin channel, two macros below and
                                                            two above a gap level with the bus channel
@@ -199,9 +201,9 @@ east strip          east of the lanes                      drain arbiter, output
 keep-out            northeast corner, 50 x 40 um           nothing: no cells and no wires on any layer
 ==================  =====================================  =============================================
 
-The die is 463.5 x 238.7 um (1.94 to 1). Its height is set by two lanes and the bus channel, and its
-width by the slab array, two lanes with their channel, and the keep-out, which the northeast lane must
-clear. Every channel beside a lane is at most 12 um wide. ``s_axis`` pins lie on the west edge,
+The die is 469.6 x 238.7 um (1.97 to 1). Its height is set by two lanes and the bus channel, and its
+width by the slab array with its two 11.4 um pin channels, two lanes with their channel, and the
+keep-out, which the northeast lane must clear. Every channel beside a lane is at most 12 um wide. ``s_axis`` pins lie on the west edge,
 ``m_axis`` pins on the east edge between 40 and 150 um, and clocks, resets and scan on the south edge.
 The lanes carry all their pins on their north edge (in their own frame), towards the bus channel.
 

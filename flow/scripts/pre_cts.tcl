@@ -22,3 +22,16 @@ foreach master $::env(CTS_DETACH_MASTERS) {
   }
 }
 puts "pre_cts: [llength $::cts_detached] macro clock pins taken off the clock net"
+
+# Widen the detailed placer's search after the tree is built. The builder puts some buffers on a
+# hard block's edge at the core's boundary, where the nearest row lies beyond the default 500 sites
+# and 100 rows, and legalization then fails (DPL-0036).
+if {[info commands ::cts_detailed_placement] eq ""} {
+  rename ::detailed_placement ::cts_detailed_placement
+  proc ::detailed_placement {args} {
+    if {[lsearch -exact $args -max_displacement] < 0} {
+      lappend args -max_displacement {5000 1000}
+    }
+    ::cts_detailed_placement {*}$args
+  }
+}
