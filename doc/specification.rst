@@ -209,3 +209,21 @@ The lanes carry all their pins on their north edge (in their own frame), towards
 
 Lanes route on M1 to M6 and carry their supply pins on M6. The top routes signals on M1 to M7, and over
 the lanes only on M7. M8 and M9 carry power only.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2e32262, from which both levels were laid out. A later change to ``rtl/``
+needs a reason from a report, a review or a failing test, and is recorded with it in the design review.
+The frozen outline follows from the measured areas at the lane's 52% starting utilization.
+
+==========================  ================================================================
+Item                        Frozen value
+==========================  ================================================================
+lane                        149.04 x 111.78 um (16,660 um2), 52.0% at the start of placement
+die                         469.584 x 238.68 um (112,080 um2), 1.97 to 1
+channels                    bus channel 11.88 um, lane columns 10.37 um apart, slab array to
+                            lanes 11.36 um, slab pin channels 11.36 um, northeast lane to
+                            keep-out 5.73 um
+keep-out                    northeast corner, 50 x 40 um, empty on every layer
+==========================  ================================================================

@@ -89,19 +89,22 @@ $(1)-early:
 # Hand-off views: Liberty one corner a session (with several loaded, the fast view gets the slow
 # clock-to-output), the abstract, and the netlist, parasitics, constraints and layout when routed
 $(1)-handoff:
-	rm -rf $$(WORK_$(1))/views
-	mkdir -p $$(WORK_$(1))/views
+	rm -rf $$(WORK_$(1))/views.new
+	mkdir -p $$(WORK_$(1))/views.new
 	for corner in slow fast typical; do \
 	  $$(orfs_$(1)) run RUN_SCRIPT=$(flow_root)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$$$corner \
-	    VIEW_SOURCE=$(VIEW_SOURCE) VIEW_DIR=$$(WORK_$(1))/views CORNERS=$$$$corner; \
-	  test -s $$(WORK_$(1))/views/$(1)_$$$$corner.lib || { echo "$(1)-handoff: no $$$$corner view"; exit 1; }; \
+	    VIEW_SOURCE=$(VIEW_SOURCE) VIEW_DIR=$$(WORK_$(1))/views.new CORNERS=$$$$corner; \
+	  test -s $$(WORK_$(1))/views.new/$(1)_$$$$corner.lib || { echo "$(1)-handoff: no $$$$corner view"; exit 1; }; \
 	done
-	test -s $$(WORK_$(1))/views/$(1).lef
+	test -s $$(WORK_$(1))/views.new/$(1).lef
 	if [ $(VIEW_SOURCE) = 6_final ]; then \
 	  for kind in v spef sdc gds; do \
-	    cp $$(results_$(1))/6_final.$$$$kind $$(WORK_$(1))/views/$(1).$$$$kind || exit 1; \
+	    cp $$(results_$(1))/6_final.$$$$kind $$(WORK_$(1))/views.new/$(1).$$$$kind || exit 1; \
 	  done; \
 	fi
+	rm -rf $$(WORK_$(1))/views.old
+	if [ -d $$(WORK_$(1))/views ]; then mv $$(WORK_$(1))/views $$(WORK_$(1))/views.old; fi
+	mv $$(WORK_$(1))/views.new $$(WORK_$(1))/views
 
 $(1)-clean:
 	rm -rf $$(WORK_$(1))

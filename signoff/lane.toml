@@ -46,3 +46,9 @@ input_pct = [0.2, 30.0]
 output_pct = [0.0, 30.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
+
+# The configuration port carries the top's 32-bit register word, and the widest lane field is 24 bits
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[24]", "cfg_data[25]", "cfg_data[26]", "cfg_data[27]", "cfg_data[28]", "cfg_data[29]", "cfg_data[30]", "cfg_data[31]"]
+reason = "the upper byte of the 32-bit configuration word is unused by every lane field, which are at most 24 bits wide"
