@@ -11,3 +11,5 @@ table.
    lane, place 1, placement, -218.7, -115.7, -10.5, not run, not run, "8,477 / 15,486", lane_place_1.rst
    lane, place 2, placement, -47.2, -1.6, -9.6, not run, not run, "8,526 / 15,486", lane_place_2.rst
    projector, place 1, global placement, -683.7, -9.8, -17.4, "99,442 edges", not run, "82,426 at 77%", projector_place_1.rst
+   projector, place 2, placement, -470.5, -36.1, -16.8, not run, not run, "40,030 cells", projector_place_2.rst
+   lane, route 1, GDS and sign-off, -6.8, -0.007, +4.1, 0 router violations, 0, "6,591 / 16,148", lane_route_1.rst
