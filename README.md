@@ -8,39 +8,39 @@ The design is one top level (`projector`) with a 16-macro slab buffer, rebanked 
 after the 256x256 and 256x128 shapes were withdrawn, and four copies of one hardened partition (`lane`)
 with eight `fakeregfile_128x64` window banks each: 48 macros in all.
 
-![placed lane](runs/lane_placed_2.png)
+![routed lane](runs/lane_routed_1.png)
 
-The picture is the lane after its second placement (`runs/lane_place_2.rst`): eight banks along the
-south edge in mirrored pairs, pins along the north edge towards the top's bus channel.
+The picture is the routed lane (`runs/lane_route_1.rst`): eight banks along the south edge in mirrored
+pairs, cells above them, pins along the north edge towards the top's bus channel.
 
 ## Status
 
-The design is **not signed off**. The RTL of both levels, the reference model, both testbenches, the
-protocol models and the flow through placement of each level are in place. The placed lane is within 5%
-of the period at SS. The top misses by 684 ps at placement, because its own logic came out at three
-times the planned size and the floorplan leaves it only narrow channels. The whole design is about twice
-the planned 112,000 instances (`runs/sizing.rst`). Clock tree, routing, the hand-off views and a full
-`signoff run` are not done yet.
+The design is **not signed off**. The RTL is frozen at commit 2e32262 (specification, RTL freeze). The
+lane has been routed to GDS and through a full `signoff run`: every check passes but one setup endpoint
+at SS, 6.8 ps short, which stands open in `signoff/pending`. The top misses setup by about 400 ps
+after its clock tree, because its own registers are spread across the die between the slab array, the
+bus channel and the east strip; it is being routed for its first full run. The whole design is about
+twice the planned 112,000 instances (`runs/sizing.rst`).
 
 ## Targets and results
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| `clk_core` at SS, setup, after placement | slack within 5% of the period (-50 ps) | lane -47.2 ps; projector -683.7 ps | `runs/lane_place_2.rst`, `runs/projector_place_1.rst` |
+| `clk_core` at SS, setup | slack at least 0 | lane -6.8 ps (1 endpoint), routed; projector -470.5 ps placed, -409 ps after the tree | `runs/lane_route_1.rst`, `runs/projector_place_2.rst` |
+| Hold at every corner | slack at least 0 | lane +4.1 ps at FF, routed | `runs/lane_route_1.rst` |
 | Pass of 16 planes, four views (at Z = 2) | at most 9,216 cycles | 8,223 cycles | projector bench, workload run |
 | Slab read to lane input | 6 cycles | 6 cycles at every lane | `scripts/slab_latency.py` |
-| SLVT share | at most 28% a level | lane 8.2% placed, projector 14.8% placed | flow placement reports |
-| Lane starting utilization | 52% | 52.0% at 149.0 x 111.8 um | lane floorplan check |
-| Size | about 112,000 placed instances | 232,577 placed cells (4 x 46,245 + 47,597), taps aside | `runs/sizing.rst` |
+| SLVT share | at most 28% a level | lane 12.1% routed, projector 13.7% placed | `scripts/slvt_share.py`, `runs/projector_place_2.rst` |
+| Lane starting utilization | 52% | 52.0% at 149.0 x 111.8 um | `scripts/check_floorplan.py` |
+| Lane static drop | at most 1% | 0.72% | `runs/lane_route_1.rst` |
+| Lane DRC and router violations | none | 0 and 0 | `runs/lane_route_1.rst` |
+| Size | about 112,000 placed instances | lane 49,919 routed (x 4), top 40,030 placed | `runs/sizing.rst`, run records |
 | Withdrawn shapes | none in any netlist or database | none in the lane's netlist and placed database | `scripts/check_withdrawn.py` |
 | Mutants | 26 of 30, 14 of 20 | lane 29 of 30, 18 of 20; projector 30 of 30, 20 of 20 | `signoff run --only mutants` |
-| Coverage | 90% of lines and branches | lane 99.5%, 98.7%; projector passes | `signoff run --only coverage` |
-| Keep-out, pin sides, channels | as the floorplan section | placed by the top's scripts; not yet checked on the top | `flow/projector` |
+| Coverage | 90% of lines and branches | lane 99.5%, 98.7% | `signoff run` |
+| Channels, keep-out | at most 12 um; keep-out empty | channels 5.7 to 11.9 um; keep-out empty on the placed top | `scripts/check_floorplan.py` |
 
-Each figure comes from the run named beside it, and each run record names the commit it ran on. The
-lane was widened from 143.0 to 149.0 um after its second placement, so its placed figures are from the
-narrower outline. Clock tree, routing, static IR drop, DRC, LVS and a full `signoff run` have not been run at
-either level.
+Each figure comes from the run named beside it, and each run record names the commit it ran on.
 
 ## Tools
 
@@ -53,26 +53,36 @@ Verilator, Icarus Verilog 13, KLayout and Python 3.11. `make model` installs Deb
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: the checks that CI runs (see below) |
-| `make` | Places the lane, writes its views and places the projector |
+| `make` | Builds both levels to GDS and writes their hand-off views (GDS, LEF, Liberty a corner, netlist, SPEF, SDC) to `build/LEVEL/views` |
+| `make signoff` | `make`, then `signoff run` on both levels and the project's own checks (`scripts/own_checks.sh`) |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make model` | Runs the two Murphi models, outside CI |
 | `make lane-place`, `make projector-place` | Runs a level through placement, a database kept after each stage |
 | `make lane-check`, `make lane-early` | Floorplan and scan check, and `signoff run --early`, on the placed lane |
-| `scripts/x_check.sh [lane]` | Four-state run: no control output unknown after reset |
+| `make projector-sources` | Rewrites the top's supply feed points under the assumed bumps |
 
-`make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on the lane and
-`--only lock,design,bench` on the projector, the lane flow through global and detailed placement,
-`signoff run --early` on the placed lane and on the synthesized projector, and the floorplan, scan and
-withdrawn-shape checks. Make `build/` a link to a folder outside the checkout before a long run.
+The project's own checks cover what `signoff` does not measure: flat timing across the hierarchy
+(`scripts/flat_timing.sh`), scan shift through every chain (`scripts/scan_shift.sh`), the clock trees
+(`scripts/clock_tree.sh`), the four-state reset check (`scripts/x_check.sh`), SLVT share, utilization,
+channels, keep-out, pins and macros (`scripts/check_floorplan.py`), withdrawn macros and the slab read
+latency. Each fails when it cannot run.
+
+`make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the lane flow
+through global and detailed placement, `signoff run --early` on the placed lane and on the synthesized
+projector, and the floorplan, scan and withdrawn-shape checks. Make `build/` a link to a folder outside
+the checkout before a long run.
 
 ## Known weaknesses
 
 - OpenROAD-flow-scripts redoes a stage when its inputs are newer, not when their content changes. After
   a change to a level's settings, remove that level's results from the changed stage on (or the level's
   build folder) before running it again.
-- The lane views for the top are written from the placed lane, with ideal clocks and estimated
-  parasitics, so the top's timing against them is an estimate.
-- The projector's floorplan has not been run since the lane was widened to 149.0 um.
+- The top's registers are spread over the die and its placed setup misses by 470 ps. A region for the
+  pass engine beside the slab array has not been tried.
+- The clock tree builder balances gated branches coarsely: the lane's skew is 110.6 ps, and the top's
+  registers spread over 270 ps after its tree, which costs hold buffers (959 in the lane, 9,815 in the
+  top).
+- Macro timing views are typical only, so every path through a bank or slab macro is an estimate.
 
 ## Documents
 
