@@ -259,7 +259,8 @@ def check_macros(block, database, rules, report):
                 problems.append(f"{inst.getName()} is off the manufacturing grid")
             if box.xMin() < core.xMin() or box.yMin() < core.yMin() or box.xMax() > core.xMax() or box.yMax() > core.yMax():
                 problems.append(f"{inst.getName()} leaves the core")
-            if rule.get("edge") == "south" and box.yMin() != core.yMin():
+            edge_gap = round(rule.get("edge_gap_um", 0.0) * block.getDbUnitsPerMicron())
+            if rule.get("edge") == "south" and not 0 <= box.yMin() - core.yMin() <= edge_gap:
                 problems.append(f"{inst.getName()} is not on the south edge of the core")
         for first in range(len(insts)):
             for second in range(first + 1, len(insts)):
