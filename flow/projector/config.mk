@@ -78,3 +78,10 @@ export HOLD_SLACK_MARGIN = 10
 # routing took half an hour on the lane and gained under a picosecond a minute at the end.
 export TNS_END_PERCENT = 20
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/pre_final_report.tcl
+
+# Global routing. Every lane pin's global-route cell lies inside the lane's blockage, where the
+# router counts one edge of overflow that detailed routing does not see, so the overflow never
+# clears: let global routing end with it after ten rounds. Timing repair after global routing is
+# skipped, since the top still misses by about 400 ps and a round took hours at that miss.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -85,7 +85,7 @@ set_input_delay 0 -clock clk_core $reset_ports
 set_input_delay 0 -clock clk_noc $reset_ports -add_delay
 
 # Core reset pin, asynchronous, into the first stages of its synchronizers in both domains
-set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_cells {u_core_reset_sync*stage1* u_core_reset_noc_sync*stage1* u_core_reset_output_sync*stage1*}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_cells {u_core_reset_*sync*stage1*}]
 # Core reset pin: the synchronizers' first stages resolve metastability, so no hold check applies
 set_false_path -hold -from [get_ports core_rst_n]
 

@@ -36,11 +36,9 @@ module projector
   logic core_reset_n;
   logic noc_reset_n;
   logic core_reset_noc_n;
-  logic core_reset_output_n;
   logic noc_reset_core_n;
   logic core_flush_n;
   logic noc_flush_n;
-  logic noc_output_flush_n;
   logic lane_reset_n;
 
   // Input path
@@ -147,18 +145,10 @@ module projector
     .rst_n(noc_reset_n)
   );
 
-  // The input and the output port each get their own clk_noc copy of the core reset, placed beside
-  // them at the west and east edges. One copy for both crossed the die and missed setup.
   reset_sync u_core_reset_noc_sync (
     .clk(clk_noc),
     .async_rst_n(core_rst_n),
     .rst_n(core_reset_noc_n)
-  );
-
-  reset_sync u_core_reset_output_sync (
-    .clk(clk_noc),
-    .async_rst_n(core_rst_n),
-    .rst_n(core_reset_output_n)
   );
 
   reset_sync u_noc_reset_core_sync (
@@ -186,7 +176,6 @@ module projector
   // Empty both FIFOs on either reset
   assign core_flush_n = core_reset_n && noc_reset_core_n;
   assign noc_flush_n = noc_reset_n && core_reset_noc_n;
-  assign noc_output_flush_n = noc_reset_n && core_reset_output_n;
 
   // Register the lane reset once more, for its distance to the lanes
   always_ff @(posedge clk_core) begin
@@ -384,7 +373,7 @@ module projector
     .write_ready(output_write_ready),
     .write_level(output_write_level),
     .read_clk(clk_noc),
-    .read_rst_n(noc_output_flush_n),
+    .read_rst_n(noc_flush_n),
     .read_enable(output_read),
     .read_valid(output_read_valid),
     .read_data(output_read_data)
@@ -394,7 +383,7 @@ module projector
   stream_output u_stream_output (
     .clk(clk_noc),
     .rst_n(noc_reset_n),
-    .flush_n(core_reset_output_n),
+    .flush_n(core_reset_noc_n),
     .scan_en(scan_en),
     .fifo_valid(output_read_valid),
     .fifo_data(output_read_data),
