@@ -15,7 +15,7 @@ pairs, cells above them, pins along the north edge towards the top's bus channel
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 2e32262 (specification, RTL freeze). The
+The design is **not signed off**. The RTL is frozen at commit 333d1e5 (specification, RTL freeze). The
 lane has been routed to GDS and through a full `signoff run`: every check passes but one setup endpoint
 at SS, 6.8 ps short, which stands open in `signoff/pending`. The top misses setup by about 400 ps
 after its clock tree, because its own registers are spread across the die between the slab array, the
