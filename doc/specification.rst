@@ -213,7 +213,7 @@ the lanes only on M7. M8 and M9 carry power only.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 333d1e5. Both levels were laid out from its netlists (the top from commit 2e32262, whose one extra reset synchronizer synthesis merged away, so the netlist is the same). A later change to ``rtl/``
+The RTL is frozen at commit 333d1e5. Both levels were laid out from its netlists (the top from commit 2e32262, whose one extra reset synchronizer synthesis merged into the other, which leaves the same logic; the two netlists have not been compared). A later change to ``rtl/``
 needs a reason from a report, a review or a failing test, and is recorded with it in the design review.
 The frozen outline follows from the measured areas at the lane's 52% starting utilization.
 
