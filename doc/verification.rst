@@ -110,6 +110,8 @@ shows instead, or as stuck.
 
    lane, "placed database of an earlier lane", 4, "992 to 993 (3,971)", "pass, all non-inverting"
    projector, "provisional placed netlist, lanes as above", 24, "805 to 1,351 (25,078)", "pass, all non-inverting"
+   lane, "routed database (Lane, first route to GDS)", 4, "1,198 each (4,792)", "pass, 249 s"
+   projector, "clock tree database, with the routed lane", 24, "802 to 1,198 (27,408)", "pass, 749 s"
 
 A copy of the lane netlist with one scan input tied low (flip-flop 795 of chain 0) fails as it should. The
 trace stops after 794 flip-flops and the simulation sees chain 0 stuck at 0.
@@ -154,5 +156,24 @@ wrote as SPEF, which annotated every one of 247,196 nets. A top SPEF written for
    FF, shift, 930.0, -17.7, "6,925.0, 9,823.1", "8.5, 30.8"
 
 These four sessions ran without parasitics and with ideal clocks, in 147 s together on two threads.
+
+The first flat run on built trees read the top's clock tree database (Projector, first clock tree) with
+parasitics that OpenROAD estimated from its placement and wrote as SPEF, and the routed lane's extracted
+SPEF for each lane. The estimate leaves 1,635 of 255,063 nets without parasitics (nets that the
+estimate does not write), so the run was made with ``--unannotated-max 2000``. The top is not routed, so
+these figures are estimates of a top that still misses timing, and they are listed open.
+
+.. csv-table::
+   :header: Corner, Mode, "Setup WNS (ps)", "Setup TNS (ns)", "Hold WNS (ps)", "Hold TNS (ns)"
+
+   SS, func, -430.7, -37.4, -176.5, -13.6
+   SS, shift, +650.7, 0, -120.8, -3.0
+   FF, func, -169.0, -0.7, -230.8, -89.0
+   FF, shift, +773.3, 0, -184.2, -13.9
+
+Hold is far worse flat than the top's own repair saw against the lane views (met with its 10 ps
+margin). The paths out of the lanes miss hold by up to 105.7 ps at SS, since the top's registers are
+clocked about 400 ps after the lanes' clock pins, and most of the rest lie inside the top, between
+registers on gated and ungated branches of its tree.
 One SPEF is read for both corners, as the flow writes one. A session of the placed top with parasitics and
 propagated clocks took 2 to 9 minutes.
