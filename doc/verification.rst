@@ -172,8 +172,9 @@ these figures are estimates of a top that still misses timing, and they are list
    FF, shift, +773.3, 0, -184.2, -13.9
 
 Hold is far worse flat than the top's own repair saw against the lane views (met with its 10 ps
-margin). The paths out of the lanes miss hold by up to 105.7 ps at SS, since the top's registers are
-clocked about 400 ps after the lanes' clock pins, and most of the rest lie inside the top, between
-registers on gated and ungated branches of its tree.
+margin). The paths out of the lanes miss hold by up to 105.7 ps at SS (lane 3's ``drn_idle`` into the
+pass control, 68.7 ps at FF), which fits the top's registers being clocked about 400 ps after the lanes'
+clock pins. The report holds only the paths across a lane boundary, and the worst hold paths inside the
+top have not been examined.
 One SPEF is read for both corners, as the flow writes one. A session of the placed top with parasitics and
 propagated clocks took 2 to 9 minutes.
