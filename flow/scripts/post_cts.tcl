@@ -125,3 +125,6 @@ estimate_parasitics -placement
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
+
+# Tie the supply pins of the cells that repair added
+global_connect
