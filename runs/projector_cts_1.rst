@@ -18,7 +18,7 @@ lane clock pins at SS                   410.8 to 428.1 ps, 403 to 421 ps before 
                                         mean (the lanes' own insertion is about 300 ps)
 slab macro clock pins at SS             675.5 to 1,143.4 ps (-156 to +312 ps from the mean)
 ``clk_noc`` tree                        1,744 registers, 22 levels, 418.8 to 675.6 ps at SS
-setup after repair, SS                  WNS -409.3 ps, 382 failing endpoints
+setup after repair, SS                  WNS -409.3 ps, TNS -34.0 ns, 382 failing endpoints
 hold after repair                       met with a 10 ps margin, 9,815 hold buffers
 ======================================  =============================================
 

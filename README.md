@@ -16,17 +16,22 @@ pairs, cells above them, pins along the north edge towards the top's bus channel
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 333d1e5 (specification, RTL freeze). The
-lane has been routed to GDS and through a full `signoff run`: every check passes but one setup endpoint
-at SS, 6.8 ps short, which stands open in `signoff/pending`. The top misses setup by about 400 ps
-after its clock tree, because its own registers are spread across the die between the slab array, the
-bus channel and the east strip; it is being routed for its first full run. The whole design is about
-twice the planned 112,000 instances (`runs/sizing.rst`).
+lane has been routed to GDS and through a full `signoff run`, which is OPEN: 26 checks pass and one
+setup endpoint at SS, 6.8 ps short, stands open in `signoff/pending`. The top has been through its
+clock tree but not routed: its global route had not ended when the work stopped. Its sign-off run on
+the clock-tree database passes 12 checks (bench, coverage, mutants, gate simulation, equivalence,
+crossings, structure, placement, size and the pass-time goal among them), and every miss stands in
+`signoff/pending` with its figure. The top misses setup by about 410 ps after its tree, because its own
+registers are spread across the die and its clock tree spreads them over 458 ps. The whole design is
+about twice the planned 112,000 instances (`runs/sizing.rst`).
 
 ## Targets and results
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| `clk_core` at SS, setup | slack at least 0 | lane -6.8 ps (1 endpoint), routed; projector -470.5 ps placed, -409 ps after the tree | `runs/lane_route_1.rst`, `runs/projector_place_2.rst` |
+| `clk_core` at SS, setup | slack at least 0 | lane -6.8 ps (1 endpoint), routed; projector -470.5 ps placed, -409.3 ps after the tree | `runs/lane_route_1.rst`, `runs/projector_place_2.rst`, `runs/projector_cts_1.rst` |
+| Flat timing, top and lanes | slack at least 0 | SS setup -430.7 ps, FF hold -230.8 ps, on the top's tree database with estimated wires | verification summary, flat timing |
+| Scan shift, every chain | every chain shifts | lane 4 chains routed, top 24 chains on its tree database: pass | verification summary, scan shift |
 | Hold at every corner | slack at least 0 | lane +4.1 ps at FF, routed | `runs/lane_route_1.rst` |
 | Pass of 16 planes, four views (at Z = 2) | at most 9,216 cycles | 8,223 cycles | projector bench, workload run |
 | Slab read to lane input | 6 cycles | 6 cycles at every lane | `scripts/slab_latency.py` |
