@@ -21,5 +21,9 @@ The limiter's own paths are now short, but the placed paths are long wires. The 
 stages placement buffers of 30 to 130 ps each), and the next from the limiter's view counter into its
 operand select over the shadow geometry. The placer spreads the pass engine's registers between the
 west region, the bus channel and the east strip, because the shadow geometry, the slot table and the
-register file each talk to logic at both ends of the die. A region for the pass engine beside the slab
-array is the next floorplan change; it was not made in this pass.
+register file each talk to logic at both ends of the die.
+
+One try kept the limiter, the shadow geometry, the slot table, the pass and retirement control, the
+register file and the decoder (16,845 cells) in an inclusive region west of x 105 um. Global placement
+diverged: its overflow rose from 0.42 to 0.70 over 2,500 iterations. The run was stopped, and the
+region script was not kept. A region that fits these cells, or fewer of them, is still to be found.

@@ -82,8 +82,9 @@ the checkout before a long run.
 - OpenROAD-flow-scripts redoes a stage when its inputs are newer, not when their content changes. After
   a change to a level's settings, remove that level's results from the changed stage on (or the level's
   build folder) before running it again.
-- The top's registers are spread over the die and its placed setup misses by 470 ps. A region for the
-  pass engine beside the slab array has not been tried.
+- The top's registers are spread over the die and its placed setup misses by 470 ps. One try with an
+  inclusive region for the pass engine's control west of the lanes diverged in global placement
+  (`runs/projector_place_2.rst`).
 - The clock tree builder balances gated branches coarsely: the lane's skew is 110.6 ps, and the top's
   registers spread over 270 ps after its tree, which costs hold buffers (959 in the lane, 9,815 in the
   top).
