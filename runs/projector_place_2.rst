@@ -25,5 +25,8 @@ register file each talk to logic at both ends of the die.
 
 One try kept the limiter, the shadow geometry, the slot table, the pass and retirement control, the
 register file and the decoder (16,845 cells) in an inclusive region west of x 105 um. Global placement
-diverged: its overflow rose from 0.42 to 0.70 over 2,500 iterations. The run was stopped, and the
-region script was not kept. A region that fits these cells, or fewer of them, is still to be found.
+diverged: its overflow rose from 0.42 to 0.70 over 2,500 iterations. A second try with only the
+limiter, the shadow geometry and the slot table (8,893 cells, 1,288 um2) and with timing- and
+routability-driven placement off diverged the same way (overflow 0.59 and rising at 1,600 iterations,
+wire length eight times the unconstrained run's). Both runs were stopped and the region script was not
+kept. Why the placer diverges with a region on this floorplan has not been found.
