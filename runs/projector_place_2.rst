@@ -27,6 +27,5 @@ One try kept the limiter, the shadow geometry, the slot table, the pass and reti
 register file and the decoder (16,845 cells) in an inclusive region west of x 105 um. Global placement
 diverged: its overflow rose from 0.42 to 0.70 over 2,500 iterations. A second try with only the
 limiter, the shadow geometry and the slot table (8,893 cells, 1,288 um2) and with timing- and
-routability-driven placement off diverged the same way (overflow 0.59 and rising at 1,600 iterations,
-wire length eight times the unconstrained run's). Both runs were stopped and the region script was not
-kept. Why the placer diverges with a region on this floorplan has not been found.
+routability-driven placement off diverged the same way (overflow 0.59 and rising at 1,600 iterations).
+Both runs were stopped and the region script was not kept. Why the placer diverges with a region on this floorplan has not been found.
