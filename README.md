@@ -18,7 +18,8 @@ pairs, cells above them, pins along the north edge towards the top's bus channel
 The design is **not signed off**. The RTL is frozen at commit 333d1e5 (specification, RTL freeze). The
 lane has been routed to GDS and through a full `signoff run`, which is OPEN: 26 checks pass and one
 setup endpoint at SS, 6.8 ps short, stands open in `signoff/pending`. The top has been through its
-clock tree but not routed: its global route had not ended when the work stopped. Its sign-off run on
+clock tree but not routed: its global route was stopped after four rounds of ten congestion iterations
+that did not clear its overflow. Its sign-off run on
 the clock-tree database passes 12 checks (bench, coverage, mutants, gate simulation, equivalence,
 crossings, structure, placement, size and the pass-time goal among them), and every miss stands in
 `signoff/pending` with its figure. The top misses setup by about 410 ps after its tree, because its own
@@ -40,10 +41,10 @@ about twice the planned 112,000 instances (`runs/sizing.rst`).
 | Lane static drop | at most 1% | 0.72% | `runs/lane_route_1.rst` |
 | Lane DRC and router violations | none | 0 and 0 | `runs/lane_route_1.rst` |
 | Size | about 112,000 placed instances | lane 49,919 routed (x 4), top 40,030 placed | `runs/sizing.rst`, run records |
-| Withdrawn shapes | none in any netlist or database | none in the lane's netlist and placed database | `scripts/check_withdrawn.py` |
+| Withdrawn shapes | none in any netlist or database | none in either level's netlist, the routed lane or the top's tree database | `scripts/check_withdrawn.py` |
 | Mutants | 26 of 30, 14 of 20 | lane 29 of 30, 18 of 20; projector 30 of 30, 20 of 20 | `signoff run --only mutants` |
-| Coverage | 90% of lines and branches | lane 99.5%, 98.7% | `signoff run` |
-| Channels, keep-out | at most 12 um; keep-out empty | channels 5.7 to 11.9 um; keep-out empty on the placed top | `scripts/check_floorplan.py` |
+| Coverage | 90% of lines and branches | lane 99.5%, 98.7%; projector 99.4%, 98.1% | `signoff run` |
+| Channels, keep-out | at most 12 um; keep-out empty | channels 5.7 to 11.9 um; keep-out empty on the top's tree database (not yet routed) | `scripts/check_floorplan.py` |
 
 Each figure comes from the run named beside it, and each run record names the commit it ran on.
 
@@ -88,6 +89,9 @@ the checkout before a long run.
 - The clock tree builder balances gated branches coarsely: the lane's skew is 110.6 ps, and the top's
   registers spread over 270 ps after its tree, which costs hold buffers (959 in the lane, 9,815 in the
   top).
+- The scan-chain trace of `scripts/check_floorplan.py` stops on 3 of the top's 24 chains in its tree
+  database, after repair has added cells to them, while the scan shift simulation traces and shifts all
+  24 on the same database. The floorplan check's trace has not been mended.
 - Macro timing views are typical only, so every path through a bank or slab macro is an estimate.
 
 ## Documents
