@@ -32,6 +32,7 @@
     "rtl/top/pass_engine.sv",
     "rtl/top/read_sequencer.sv",
     "rtl/top/register_file.sv",
+    "rtl/top/reset_copy.sv",
     "rtl/top/retirement_controller.sv",
     "rtl/top/slab_array.sv",
     "rtl/top/slab_ram.sv",
@@ -39,6 +40,7 @@
     "rtl/top/slot_table.sv",
     "rtl/top/stream_input.sv",
     "rtl/top/stream_output.sv",
+    "rtl/top/window_status.sv",
     "rtl/top/projector.sv"
   ],
   "inc": [],

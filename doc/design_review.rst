@@ -16,6 +16,9 @@ window of R7. R6 rests on the back-pressure run and on assertions in the FIFOs a
 was checked on the placed lane only, by the floorplan check (52.2% at the floorplan) and ``signoff run
 --early``. R10 stays open until the top is routed and its crossing paths are reported.
 
+Two faults were found after the RTL freeze, in the top's placement and global route reports, and
+were fixed in the RTL with the reports as their reason (P1 and P2).
+
 A second review of the plan worked five more cases through it (S1 to S5). S1 to S3 were already handled
 by the design and now have the tests named here. S4 was a fault and was fixed. S5 narrows the sizing
 parameter to the values that can meet the pass bound.
@@ -83,4 +86,20 @@ S4    high      ``core_rst_n`` falls just before a          The ``clk_core`` log
 S5    medium    At Z = 3 a pass reads six groups of 1,024   Z is 1 or 2. The top stops elaboration for  Verilator and slang elaboration at Z = 3    passes
                 columns, 6,144 cycles, which is the whole   any other value, and the model refuses it.  (error) and at Z = 2 (clean).
                 proportional pass bound.
+P1    high      Found after the RTL freeze, in the top's    The shadow set selects and registers the    Top bench (geometry and clip reads against  passes
+                placed database and global route: the       addressed geometry word itself, from the    the model). Run record 'Projector,
+                register file read all 1,024 shadow         decoder's read request. The lane status of  placement after the register-read and
+                geometry bits and held the window trailer   a finished pass is kept in a unit of its    reset changes': global routing ends with
+                fields, so the placer dragged it, the       own (window status) beside the drain        5,049 edges of overflow, and no logic path
+                shadow set and the limiter into the bus     arbiter, which also selects the clip count  fails at placement.
+                channel. 936 nets crossed between the lane  for a read. Register reads keep their
+                columns, where about 500 tracks run, and    timing.
+                global routing ended with 202,502 edges of
+                overflow.
+P2    high      Found the same way: with the top's logic    Three registered copies of the core reset,  Top bench, including the reset sweep,       passes
+                in the west, the one core reset register    one beside each group of its users, kept    resets at their minimum length and the
+                reached the pass engine 150 ps late at      apart in synthesis. Entry into reset stays  first access after each reset. Same run
+                placement (1,043 endpoints), since it must  at the eighth edge; the end comes one edge  record: setup at SS +2.8 ps when placed.
+                cross the die in a cycle.                   later, at the fourth edge after the pin
+                                                            rises, when the lanes' reset port rises.
 ====  ========  ==========================================  ==========================================  ==========================================  ===========

@@ -296,14 +296,17 @@ by four more ``clk_core`` cycles: its registers take their reset values at the e
 after ``core_rst_n`` falls, more than 7 ns after it. The last ``clk_noc`` edge at which ``s_axis_tready``
 can still be high (below) comes at most 5.0 ns after the fall, or 6.25 ns if the synchronizer resolves an
 edge late, so the port never takes a beat once the logic behind it is in reset. The release is not
-delayed.
+held off, but the top's ``clk_core`` logic takes it one edge later, at the fourth ``clk_core`` edge after
+``core_rst_n`` rises, and its lanes' ``core_rst_n`` port rises at that edge too. Its reset is
+registered once more beside each group of its users, because one register does not reach the whole
+die in a cycle.
 
 Transfers in the cycles before a reset takes effect belong to the traffic that the reset cuts, and may or
 may not have been acted on. A beat that ``s_axis`` takes in those cycles and that has not reached the
 decoder is discarded with the contents of the input FIFO, and no such beat takes effect after the reset.
 Each reset must stay low for at least 24 ns (24 ``clk_core`` and more than 19 ``clk_noc`` cycles), alone
 or together, so that the other domain's synchronizer also sees it and the ``clk_core`` logic still spends
-20 cycles in reset after the four-cycle hold-off. After power-up both must be asserted.
+21 cycles in reset after the four-cycle hold-off. After power-up both must be asserted.
 
 In the clauses below, "while the logic is in reset" runs from the edge at which the reset takes effect in
 the domain named. Both pins are also sampled by three ``clk_noc`` flip-flops, so ``s_axis_tready`` is low

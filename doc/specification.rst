@@ -18,7 +18,8 @@ Level          Contents
 =============  =============================================================================================
 ``projector``  stream ports and both clock-domain crossings, packet decoder, register file, cone-angle
                limiter, slab circular buffer of 16 macros with its slot table, read sequencer and six-cycle
-               read pipeline, retirement controller, drain arbiter, ``u_lane0`` to ``u_lane3``
+               read pipeline, retirement controller, window status, drain arbiter, ``u_lane0`` to
+               ``u_lane3``
 ``lane``       projection pipeline of one view and its window of eight 1R1W banks
 =============  =============================================================================================
 
@@ -215,6 +216,9 @@ RTL freeze
 
 The RTL is frozen at commit 333d1e5. Both levels were laid out from its netlists (the top from commit 2e32262, whose one extra reset synchronizer synthesis merged into the other, which leaves the same logic; the two netlists have not been compared). A later change to ``rtl/``
 needs a reason from a report, a review or a failing test, and is recorded with it in the design review.
+Two such changes followed from the top's placement and global route (Design review, P1 and P2): the
+register file's geometry read and the window trailer fields moved beside the units that hold them, and
+the core reset is registered once more beside each group of its users.
 The frozen outline follows from the measured areas at the lane's 52% starting utilization.
 
 ==========================  ================================================================

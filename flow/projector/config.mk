@@ -36,6 +36,9 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
+# The core reset's copies stay apart (rtl/top/reset_copy.sv). The slang front end names each
+# instance's module after its path.
+export SYNTH_KEEP_MODULES = $(foreach copy,engine west east,reset_copy$$projector.u_core_reset_$(copy))
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # Outline, 1.94 to 1, which the lane grid, the slab array and the keep-out set. The width is a
@@ -58,8 +61,14 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Placement
+# Placement. The channel caps (floorplan.tcl) keep the top's logic out of the bus channel and the
+# lane column gap, but with them global placement diverges once its overflow falls to about 0.25
+# (runs/projector_place_3.rst). It therefore stops at 0.3, and legalization places the rest. The
+# timing- and routability-driven modes are off: the flow's run with both diverged on this netlist.
 export PLACE_DENSITY = 0.60
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.3
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
 export SCAN_CHAINS = clk_noc {0 1} clk_core {2 3 4 5 6 7}
 export SCAN_ASYNC_INPUTS = core_rst_n noc_rst_n
 export SCAN_CHAIN_MAX = 1500
@@ -79,9 +88,15 @@ export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 20
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/pre_final_report.tcl
 
-# Global routing. Every lane pin's global-route cell lies inside the lane's blockage, where the
-# router counts one edge of overflow that detailed routing does not see, so the overflow never
-# clears: let global routing end with it after ten rounds. Timing repair after global routing is
-# skipped, since the top still misses by about 400 ps and a round took hours at that miss.
+# Global routing, with the layer margins of fastroute.tcl. The bus channel is the top's only
+# horizontal way across the lanes, and global routing has ended with overflow there in every run so
+# far (runs/projector_place_3.rst): let it end after ten rounds, and leave the rest to detailed
+# routing. Timing repair after global routing is skipped.
+export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
+# Antenna repair after global routing: the kit has no antenna diode (GRT-0246), so it can change
+# nothing, and with overflow left it discards the global route (EST-0005 follows). Antennas are
+# repaired after detailed routing.
+export SKIP_ANTENNA_REPAIR = 1

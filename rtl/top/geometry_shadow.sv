@@ -11,7 +11,13 @@ module geometry_shadow
   input  logic [2:0]             geometry_field,
   input  logic [31:0]            geometry_data,
 
-  output logic [32*8*LANES-1:0]  geometry_shadow
+  output logic [32*8*LANES-1:0]  geometry_shadow,
+
+  // Register reads: one field of one view, captured beside the shadow set. The request comes from
+  // the decoder, as the register file's does, so that the select never waits on the register file.
+  input  logic                   register_read,
+  input  logic [4:0]             register_word,
+  output logic [31:0]            read_word
 );
 
   logic [31:0] field_data;
@@ -36,6 +42,42 @@ module geometry_shadow
       end
 
       assign geometry_shadow[32*(8*i+f) +: 32] = word;
+    end
+  end
+
+  // Select the addressed word and register it here, in the first step of the read, so that a
+  // register read takes one word out of the shadow set rather than all of it. The register file
+  // takes it in the second step, as it does its own words.
+  logic        read_step1;
+  logic [4:0]  read_select;
+  logic [31:0] selected_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_step1 <= 1'b0;
+    end else begin
+      read_step1 <= register_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (register_read) begin
+      read_select <= register_word;
+    end
+  end
+
+  always_comb begin
+    selected_word = '0;
+    for (int w = 0; w < 8 * LANES; w++) begin
+      if (read_select == 5'(w)) begin
+        selected_word = geometry_shadow[32*w +: 32];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_step1) begin
+      read_word <= selected_word;
     end
   end
 

@@ -28,7 +28,9 @@ module pass_engine
   input  logic [1:0]            geometry_lane,
   input  logic [2:0]            geometry_field,
   input  logic [31:0]           geometry_data,
-  output logic [32*8*4-1:0]     geometry_shadow,
+  input  logic                  register_read,
+  input  logic [4:0]            register_word,
+  output logic [31:0]           geometry_read_word,
 
   output logic [15:0]           slots_readable,
   output logic [15:0]           slots_free,
@@ -56,6 +58,7 @@ module pass_engine
 
   localparam int Z = VOXELS_PER_CYCLE;
 
+  logic [32*8*LANES-1:0] geometry_shadow;
   logic [3:0]            load_slot;
   logic                  load_write_valid;
   logic [15:0]           lookup_base;
@@ -110,7 +113,10 @@ module pass_engine
     .geometry_lane(geometry_lane),
     .geometry_field(geometry_field),
     .geometry_data(geometry_data),
-    .geometry_shadow(geometry_shadow)
+    .geometry_shadow(geometry_shadow),
+    .register_read(register_read),
+    .register_word(register_word),
+    .read_word(geometry_read_word)
   );
 
   lane_setup u_lane_setup (

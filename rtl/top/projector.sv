@@ -37,7 +37,8 @@ module projector
   logic noc_reset_n;
   logic core_reset_noc_n;
   logic noc_reset_core_n;
-  logic core_flush_n;
+  logic core_flush_west_n;
+  logic core_flush_east_n;
   logic noc_flush_n;
   logic lane_reset_n;
 
@@ -81,7 +82,10 @@ module projector
   logic [1:0]         geometry_lane;
   logic [2:0]         geometry_field;
   logic [31:0]        geometry_data;
-  logic [32*8*4-1:0]  geometry_shadow;
+  logic               clip_read_capture;
+  logic [1:0]         clip_read_index;
+  logic [15:0]        clip_read_word;
+  logic [31:0]        geometry_read_word;
   logic [15:0]        slots_readable;
   logic [15:0]        slots_free;
   logic [4*11-1:0]    zlimit;
@@ -166,6 +170,36 @@ module projector
 
   assign core_reset_n = core_reset_sync_n || |core_reset_delay;
 
+  // Register the clk_core reset once more beside each group of its users, since one register cannot
+  // reach the whole die in a cycle: the pass engine, the decoder with the input FIFO's read side in
+  // the west, and the register file, window status, drain arbiter and output FIFO in the east. Each
+  // copy is low from the same edge as core_reset_n and ends the reset one edge later, when the
+  // lanes' reset port rises.
+  logic core_reset_engine_n;
+  logic core_reset_west_n;
+  logic core_reset_east_n;
+
+  reset_copy u_core_reset_engine (
+    .clk(clk_core),
+    .rst_sync_n(core_reset_sync_n),
+    .hold_n(core_reset_delay[2:0]),
+    .rst_n(core_reset_engine_n)
+  );
+
+  reset_copy u_core_reset_west (
+    .clk(clk_core),
+    .rst_sync_n(core_reset_sync_n),
+    .hold_n(core_reset_delay[2:0]),
+    .rst_n(core_reset_west_n)
+  );
+
+  reset_copy u_core_reset_east (
+    .clk(clk_core),
+    .rst_sync_n(core_reset_sync_n),
+    .hold_n(core_reset_delay[2:0]),
+    .rst_n(core_reset_east_n)
+  );
+
   // Check that the input port takes no beat while the clk_core logic is in reset
   always @(posedge clk_noc) begin
     if (s_axis_tvalid && s_axis_tready) begin
@@ -174,7 +208,8 @@ module projector
   end
 
   // Empty both FIFOs on either reset
-  assign core_flush_n = core_reset_n && noc_reset_core_n;
+  assign core_flush_west_n = core_reset_west_n && noc_reset_core_n;
+  assign core_flush_east_n = core_reset_east_n && noc_reset_core_n;
   assign noc_flush_n = noc_reset_n && core_reset_noc_n;
 
   // Register the lane reset once more, for its distance to the lanes
@@ -206,7 +241,7 @@ module projector
     .write_ready(input_write_ready),
     .write_level(),
     .read_clk(clk_core),
-    .read_rst_n(core_flush_n),
+    .read_rst_n(core_flush_west_n),
     .read_enable(input_read),
     .read_valid(input_read_valid),
     .read_data(input_read_data)
@@ -215,7 +250,7 @@ module projector
   // Packet decoder
   packet_decoder u_packet_decoder (
     .clk(clk_core),
-    .rst_n(core_reset_n),
+    .rst_n(core_reset_west_n),
     .flush_n(noc_reset_core_n),
     .scan_en(scan_en),
     .fifo_valid(input_read_valid),
@@ -251,7 +286,7 @@ module projector
   // Register file
   register_file u_register_file (
     .clk(clk_core),
-    .rst_n(core_reset_n),
+    .rst_n(core_reset_east_n),
     .flush_n(noc_reset_core_n),
     .register_write(register_write),
     .register_read(register_read),
@@ -273,11 +308,28 @@ module projector
     .slots_readable(slots_readable),
     .slots_free(slots_free),
     .zlimit(zlimit),
-    .geometry_shadow(geometry_shadow),
+    .geometry_read_word(geometry_read_word),
+    .clip_read_capture(clip_read_capture),
+    .clip_read_index(clip_read_index),
+    .clip_read_word(clip_read_word),
+    .window_overflow(window_overflow),
+    .window_geometry_error(window_geometry_error),
+    .window_row_span(window_row_span),
+    .window_sequence(window_sequence)
+  );
+
+  // Lane status of the finished pass, beside the drain arbiter
+  window_status u_window_status (
+    .clk(clk_core),
+    .rst_n(core_reset_east_n),
+    .pass_done(pass_done),
+    .zlimit(zlimit),
     .lane_clip(lane_sts_clip),
     .lane_overflow(lane_sts_overflow),
     .lane_geometry_error(lane_sts_geom_error),
-    .window_sequence(window_sequence),
+    .read_capture(clip_read_capture),
+    .read_index(clip_read_index),
+    .read_clip(clip_read_word),
     .window_clip(window_clip),
     .window_overflow(window_overflow),
     .window_geometry_error(window_geometry_error),
@@ -288,7 +340,7 @@ module projector
   // Pass engine
   pass_engine u_pass_engine (
     .clk(clk_core),
-    .rst_n(core_reset_n),
+    .rst_n(core_reset_engine_n),
     .scan_en(scan_en),
     .load_request(load_request),
     .load_plane(load_plane),
@@ -310,7 +362,9 @@ module projector
     .geometry_lane(geometry_lane),
     .geometry_field(geometry_field),
     .geometry_data(geometry_data),
-    .geometry_shadow(geometry_shadow),
+    .register_read(register_read),
+    .register_word(register_address[6:2]),
+    .geometry_read_word(geometry_read_word),
     .slots_readable(slots_readable),
     .slots_free(slots_free),
     .zlimit(zlimit),
@@ -337,7 +391,7 @@ module projector
   // Drain arbiter and output packets
   drain_arbiter u_drain_arbiter (
     .clk(clk_core),
-    .rst_n(core_reset_n),
+    .rst_n(core_reset_east_n),
     .flush_n(noc_reset_core_n),
     .scan_en(scan_en),
     .pass_done(pass_done),
@@ -367,7 +421,7 @@ module projector
   async_fifo #(.WIDTH(129)) u_output_fifo (
     .scan_en(scan_en),
     .write_clk(clk_core),
-    .write_rst_n(core_flush_n),
+    .write_rst_n(core_flush_east_n),
     .write_valid(output_write_valid),
     .write_data(output_write_data),
     .write_ready(output_write_ready),

@@ -26,17 +26,15 @@ module register_file (
   input  logic [15:0]     slots_readable,
   input  logic [15:0]     slots_free,
   input  logic [4*11-1:0] zlimit,
-  input  logic [32*8*4-1:0] geometry_shadow,
-  input  logic [16*4-1:0] lane_clip,
-  input  logic [3:0]      lane_overflow,
-  input  logic [3:0]      lane_geometry_error,
+  input  logic [31:0]     geometry_read_word,
+  output logic            clip_read_capture,
+  output logic [1:0]      clip_read_index,
+  input  logic [15:0]     clip_read_word,
+  input  logic [3:0]      window_overflow,
+  input  logic [3:0]      window_geometry_error,
+  input  logic [3:0]      window_row_span,
 
-  output logic [15:0]     window_sequence,
-  output logic [16*4-1:0] window_clip,
-  output logic [3:0]      window_overflow,
-  output logic [3:0]      window_geometry_error,
-  output logic [3:0]      window_row_span,
-  output logic [8*4-1:0]  window_limits
+  output logic [15:0]     window_sequence
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5052_4A31;
@@ -54,9 +52,8 @@ module register_file (
   logic        read_step2;
   logic        read_geometry;
   logic        read_local;
+  logic        read_clip;
   logic [31:0] local_word;
-  logic [31:0] view_word [4];
-  logic [31:0] field_word [4];
   logic [31:0] local_next;
 
   // Decode CONTROL
@@ -99,24 +96,13 @@ module register_file (
     end
   end
 
-  // Keep the lane status of the finished pass for STATUS and the window headers
+  // Number the window of the finished pass. The lane status of that pass is kept beside the drain
+  // arbiter (window_status).
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_sequence <= '0;
-      window_clip <= '0;
-      window_overflow <= '0;
-      window_geometry_error <= '0;
-      window_row_span <= '0;
-      window_limits <= '0;
     end else if (pass_done) begin
       window_sequence <= pass_count_kept + 16'd1;
-      window_clip <= lane_clip;
-      window_overflow <= lane_overflow;
-      for (int i = 0; i < 4; i++) begin
-        window_geometry_error[i] <= lane_geometry_error[i] || zlimit[11*i+10];
-        window_row_span[i] <= zlimit[11*i+9];
-        window_limits[8*i +: 8] <= zlimit[11*i +: 8];
-      end
     end
   end
 
@@ -137,24 +123,8 @@ module register_file (
       4'd9: local_next = {21'd0, zlimit[11 +: 11]};
       4'd10: local_next = {21'd0, zlimit[22 +: 11]};
       4'd11: local_next = {21'd0, zlimit[33 +: 11]};
-      4'd12: local_next = {16'd0, window_clip[0 +: 16]};
-      4'd13: local_next = {16'd0, window_clip[16 +: 16]};
-      4'd14: local_next = {16'd0, window_clip[32 +: 16]};
-      4'd15: local_next = {16'd0, window_clip[48 +: 16]};
       default: local_next = 32'd0;
     endcase
-  end
-
-  // Select each view's field word by a decoded index, beside that view's shadow registers
-  always_comb begin
-    for (int v = 0; v < 4; v++) begin
-      field_word[v] = '0;
-      for (int f = 0; f < 8; f++) begin
-        if (reply_address[4:2] == 3'(f)) begin
-          field_word[v] = geometry_shadow[32*(8*v+f) +: 32];
-        end
-      end
-    end
   end
 
   // Read in three steps. The first waits a cycle so that a geometry write decoded just
@@ -189,14 +159,15 @@ module register_file (
 
   assign read_geometry = reply_address[15:7] == 9'b0000_0001_0 && reply_address[1:0] == 2'b00;
   assign read_local = reply_address[15:6] == 10'd0 && reply_address[1:0] == 2'b00;
+  assign read_clip = read_local && reply_address[5:4] == 2'b11;
 
-  // Register the four view words and the local word, then pick one. The shadow set spreads over
-  // the die, so its select is split across the two steps that the read already takes.
+  // In the first step the shadow set registers the addressed geometry word, the window status the
+  // clip count, and the local word is registered here; the second step picks one
+  assign clip_read_capture = read_step1;
+  assign clip_read_index = reply_address[3:2];
+
   always_ff @(posedge clk) begin
     if (read_step1) begin
-      for (int v = 0; v < 4; v++) begin
-        view_word[v] <= field_word[v];
-      end
       local_word <= local_next;
     end
   end
@@ -204,7 +175,9 @@ module register_file (
   always_ff @(posedge clk) begin
     if (read_step2) begin
       if (read_geometry) begin
-        reply_data <= view_word[reply_address[6:5]];
+        reply_data <= geometry_read_word;
+      end else if (read_clip) begin
+        reply_data <= {16'd0, clip_read_word};
       end else if (read_local) begin
         reply_data <= local_word;
       end else begin

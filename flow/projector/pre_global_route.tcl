@@ -1,0 +1,37 @@
+# Global routing set-up at the top
+
+# Take the tree builder's non-default rules (double spacing) off the clock nets. With them, the
+# router reached no end at the top: after each ten rounds it dropped the rule from a few clock nets
+# (GRT-0273) and started again, and the tree has about 2,000 nets.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "pre_global_route: non-default rules taken off $cleared nets"
+
+# The layer margins are set at the floorplan from FASTROUTE_TCL and kept in the database; set them
+# again here, so that a database from before a change to them routes with the current ones.
+source $::env(FASTROUTE_TCL)
+
+# With power recovery off and no repair after global routing, the flow still wraps "nothing" in a
+# global_route -start_incremental / -end_incremental pair, and the end call stops on any overflow
+# (GRT-0116) even when the main route was let to end with it. Skip that pair when nothing can
+# change between its two calls; otherwise let its end call keep the congestion too.
+set ::grt_incremental_noop [expr {$::env(RECOVER_POWER) == 0 && $::env(SKIP_INCREMENTAL_REPAIR)}]
+if {[info commands ::grt_global_route] eq ""} {
+  rename ::global_route ::grt_global_route
+  proc ::global_route {args} {
+    set incremental [expr {[lsearch -exact $args -start_incremental] >= 0 || [lsearch -exact $args -end_incremental] >= 0}]
+    if {$incremental && $::grt_incremental_noop} {
+      puts "pre_global_route: global_route $args skipped, nothing changed since the route"
+      return
+    }
+    if {[lsearch -exact $args -end_incremental] >= 0 && [lsearch -exact $args -allow_congestion] < 0} {
+      lappend args -allow_congestion
+    }
+    ::grt_global_route {*}$args
+  }
+}

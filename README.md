@@ -15,32 +15,34 @@ pairs, cells above them, pins along the north edge towards the top's bus channel
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 333d1e5 (specification, RTL freeze). The
-lane has been routed to GDS and through a full `signoff run`, which is OPEN: 26 checks pass and one
-setup endpoint at SS, 6.8 ps short, stands open in `signoff/pending`. The top has been through its
-clock tree but not routed: its global route was stopped after four rounds of ten congestion iterations
-that did not clear its overflow. Its sign-off run on
-the clock-tree database passes 12 checks (bench, coverage, mutants, gate simulation, equivalence,
-crossings, structure, placement, size and the pass-time goal among them), and every miss stands in
-`signoff/pending` with its figure. The top misses setup by about 410 ps after its tree, because its own
-registers are spread across the die and its clock tree spreads them over 458 ps. The whole design is
-about twice the planned 112,000 instances (`runs/sizing.rst`).
+The design is **not signed off**. The RTL was frozen at commit 333d1e5 (specification, RTL freeze);
+two later changes, each from the top's placement and global-route reports, are recorded in the design
+review (P1, P2): the register file's geometry read and the window trailer fields moved beside the units
+that hold them, and the core reset is registered once more beside each group of its users. The lane has
+been routed to GDS and through a full `signoff run`, which is OPEN: 26 checks pass and one setup
+endpoint at SS, 6.8 ps short, stands open in `signoff/pending`. The top now meets setup at SS when
+placed (+2.8 ps, no failing endpoint) and after its clock tree and repair (+1.6 ps in the flow's log);
+its global route ends with 5,049 edges of overflow, against 202,502 before the changes
+(`runs/projector_place_3.rst`). Its detailed route had not converged at this commit (2,402 violations
+after seven rounds), so the top has no routed database, GDS or full sign-off run yet; its sign-off run
+on the clock-tree database and every miss stand in `signoff/pending`. The whole design is about twice
+the planned 112,000 instances (`runs/sizing.rst`).
 
 ## Targets and results
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| `clk_core` at SS, setup | slack at least 0 | lane -6.8 ps (1 endpoint), routed; projector -470.5 ps placed, -409.3 ps after the tree | `runs/lane_route_1.rst`, `runs/projector_place_2.rst`, `runs/projector_cts_1.rst` |
+| `clk_core` at SS, setup | slack at least 0 | lane -6.8 ps (1 endpoint), routed; projector +2.8 ps placed, +1.6 ps after the tree (flow log), not routed | `runs/lane_route_1.rst`, `runs/projector_place_3.rst` |
 | Flat timing, top and lanes | slack at least 0 | SS setup -430.7 ps, FF hold -230.8 ps, on the top's tree database with estimated wires | verification summary, flat timing |
 | Scan shift, every chain | every chain shifts | lane 4 chains routed, top 24 chains on its tree database: pass | verification summary, scan shift |
 | Hold at every corner | slack at least 0 | lane +4.1 ps at FF, routed | `runs/lane_route_1.rst` |
 | Pass of 16 planes, four views (at Z = 2) | at most 9,216 cycles | 8,223 cycles | projector bench, workload run |
 | Slab read to lane input | 6 cycles | 6 cycles at every lane | `scripts/slab_latency.py` |
-| SLVT share | at most 28% a level | lane 12.1% routed, projector 13.7% placed | `scripts/slvt_share.py`, `runs/projector_place_2.rst` |
+| SLVT share | at most 28% a level | lane 12.1% routed, projector 20.7% placed | `scripts/slvt_share.py`, `runs/projector_place_3.rst` |
 | Lane starting utilization | 52% | 52.0% at 149.0 x 111.8 um | `scripts/check_floorplan.py` |
 | Lane static drop | at most 1% | 0.72% | `runs/lane_route_1.rst` |
 | Lane DRC and router violations | none | 0 and 0 | `runs/lane_route_1.rst` |
-| Size | about 112,000 placed instances | lane 49,919 routed (x 4), top 40,030 placed | `runs/sizing.rst`, run records |
+| Size | about 112,000 placed instances | lane 49,919 routed (x 4), top 36,014 placed | `runs/sizing.rst`, run records |
 | Withdrawn shapes | none in any netlist or database | none in either level's netlist, the routed lane or the top's tree database | `scripts/check_withdrawn.py` |
 | Mutants | 26 of 30, 14 of 20 | lane 29 of 30, 18 of 20; projector 30 of 30, 20 of 20 | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | lane 99.5%, 98.7%; projector 99.4%, 98.1% | `signoff run` |
@@ -83,12 +85,13 @@ the checkout before a long run.
 - OpenROAD-flow-scripts redoes a stage when its inputs are newer, not when their content changes. After
   a change to a level's settings, remove that level's results from the changed stage on (or the level's
   build folder) before running it again.
-- The top's registers are spread over the die and its placed setup misses by 470 ps. One try with an
-  inclusive region for the pass engine's control west of the lanes diverged in global placement
-  (`runs/projector_place_2.rst`).
+- The top's global placement diverges on this floorplan once its overflow falls to about 0.25 whenever
+  the lane channels are capped or blocked; the flow stops it at 0.3 and legalizes the rest, and fences
+  did not work (`runs/projector_place_3.rst`). Its detailed route had not converged at this commit.
 - The clock tree builder balances gated branches coarsely: the lane's skew is 110.6 ps, and the top's
-  registers spread over 270 ps after its tree, which costs hold buffers (959 in the lane, 9,815 in the
-  top).
+  registers spread over 216 ps at SS after its tree (585.3 to 801.7 ps, 27 levels, from
+  `scripts/clock_tree.sh` on the clock-tree database of `runs/projector_place_3.rst`), which costs hold
+  buffers (959 in the lane, 6,508 in the top).
 - The scan-chain trace of `scripts/check_floorplan.py` stops on 3 of the top's 24 chains in its tree
   database, after repair has added cells to them, while the scan shift simulation traces and shifts all
   24 on the same database. The floorplan check's trace has not been mended.
