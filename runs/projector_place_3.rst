@@ -93,3 +93,7 @@ and 685.6 to 1,143.8 ps in ``projector_cts_1.rst``. On the database of the fourt
 platform's margins (a quarter of every layer) ended with 19,145 edges of overflow and 715 mm of wire;
 with a tenth held back on M4 to M7 (``flow/projector/fastroute.tcl``), where the channel's long runs
 are, it ended with 4,049 edges (2,067 on M2, 1,457 on M4) and 631 mm.
+
+Detailed routing of that database (``make do-5_2_route``, 10 threads) counted 36,103 violations after
+its first round and 10,352, 7,186, 3,355, 2,870, 2,659, 2,402, 2,182 and 2,064 after the next eight,
+about ten minutes a round. It was stopped there, unfinished, so the top has no routed database yet.

@@ -23,9 +23,11 @@ been routed to GDS and through a full `signoff run`, which is OPEN: 26 checks pa
 endpoint at SS, 6.8 ps short, stands open in `signoff/pending`. The top now meets setup at SS when
 placed (+2.8 ps, no failing endpoint) and after its clock tree and repair (+1.6 ps in the flow's log);
 its global route ends with 5,049 edges of overflow, against 202,502 before the changes
-(`runs/projector_place_3.rst`). Its detailed route had not converged at this commit (2,402 violations
-after seven rounds), so the top has no routed database, GDS or full sign-off run yet; its sign-off run
-on the clock-tree database and every miss stand in `signoff/pending`. The whole design is about twice
+(`runs/projector_place_3.rst`). Its detailed route was stopped unfinished (2,064 violations after
+nine rounds), so the top has no routed database, GDS or full sign-off run yet. Its sign-off run on
+the clock-tree database passes 12 checks (bench, coverage, mutants, gate simulation, equivalence,
+crossings, structure, placement, size and the pass-time goal among them), and the grid and lane-view
+checks that failed before now pass; every miss stands in `signoff/pending` with its figure. The whole design is about twice
 the planned 112,000 instances (`runs/sizing.rst`).
 
 ## Targets and results
@@ -43,7 +45,7 @@ the planned 112,000 instances (`runs/sizing.rst`).
 | Lane static drop | at most 1% | 0.72% | `runs/lane_route_1.rst` |
 | Lane DRC and router violations | none | 0 and 0 | `runs/lane_route_1.rst` |
 | Size | about 112,000 placed instances | lane 49,919 routed (x 4), top 36,014 placed | `runs/sizing.rst`, run records |
-| Withdrawn shapes | none in any netlist or database | none in either level's netlist, the routed lane or the top's tree database | `scripts/check_withdrawn.py` |
+| Withdrawn shapes | none in any netlist or database | none in either level's netlist, the routed lane or the top's placed database | `scripts/check_withdrawn.py` |
 | Mutants | 26 of 30, 14 of 20 | lane 29 of 30, 18 of 20; projector 30 of 30, 20 of 20 | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | lane 99.5%, 98.7%; projector 99.4%, 98.1% | `signoff run` |
 | Channels, keep-out | at most 12 um; keep-out empty | channels 5.7 to 11.9 um; keep-out empty on the top's tree database (not yet routed) | `scripts/check_floorplan.py` |
