@@ -35,8 +35,8 @@ the planned 112,000 instances (`runs/sizing.rst`).
 | Target | Specified | Measured | Run |
 |---|---|---|---|
 | `clk_core` at SS, setup | slack at least 0 | lane -6.8 ps (1 endpoint), routed; projector +2.8 ps placed, +1.6 ps after the tree (flow log), not routed | `runs/lane_route_1.rst`, `runs/projector_place_3.rst` |
-| Flat timing, top and lanes | slack at least 0 | SS setup -430.7 ps, FF hold -230.8 ps, on the top's tree database with estimated wires | verification summary, flat timing |
-| Scan shift, every chain | every chain shifts | lane 4 chains routed, top 24 chains on its tree database: pass | verification summary, scan shift |
+| Flat timing, top and lanes | slack at least 0 | SS setup -430.7 ps, FF hold -230.8 ps, on the earlier top's tree database (before P1 and P2) with estimated wires; not run on the current top | verification summary, flat timing |
+| Scan shift, every chain | every chain shifts | lane 4 chains routed, top 24 chains on the earlier top's tree database: pass; the current top's chains traced by the floorplan check only | verification summary, scan shift |
 | Hold at every corner | slack at least 0 | lane +4.1 ps at FF, routed | `runs/lane_route_1.rst` |
 | Pass of 16 planes, four views (at Z = 2) | at most 9,216 cycles | 8,223 cycles | projector bench, workload run |
 | Slab read to lane input | 6 cycles | 6 cycles at every lane | `scripts/slab_latency.py` |
