@@ -7,11 +7,13 @@ LEVELS := lane projector
 
 -include flow/flow.mk
 
-# Both levels to GDS, with their hand-off views. The top is built against the lane's final views.
+# Both levels to GDS, with their hand-off views. The lane's views come from its timing ECO's
+# database, and the top is built against them.
 .PHONY: all
 all:
 	$(MAKE) lane-final
-	$(MAKE) lane-handoff
+	$(MAKE) lane-eco
+	$(MAKE) lane-handoff VIEW_VARIANT=eco
 	$(MAKE) projector-final
 	$(MAKE) projector-handoff
 

@@ -6,6 +6,7 @@ kit_stamp := $(flow_root)/build/kit/.asap7.done
 FLOW_THREADS ?= 8
 FLOW_LEVELS ?= lane projector
 VIEW_SOURCE ?= 6_final
+VIEW_VARIANT ?= base
 
 # DFFHQx4 has no scan twin, and the RTL instantiates its own clock gates, so the list differs
 # from the kit's. It must be given on make's command line, where the platform cannot overwrite it.
@@ -87,19 +88,20 @@ $(1)-early:
 	cd $(flow_root) && signoff run signoff/$(1).toml -j $(FLOW_THREADS) --early $$(WORK_$(1))/placed.odb --out $$(WORK_$(1))/signoff-early
 
 # Hand-off views: Liberty one corner a session (with several loaded, the fast view gets the slow
-# clock-to-output), the abstract, and the netlist, parasitics, constraints and layout when routed
+# clock-to-output), the abstract, and the netlist, parasitics, constraints and layout when routed.
+# VIEW_VARIANT=eco takes them from the ECO'd database.
 $(1)-handoff:
 	rm -rf $$(WORK_$(1))/views.new
 	mkdir -p $$(WORK_$(1))/views.new
 	for corner in slow fast typical; do \
-	  $$(orfs_$(1)) run RUN_SCRIPT=$(flow_root)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$$$corner \
+	  $$(orfs_$(1)) FLOW_VARIANT=$(VIEW_VARIANT) run RUN_SCRIPT=$(flow_root)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$$$corner \
 	    VIEW_SOURCE=$(VIEW_SOURCE) VIEW_DIR=$$(WORK_$(1))/views.new CORNERS=$$$$corner; \
 	  test -s $$(WORK_$(1))/views.new/$(1)_$$$$corner.lib || { echo "$(1)-handoff: no $$$$corner view"; exit 1; }; \
 	done
 	test -s $$(WORK_$(1))/views.new/$(1).lef
 	if [ $(VIEW_SOURCE) = 6_final ]; then \
 	  for kind in v spef sdc gds; do \
-	    cp $$(results_$(1))/6_final.$$$$kind $$(WORK_$(1))/views.new/$(1).$$$$kind || exit 1; \
+	    cp $$(WORK_$(1))/results/asap7/$(1)/$(VIEW_VARIANT)/6_final.$$$$kind $$(WORK_$(1))/views.new/$(1).$$$$kind || exit 1; \
 	  done; \
 	fi
 	rm -rf $$(WORK_$(1))/views.old
@@ -111,6 +113,31 @@ $(1)-clean:
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# Timing ECO on the routed lane: useful skew at the capture register of the one setup miss at SS.
+# The ECO'd database is a flow variant of its own, and the base result stays as routed. It becomes
+# 6_1_fill of that variant only when setup meets at SS and hold at FF keeps the margin, which is left
+# for the 4 to 6 ps that the top's flat timing takes from hold inside the lane.
+ECO_VARIANT ?= eco
+ECO_HOLD_MARGIN ?= 4
+eco_results = $(WORK_lane)/results/asap7/lane/$(ECO_VARIANT)
+orfs_eco = $(orfs_lane) FLOW_VARIANT=$(ECO_VARIANT)
+
+.PHONY: lane-eco
+lane-eco:
+	test -s $(results_lane)/6_final.odb
+	rm -f $(eco_results)/6_*
+	$(orfs_eco) run RUN_SCRIPT=$(flow_root)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco_before \
+	  ECO_DATABASE=$(results_lane)/6_final.odb
+	$(orfs_eco) run RUN_SCRIPT=$(flow_root)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_SOURCE=$(results_lane)/6_final.odb
+	$(orfs_eco) run RUN_SCRIPT=$(flow_root)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco_after \
+	  ECO_DATABASE=$(eco_results)/6_eco.odb ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	cp $(eco_results)/6_eco.odb $(eco_results)/6_1_fill.odb
+	cp $(eco_results)/6_eco.sdc $(eco_results)/6_1_fill.sdc
+	$(orfs_eco) do-6_report do-gds
+	cp $(eco_results)/6_1_fill.sdc $(eco_results)/6_final.sdc
+	test -s $(eco_results)/6_final.gds
 
 # Projector top level: lane views and crossing checks
 
@@ -129,11 +156,14 @@ projector-views:
 
 projector-synth: projector-views
 
-# Check the placed top in both modes: constraints complete (functional mode) and a bound on
-# every path between the two clocks
+# Check the top in both modes: constraints complete (functional mode), a bound on every path
+# between the two clocks, and each crossing within it. The placed top by default; the routed one with
+# CROSSINGS_DB=build/projector/final.odb CROSSINGS_SPEF=build/projector/views/projector.spef.
+CROSSINGS_DB ?= $(WORK_projector)/placed.odb
+CROSSINGS_SPEF ?=
 projector-crossings: projector-views
 	for mode in func shift; do \
-	  KIT_DIR=$(KIT_DIR) DATABASE=$(WORK_projector)/placed.odb MODE_SDC=$(flow_root)/flow/projector/$$mode.sdc \
+	  KIT_DIR=$(KIT_DIR) DATABASE=$(CROSSINGS_DB) SPEF=$(CROSSINGS_SPEF) MODE_SDC=$(flow_root)/flow/projector/$$mode.sdc \
 	    MODE_CHECK_SETUP=$$([ $$mode = func ] && echo 1 || echo 0) \
 	    openroad -exit -no_init -threads $(FLOW_THREADS) $(flow_root)/flow/projector/check_crossings.tcl || exit 1; \
 	done

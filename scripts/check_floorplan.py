@@ -127,11 +127,13 @@ def measure_utilization(block):
 
 def start_database(path, level):
     # The database that placement starts from: the floorplan beside a copied stage, or the
-    # flow's own floorplan stage beside its numbered results
+    # flow's own floorplan stage beside its numbered results (an ECO variant's results start from
+    # the base variant's floorplan)
     folder = os.path.dirname(path)
     name = os.path.basename(path)
     if re.match(r"\d_", name):
-        return [os.path.join(folder, "2_floorplan.odb")]
+        return [os.path.join(folder, "2_floorplan.odb"),
+                os.path.join(os.path.dirname(folder), "base", "2_floorplan.odb")]
     return [os.path.join(folder, "floorplan.odb"),
             os.path.join(folder, "results", "asap7", level, "base", "2_floorplan.odb")]
 

@@ -24,7 +24,7 @@ check() {
   fi
 }
 
-lane_final=build/lane/results/asap7/lane/base/6_final
+lane_final=build/lane/results/asap7/lane/eco/6_final
 top_final=build/projector/results/asap7/projector/base/6_final
 
 # Floorplan, utilization at the start of placement, pins, macros, channels, keep-out and scan

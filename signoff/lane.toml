@@ -2,14 +2,18 @@
 include = "signoff/lane.limits.toml"
 design = "designs/lane.json"
 
-# Database stage that the layout checks read: 6_final for sign-off, an earlier one for a quick look
+# Database that the layout checks read. Sign-off reads 6_final of the timing ECO's flow variant
+# (make lane-eco); -D variant=base reads the routed database before the ECO, and -D stage= an
+# earlier stage of the base flow for a quick look.
 [vars]
+work = "build/lane"
+variant = "eco"
 stage = "6_final"
 
 [files]
 synth = "build/lane/synth.v"
-odb = "build/lane/results/asap7/lane/base/$stage.odb"
-gds = "build/lane/results/asap7/lane/base/6_final.gds"
+odb = "$work/results/asap7/lane/$variant/$stage.odb"
+gds = "$work/results/asap7/lane/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -29,7 +29,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "lane"
 lef = "build/lane/views/lane.lef"
-gds = "build/lane/results/asap7/lane/base/6_final.gds"
+gds = "build/lane/views/lane.gds"
 lib = { slow = "build/lane/views/lane_slow.lib", fast = "build/lane/views/lane_fast.lib", typical = "build/lane/views/lane_typical.lib" }
 
 [[inserted]]

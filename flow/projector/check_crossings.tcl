@@ -10,6 +10,15 @@ foreach pattern {asap7sc7p5t_*_LVT_SS_nldm_2*.lib* asap7sc7p5t_*_SLVT_SS_nldm_2*
 read_liberty $::env(LANE_VIEWS)/lane_slow.lib
 read_db $::env(DATABASE)
 puts "check_crossings: [llength [get_cells *]] instances in $::env(DATABASE)"
+# A routed top is timed with its extracted parasitics; without them, wires count as nothing
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  if {![file exists $::env(SPEF)]} {
+    puts "check_crossings: FAIL, no parasitics file $::env(SPEF)"
+    exit 1
+  }
+  read_spef $::env(SPEF)
+  puts "check_crossings: read $::env(SPEF)"
+}
 
 # Read the mode's constraints as sign-off does
 read_sdc $::env(MODE_SDC)
@@ -34,6 +43,11 @@ foreach {from to} {clk_noc clk_core clk_core clk_noc} {
   foreach path $paths {
     if {[$path is_path_delay]} {
       incr bounded
+      # Each crossing must arrive within its bound (the interface specification's 1.0 ns)
+      if {[$path slack] < 0} {
+        puts "check_crossings: over its bound by [expr {-[$path slack]}] ps at [get_full_name [$path pin]]"
+        incr faults
+      }
     } else {
       puts "check_crossings: no bound on [get_full_name [$path pin]]"
       incr faults

@@ -18,9 +18,10 @@ pairs, cells above them, pins along the north edge towards the top's bus channel
 The design is **not signed off**. The RTL was frozen at commit 333d1e5 (specification, RTL freeze);
 two later changes, each from the top's placement and global-route reports, are recorded in the design
 review (P1, P2): the register file's geometry read and the window trailer fields moved beside the units
-that hold them, and the core reset is registered once more beside each group of its users. The lane has
-been routed to GDS and through a full `signoff run`, which is OPEN: 26 checks pass and one setup
-endpoint at SS, 6.8 ps short, stands open in `signoff/pending`. The top now meets setup at SS when
+that hold them, and the core reset is registered once more beside each group of its users. The lane is
+signed off: its routed database missed setup at SS by 6.8 ps on one endpoint, a scripted timing ECO
+(`make lane-eco`) put one clock buffer at that endpoint's capture register, and the full `signoff run`
+on the result ends in SIGNOFF PASS with 27 checks (`runs/lane_eco_1.rst`). The top now meets setup at SS when
 placed (+2.8 ps, no failing endpoint) and after its clock tree and repair (+1.6 ps in the flow's log);
 its global route ends with 5,049 edges of overflow, against 202,502 before the changes
 (`runs/projector_place_3.rst`). Its detailed route was stopped unfinished (2,064 violations after
@@ -34,17 +35,17 @@ the planned 112,000 instances (`runs/sizing.rst`).
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| `clk_core` at SS, setup | slack at least 0 | lane -6.8 ps (1 endpoint), routed; projector +2.8 ps placed, +1.6 ps after the tree (flow log), not routed | `runs/lane_route_1.rst`, `runs/projector_place_3.rst` |
+| `clk_core` at SS, setup | slack at least 0 | lane +3.6 ps, routed, after the timing ECO; projector +2.8 ps placed, +1.6 ps after the tree (flow log), not routed | `runs/lane_eco_1.rst`, `runs/projector_place_3.rst` |
 | Flat timing, top and lanes | slack at least 0 | SS setup -430.7 ps, FF hold -230.8 ps, on the earlier top's tree database (before P1 and P2) with estimated wires; not run on the current top | verification summary, flat timing |
 | Scan shift, every chain | every chain shifts | lane 4 chains routed, top 24 chains on the earlier top's tree database: pass; the current top's chains traced by the floorplan check only | verification summary, scan shift |
-| Hold at every corner | slack at least 0 | lane +4.1 ps at FF, routed | `runs/lane_route_1.rst` |
+| Hold at every corner | slack at least 0 | lane +4.1 ps at FF, routed, after the timing ECO | `runs/lane_eco_1.rst` |
 | Pass of 16 planes, four views (at Z = 2) | at most 9,216 cycles | 8,223 cycles | projector bench, workload run |
 | Slab read to lane input | 6 cycles | 6 cycles at every lane | `scripts/slab_latency.py` |
 | SLVT share | at most 28% a level | lane 12.1% routed, projector 20.7% placed | `scripts/slvt_share.py`, `runs/projector_place_3.rst` |
 | Lane starting utilization | 52% | 52.0% at 149.0 x 111.8 um | `scripts/check_floorplan.py` |
 | Lane static drop | at most 1% | 0.72% | `runs/lane_route_1.rst` |
 | Lane DRC and router violations | none | 0 and 0 | `runs/lane_route_1.rst` |
-| Size | about 112,000 placed instances | lane 49,919 routed (x 4), top 36,014 placed | `runs/sizing.rst`, run records |
+| Size | about 112,000 placed instances | lane 49,920 routed (x 4), top 36,014 placed | `runs/sizing.rst`, run records |
 | Withdrawn shapes | none in any netlist or database | none in either level's netlist, the routed lane or the top's placed database | `scripts/check_withdrawn.py` |
 | Mutants | 26 of 30, 14 of 20 | lane 29 of 30, 18 of 20; projector 30 of 30, 20 of 20 | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | lane 99.5%, 98.7%; projector 99.4%, 98.1% | `signoff run` |
@@ -68,6 +69,7 @@ Verilator, Icarus Verilog 13, KLayout and Python 3.11. `make model` installs Deb
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make model` | Runs the two Murphi models, outside CI |
 | `make lane-place`, `make projector-place` | Runs a level through placement, a database kept after each stage |
+| `make lane-eco` | The scripted timing ECO on the routed lane, written as the flow variant `eco`, from which the lane's views come |
 | `make lane-check`, `make lane-early` | Floorplan and scan check, and `signoff run --early`, on the placed lane |
 | `make projector-sources` | Rewrites the top's supply feed points under the assumed bumps |
 
