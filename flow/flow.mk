@@ -7,6 +7,8 @@ FLOW_THREADS ?= 8
 FLOW_LEVELS ?= lane projector
 VIEW_SOURCE ?= 6_final
 VIEW_VARIANT ?= base
+IMAGE_STAGE ?= placed
+IMAGE_DRC ?=
 
 # DFFHQx4 has no scan twin, and the RTL instantiates its own clock gates, so the list differs
 # from the kit's. It must be given on make's command line, where the platform cannot overwrite it.
@@ -15,6 +17,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 # Macros of each level, for pictures
 IMAGE_MACROS_lane := fakeregfile_128x64
 IMAGE_MACROS_projector := fakeram_256x64
+IMAGE_LEFS_projector = $(LANE_VIEWS)/lane.lef
 
 # Run-time kit without the withdrawn macros
 .PHONY: kit
@@ -68,12 +71,13 @@ $(1)-final: $(1)-route
 $(1)-timing:
 	$$(orfs_$(1)) run RUN_SCRIPT=$(flow_root)/flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=3_place_timing
 
-# Draw the placed layout
+# Draw the placed layout, or another kept stage's (IMAGE_STAGE=final), with the router's violations
+# when IMAGE_DRC names its report
 $(1)-image:
-	IMAGE_ODB=$$(WORK_$(1))/placed.odb IMAGE_DEF=$$(WORK_$(1))/placed.def \
+	IMAGE_ODB=$$(WORK_$(1))/$(IMAGE_STAGE).odb IMAGE_DEF=$$(WORK_$(1))/$(IMAGE_STAGE).def \
 	  openroad -no_init -no_splash -exit $(flow_root)/flow/scripts/odb_to_def.tcl
-	KIT_DIR=$(KIT_DIR) IMAGE_DEF=$$(WORK_$(1))/placed.def IMAGE_FILE=$$(WORK_$(1))/placed.png \
-	  IMAGE_MACRO_LEFS="$$(foreach lef,$(IMAGE_MACROS_$(1)),$(KIT_DIR)/lef/$$(lef).lef)" \
+	KIT_DIR=$(KIT_DIR) IMAGE_DEF=$$(WORK_$(1))/$(IMAGE_STAGE).def IMAGE_FILE=$$(WORK_$(1))/$(IMAGE_STAGE).png IMAGE_DRC=$(IMAGE_DRC) \
+	  IMAGE_MACRO_LEFS="$$(foreach lef,$(IMAGE_MACROS_$(1)),$(KIT_DIR)/lef/$$(lef).lef) $$(IMAGE_LEFS_$(1))" \
 	  klayout -b -r $(flow_root)/flow/scripts/layout_image.py
 
 # Hold the databases to the floorplan and scan targets

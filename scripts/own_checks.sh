@@ -53,6 +53,10 @@ check projector-clock-tree bash scripts/clock_tree.sh projector $top_final.odb $
 check lane-scan-shift bash scripts/scan_shift.sh lane $lane_final.odb
 check projector-scan-shift bash scripts/scan_shift.sh --lane $lane_final.odb projector $top_final.odb
 
+# Every clock crossing of the routed top within its bound, with the top's parasitics, in both modes
+check projector-crossings make --no-print-directory projector-crossings FLOW_THREADS=2 \
+  CROSSINGS_DB=$top_final.odb CROSSINGS_SPEF=$top_final.spef
+
 # Flat timing across the hierarchy at SS and FF in both modes
 check flat-timing bash scripts/flat_timing.sh --top-spef $top_final.spef --lane-spef $lane_final.spef \
   $top_final.odb $lane_final.odb

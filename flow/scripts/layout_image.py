@@ -14,7 +14,7 @@ definition = os.environ["IMAGE_DEF"]
 sizes = {}
 for lef in lefs:
     text = open(lef).read()
-    for name, width, height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S):
+    for name, width, height in re.findall(r"^MACRO\s+(\S+)\s*$.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S | re.M):
         sizes[name] = (float(width), float(height))
 
 # Read the placed components from the DEF
@@ -34,7 +34,7 @@ top = source.top_cell()
 picture = pya.Layout()
 picture.dbu = 1 / units
 canvas = picture.create_cell("picture")
-kinds = ["die", "cell", "tap", "macro", "strap", "pin"]
+kinds = ["die", "cell", "tap", "macro", "strap", "pin", "violation"]
 layers = {kind: picture.layer(number, 0) for number, kind in enumerate(kinds)}
 canvas.shapes(layers["die"]).insert(pya.Box(top.bbox().left, top.bbox().bottom, top.bbox().right, top.bbox().top))
 counts = {}
@@ -55,6 +55,14 @@ for info in source.layer_infos():
             canvas.shapes(layers["pin"]).insert(box.enlarged(round(0.4 * units)))
         elif info.name.startswith(("M5", "M6")) and "PIN" not in info.name:
             canvas.shapes(layers["strap"]).insert(box)
+# Detailed-routing violations, when the router's report is given, as marks 2 um wide
+report = os.environ.get("IMAGE_DRC", "")
+if report:
+    marks = re.findall(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\) - \(\s*([-\d.]+),\s*([-\d.]+)\)", open(report).read())
+    for x1, y1, x2, y2 in marks:
+        box = pya.Box(round(float(x1) * units), round(float(y1) * units), round(float(x2) * units), round(float(y2) * units))
+        canvas.shapes(layers["violation"]).insert(box.enlarged(round(1.0 * units)))
+    counts["violation"] = len(marks)
 print("layout_image: " + ", ".join(f"{counts[kind]} {kind}" for kind in sorted(counts)))
 
 # Render with fixed colors
@@ -62,8 +70,9 @@ view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.show_layout(picture, False)
 view.clear_layers()
-colors = {"die": 0x000000, "cell": 0x7da7d9, "tap": 0xb0b0b0, "macro": 0xe08a2e, "strap": 0x3c8d40, "pin": 0xc0392b}
-for kind in ["cell", "tap", "macro", "strap", "pin", "die"]:
+colors = {"die": 0x000000, "cell": 0x7da7d9, "tap": 0xb0b0b0, "macro": 0xe08a2e, "strap": 0x3c8d40, "pin": 0xc0392b,
+          "violation": 0xd000d0}
+for kind in ["cell", "tap", "macro", "strap", "pin", "violation", "die"]:
     properties = pya.LayerPropertiesNode()
     properties.source = f"{kinds.index(kind)}/0@1"
     properties.fill_color = colors[kind]
