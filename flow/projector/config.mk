@@ -22,6 +22,10 @@ export LANE_LEF = $(LANE_VIEWS)/lane.lef
 # Slab macros and lanes
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(LANE_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(LANE_VIEWS)/lane_slow.lib
+# The layout takes each lane's GDS from its views. The slab macro has an abstract only, so its
+# cell stays empty in the GDS, as the lane's register-file macro does.
+export ADDITIONAL_GDS = $(LANE_VIEWS)/lane.gds
+export GDS_ALLOW_EMPTY = fake.*
 
 # Libraries: LVT first, so that flops and clock buffers are LVT. The slab macro has one typical
 # view, which both corners read.
@@ -97,6 +101,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 # Antenna repair after global routing: the kit has no antenna diode (GRT-0246), so it can change
-# nothing, and with overflow left it discards the global route (EST-0005 follows). Antennas are
-# repaired after detailed routing.
+# nothing, and with overflow left it discards the global route (EST-0005 follows). For the same
+# reason repair after detailed routing is skipped too; the flow's antenna check after detailed
+# routing still reports, and so does sign-off.
 export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Detailed routing. With the global route's overflow left in the bus channel, detailed routing
+# gained under a tenth of its violations a round after the fourth round (2,870 to 2,064 over rounds
+# 4 to 8, ten to fifteen minutes each; runs/projector_place_3.rst). It stops after twelve rounds
+# and the database goes on with the violations that are left, which sign-off reports.
+export DETAILED_ROUTE_END_ITERATION = 12

@@ -21,32 +21,34 @@ review (P1, P2): the register file's geometry read and the window trailer fields
 that hold them, and the core reset is registered once more beside each group of its users. The lane is
 signed off: its routed database missed setup at SS by 6.8 ps on one endpoint, a scripted timing ECO
 (`make lane-eco`) put one clock buffer at that endpoint's capture register, and the full `signoff run`
-on the result ends in SIGNOFF PASS with 27 checks (`runs/lane_eco_1.rst`). The top now meets setup at SS when
-placed (+2.8 ps, no failing endpoint) and after its clock tree and repair (+1.6 ps in the flow's log);
-its global route ends with 5,049 edges of overflow, against 202,502 before the changes
-(`runs/projector_place_3.rst`). Its detailed route was stopped unfinished (2,064 violations after
-nine rounds), so the top has no routed database, GDS or full sign-off run yet. Its sign-off run on
-the clock-tree database passes 12 checks (bench, coverage, mutants, gate simulation, equivalence,
-crossings, structure, placement, size and the pass-time goal among them), and the grid and lane-view
-checks that failed before now pass; every miss stands in `signoff/pending` with its figure. The whole design is about twice
+on the result ends in SIGNOFF PASS with 27 checks (`runs/lane_eco_1.rst`). The top has been routed to GDS
+for the first time (`runs/projector_route_1.rst`): detailed routing ended after 13 rounds with 1,344
+router violations, 1,154 of them at the east end of the bus channel, where every east-west wire of the
+top runs and where the global route's overflow (5,049 edges) lies. Extracted, the routed top misses
+setup at SS by 149.1 ps on 142 endpoints and hold at FF by 53.0 ps on 364 (sign-off's slack check; no
+timing repair ran after global routing), and 501 pins exceed the slew limit. The first full sign-off
+run on the routed top had not ended at this commit. Of its checks that had ended, lock, placement,
+size, structure, design, equivalence, crossings, grid, bench, macros, coverage and gate simulation
+pass; slack, electrical and clocks are open, and the rows that they and the routing, drop, DRC and LVS
+checks leave stand in `signoff/pending` with their figures. The whole design is about twice
 the planned 112,000 instances (`runs/sizing.rst`).
 
 ## Targets and results
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| `clk_core` at SS, setup | slack at least 0 | lane +3.6 ps, routed, after the timing ECO; projector +2.8 ps placed, +1.6 ps after the tree (flow log), not routed | `runs/lane_eco_1.rst`, `runs/projector_place_3.rst` |
-| Flat timing, top and lanes | slack at least 0 | SS setup -430.7 ps, FF hold -230.8 ps, on the earlier top's tree database (before P1 and P2) with estimated wires; not run on the current top | verification summary, flat timing |
+| `clk_core` at SS, setup | slack at least 0 | lane +3.6 ps, routed, after the timing ECO; projector -149.1 ps routed (142 endpoints; +2.8 ps placed) | `runs/lane_eco_1.rst`, `runs/projector_route_1.rst` |
+| Flat timing, top and lanes | slack at least 0 | SS setup -430.7 ps, FF hold -230.8 ps, on the earlier top's tree database (before P1 and P2) with estimated wires; running on the routed top at this commit, no result yet | verification summary, flat timing |
 | Scan shift, every chain | every chain shifts | lane 4 chains routed, top 24 chains on the earlier top's tree database: pass; the current top's chains traced by the floorplan check only | verification summary, scan shift |
-| Hold at every corner | slack at least 0 | lane +4.1 ps at FF, routed, after the timing ECO | `runs/lane_eco_1.rst` |
+| Hold at every corner | slack at least 0 | lane +4.1 ps at FF, routed, after the timing ECO; projector -53.0 ps at FF routed (364 endpoints) | `runs/lane_eco_1.rst`, sign-off run of the routed top (unfinished) |
 | Pass of 16 planes, four views (at Z = 2) | at most 9,216 cycles | 8,223 cycles | projector bench, workload run |
 | Slab read to lane input | 6 cycles | 6 cycles at every lane | `scripts/slab_latency.py` |
 | SLVT share | at most 28% a level | lane 12.1% routed, projector 20.7% placed | `scripts/slvt_share.py`, `runs/projector_place_3.rst` |
 | Lane starting utilization | 52% | 52.0% at 149.0 x 111.8 um | `scripts/check_floorplan.py` |
 | Lane static drop | at most 1% | 0.72% | `runs/lane_route_1.rst` |
 | Lane DRC and router violations | none | 0 and 0 | `runs/lane_route_1.rst` |
-| Size | about 112,000 placed instances | lane 49,920 routed (x 4), top 36,014 placed | `runs/sizing.rst`, run records |
-| Withdrawn shapes | none in any netlist or database | none in either level's netlist, the routed lane or the top's placed database | `scripts/check_withdrawn.py` |
+| Size | about 112,000 placed instances | lane 49,920 routed (x 4), top 36,014 routed | `runs/sizing.rst`, run records |
+| Withdrawn shapes | none in any netlist or database | none in either level's netlist or routed database (`scripts/own_checks.sh` on the routed top) | `scripts/check_withdrawn.py` |
 | Mutants | 26 of 30, 14 of 20 | lane 29 of 30, 18 of 20; projector 30 of 30, 20 of 20 | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | lane 99.5%, 98.7%; projector 99.4%, 98.1% | `signoff run` |
 | Channels, keep-out | at most 12 um; keep-out empty | channels 5.7 to 11.9 um; keep-out empty on the top's tree database (not yet routed) | `scripts/check_floorplan.py` |
@@ -91,14 +93,23 @@ the checkout before a long run.
   build folder) before running it again.
 - The top's global placement diverges on this floorplan once its overflow falls to about 0.25 whenever
   the lane channels are capped or blocked; the flow stops it at 0.3 and legalizes the rest, and fences
-  did not work (`runs/projector_place_3.rst`). Its detailed route had not converged at this commit.
+  did not work (`runs/projector_place_3.rst`).
 - The clock tree builder balances gated branches coarsely: the lane's skew is 110.6 ps, and the top's
   registers spread over 216 ps at SS after its tree (585.3 to 801.7 ps, 27 levels, from
   `scripts/clock_tree.sh` on the clock-tree database of `runs/projector_place_3.rst`), which costs hold
   buffers (959 in the lane, 6,508 in the top).
-- The scan-chain trace of `scripts/check_floorplan.py` stops on 3 of the top's 24 chains in its tree
-  database, after repair has added cells to them, while the scan shift simulation traces and shifts all
-  24 on the same database. The floorplan check's trace has not been mended.
+- The routed top is not clean. Its detailed route ended with 1,344 violations, most of them shorts and
+  spacing misses where the bus channel's east end meets the lanes. More router rounds gained under a
+  sixth a round and took up to an hour each; the cause is the number of wires that must cross the
+  channel's east end (`runs/projector_route_1.rst`).
+- Two of the project's own checks fail on the routed top at this commit. The four-state reset check of
+  the top (`scripts/x_check.sh projector`) stops in Icarus Verilog's elaboration: six enumeration
+  assignments from a conditional in `rtl/top/cone_limiter.sv` want an explicit cast. The floorplan
+  check's chain trace stops on chain 1 of the routed top at net `_0129_` and so counts 8,137 of 8,170
+  scan flops on a chain, naming the input FIFO's `write_rst_delay` registers among those off the chains.
+  The same trace stopped on 3 chains of the tree database, where the scan shift simulation shifted all
+  24; whether chain 1 is broken in the routed top waits for that simulation, which was running at this
+  commit.
 - Macro timing views are typical only, so every path through a bank or slab macro is an estimate.
 
 ## Documents
