@@ -29,7 +29,7 @@ setup at SS by 149.1 ps on 142 endpoints and hold at FF by 53.0 ps on 364 (sign-
 timing repair ran after global routing), and 501 pins exceed the slew limit. The first full sign-off
 run on the routed top had not ended at this commit. Of its checks that had ended, lock, placement,
 size, structure, design, equivalence, crossings, grid, bench, macros, coverage and gate simulation
-pass; slack, electrical and clocks are open, and the rows that they and the routing, drop, DRC and LVS
+pass, and so do mutants; slack, electrical, clocks, drop, LVS, routing and the RTL comparison are open, and the rows that they and the routing, drop, DRC and LVS
 checks leave stand in `signoff/pending` with their figures. The whole design is about twice
 the planned 112,000 instances (`runs/sizing.rst`).
 
@@ -38,8 +38,8 @@ the planned 112,000 instances (`runs/sizing.rst`).
 | Target | Specified | Measured | Run |
 |---|---|---|---|
 | `clk_core` at SS, setup | slack at least 0 | lane +3.6 ps, routed, after the timing ECO; projector -149.1 ps routed (142 endpoints; +2.8 ps placed) | `runs/lane_eco_1.rst`, `runs/projector_route_1.rst` |
-| Flat timing, top and lanes | slack at least 0 | SS setup -430.7 ps, FF hold -230.8 ps, on the earlier top's tree database (before P1 and P2) with estimated wires; running on the routed top at this commit, no result yet | verification summary, flat timing |
-| Scan shift, every chain | every chain shifts | lane 4 chains routed, top 24 chains on the earlier top's tree database: pass; the current top's chains traced by the floorplan check only | verification summary, scan shift |
+| Flat timing, top and lanes | slack at least 0 | SS setup -430.7 ps, FF hold -230.8 ps, on the earlier top's tree database (before P1 and P2) with estimated wires; did not run on the routed top (1,592 nets without parasitics) | verification summary, flat timing |
+| Scan shift, every chain | every chain shifts | lane 4 chains, top 24 chains with its lanes, both routed: pass | verification summary, scan shift |
 | Hold at every corner | slack at least 0 | lane +4.1 ps at FF, routed, after the timing ECO; projector -53.0 ps at FF routed (364 endpoints) | `runs/lane_eco_1.rst`, sign-off run of the routed top (unfinished) |
 | Pass of 16 planes, four views (at Z = 2) | at most 9,216 cycles | 8,223 cycles | projector bench, workload run |
 | Slab read to lane input | 6 cycles | 6 cycles at every lane | `scripts/slab_latency.py` |
@@ -108,8 +108,11 @@ the checkout before a long run.
   check's chain trace stops on chain 1 of the routed top at net `_0129_` and so counts 8,137 of 8,170
   scan flops on a chain, naming the input FIFO's `write_rst_delay` registers among those off the chains.
   The same trace stopped on 3 chains of the tree database, where the scan shift simulation shifted all
-  24; whether chain 1 is broken in the routed top waits for that simulation, which was running at this
-  commit.
+  24; the scan shift simulation (`scripts/scan_shift.sh`) shifts all 24 chains of the routed top, so the
+  trace, not the chain, is at fault. The trace has not been mended.
+- Flat timing (`scripts/flat_timing.sh`) did not run on the routed top: 1,592 of its 248,817 nets had no
+  parasitics after reading the top's and the lanes' SPEF, against the 20 that it allows, so all four
+  sessions failed. The cause has not been found.
 - Macro timing views are typical only, so every path through a bank or slab macro is an estimate.
 
 ## Documents
