@@ -163,7 +163,13 @@ module cone_limiter
         DEPTH_LOAD: state <= DEPTH_BASE;
         DEPTH_BASE: state <= DEPTH_COS;
         DEPTH_MOVE: state <= DEPTH_SIN;
-        DEPTH_CHECK: state <= depth_error ? STORE : NORMALIZE;
+        DEPTH_CHECK: begin
+          if (depth_error) begin
+            state <= STORE;
+          end else begin
+            state <= NORMALIZE;
+          end
+        end
         NORMALIZE: begin
           if (operand[23]) begin
             state <= ESTIMATE_LOAD;
@@ -173,8 +179,20 @@ module cone_limiter
         REFINE_LOAD: state <= REFINE_BASE;
         REFINE_BASE: state <= REFINE;
         CHANNEL_LOAD: state <= CHANNEL;
-        ROW_LOAD: state <= high != '0 ? STORE : ROW;
-        OFFSET_LOAD: state <= high != '0 ? STORE : OFFSET_BASE;
+        ROW_LOAD: begin
+          if (high != '0) begin
+            state <= STORE;
+          end else begin
+            state <= ROW;
+          end
+        end
+        OFFSET_LOAD: begin
+          if (high != '0) begin
+            state <= STORE;
+          end else begin
+            state <= OFFSET_BASE;
+          end
+        end
         OFFSET_BASE: state <= OFFSET_SUB;
         OFFSET_SUB: state <= PLANE_LOAD;
         PLANE_LOAD: state <= PLANE;
@@ -205,7 +223,11 @@ module cone_limiter
           step <= step + 5'd1;
           if (step == 5'd23) begin
             step <= '0;
-            state <= state == CHANNEL_SHIFT ? ROW_LOAD : OFFSET_LOAD;
+            if (state == CHANNEL_SHIFT) begin
+              state <= ROW_LOAD;
+            end else begin
+              state <= OFFSET_LOAD;
+            end
           end
         end
         SCAN: begin
@@ -213,7 +235,11 @@ module cone_limiter
           if (step == 5'(PLANES - 1)) begin
             step <= '0;
             corner <= corner + 2'd1;
-            state <= corner == 2'd3 ? STORE : DEPTH_LOAD;
+            if (corner == 2'd3) begin
+              state <= STORE;
+            end else begin
+              state <= DEPTH_LOAD;
+            end
           end
         end
         STORE: begin
