@@ -78,7 +78,9 @@ module drain_arbiter (
   logic [3:0]   buffer_count;
   logic         buffer_space;
 
-  // Merge lanes 0 and 1 in the west column and 2 and 3 in the east
+  // Merge lanes 0 and 1 at their pins in the west column, then lanes 2 and 3 and the west merge at
+  // the east lanes' pins, so that one beat wide of wires leaves the bus channel. Only one lane drains
+  // at a time, and the west lanes' beats arrive a cycle later than the east lanes'.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       west_valid <= 1'b0;
@@ -87,9 +89,15 @@ module drain_arbiter (
       east_last <= 1'b0;
     end else begin
       west_valid <= drn_valid[0] || drn_valid[1];
-      east_valid <= drn_valid[2] || drn_valid[3];
+      east_valid <= drn_valid[2] || drn_valid[3] || west_valid;
       west_last <= drn_valid[1] ? drn_last[1] : drn_last[0];
-      east_last <= drn_valid[3] ? drn_last[3] : drn_last[2];
+      if (drn_valid[3]) begin
+        east_last <= drn_last[3];
+      end else if (drn_valid[2]) begin
+        east_last <= drn_last[2];
+      end else begin
+        east_last <= west_last;
+      end
     end
   end
 
@@ -102,7 +110,7 @@ module drain_arbiter (
 
   clock_gate u_east_gate (
     .clk(clk),
-    .enable(drn_valid[2] || drn_valid[3]),
+    .enable(drn_valid[2] || drn_valid[3] || west_valid),
     .test_enable(scan_en),
     .gated_clk(east_clk)
   );
@@ -112,12 +120,18 @@ module drain_arbiter (
   end
 
   always_ff @(posedge east_clk) begin
-    east_data <= drn_valid[3] ? drn_data[128*3 +: 128] : drn_data[128*2 +: 128];
+    if (drn_valid[3]) begin
+      east_data <= drn_data[128*3 +: 128];
+    end else if (drn_valid[2]) begin
+      east_data <= drn_data[128*2 +: 128];
+    end else begin
+      east_data <= west_data;
+    end
   end
 
-  assign arrival = (west_valid || east_valid) && state == DATA;
-  assign arrival_last = west_valid ? west_last : east_last;
-  assign arrival_data = west_valid ? west_data : east_data;
+  assign arrival = east_valid && state == DATA;
+  assign arrival_last = east_last;
+  assign arrival_data = east_data;
 
   // Issue one credit for each free place in the buffer and the output FIFO together.
   // Beats of a discarded window go nowhere, so only the count in flight limits them.

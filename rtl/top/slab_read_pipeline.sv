@@ -188,7 +188,9 @@ module slab_read_pipeline
     assign payload_out[c] = payload_e5;
   end
 
-  // Drive lanes 0 and 1 from the first copy, lanes 2 and 3 from the second
+  // Drive lanes 0 and 1 from the first copy, lanes 2 and 3 from the second. A group starts on a
+  // multiple of Z planes, so with an even Z bit 0 of the plane is set here rather than carried:
+  // the unreset pipeline would otherwise show a random bit before the first group.
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       lane_vox_valid[i] = out_valid[i/2];
@@ -198,6 +200,9 @@ module slab_read_pipeline
       lane_vox_x[5*i +: 5] = payload_out[i/2][4:0];
       lane_vox_y[5*i +: 5] = payload_out[i/2][9:5];
       lane_vox_plane[4*i +: 4] = payload_out[i/2][13:10];
+      if (VOXELS_PER_CYCLE % 2 == 0) begin
+        lane_vox_plane[4*i] = 1'b0;
+      end
       lane_vox_data[DATA_BITS*i +: DATA_BITS] = payload_out[i/2][14 +: DATA_BITS];
     end
   end
