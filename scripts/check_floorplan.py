@@ -505,8 +505,9 @@ def check_channels(block, rules, keepouts, report):
                   "channel count", f"{found}, wanted {', '.join(f'{label} {number}' for label, number in sorted(wanted.items()))}")
 
 
-def next_link(net, flops, depth=8):
-    # Find the scan input or scan output that a net reaches through repeaters, with the inversions on the way
+def next_link(net, flops, depth=64):
+    # Find the scan input or scan output that a net reaches through repeaters, with the inversions on the way.
+    # Hold repair of the shift paths can string a dozen or more buffers between two flops.
     found = []
     for iterm in net.getITerms():
         if iterm.getMTerm().getName() == "SI" and iterm.getInst().getName() in flops:

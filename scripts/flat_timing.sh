@@ -12,7 +12,7 @@ usage: scripts/flat_timing.sh [options] TOP.odb|TOP.v LANE.odb|LANE.v
   --no-parasitics       time without wire parasitics, to test the mechanics
   --ideal-clocks        keep clocks ideal, for netlists without a clock tree
   --corners "SS FF"     --modes "func shift"     --paths N (full reports per group, 3)
-  --unannotated-max N   nets allowed without parasitics (20)
+  --unannotated-max N   nets allowed without parasitics (0)
   --kit DIR             --out DIR                --jobs N (sessions at once, 2)
 EOF
   exit 2
@@ -25,7 +25,7 @@ ideal_clocks=0
 corners="SS FF"
 modes="func shift"
 paths=3
-unannotated_max=20
+unannotated_max=0
 kit=${KIT_DIR:-$root/build/kit/asap7}
 out=""
 jobs=2

@@ -117,12 +117,37 @@ if {$::env(FLAT_NO_PARASITICS)} {
     stop "[llength $warnings] warnings from read_spef, more than $::env(FLAT_UNANNOTATED_MAX)"
   }
   set annotation [read_step "report_parasitic_annotation" {report_parasitic_annotation -report_unannotated}]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> found]} {
     stop "report_parasitic_annotation gave no count of unannotated drivers"
   }
   regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+
+  # Count apart the unannotated drivers that are on no net. The clock trees' dummy loads (clkload*)
+  # leave their outputs open, so no extractor writes a net for them.
+  set unannotated 0
+  set unconnected 0
+  set listed 0
+  foreach line [split $annotation \n] {
+    if {[regexp {^Found \d+ (partially )?unannotated} $line -> part]} {
+      set listed [expr {$part eq ""}]
+      continue
+    }
+    set name [string trim $line]
+    if {!$listed || $name eq ""} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1 && [$pin net] eq "NULL"} {
+      incr unconnected
+    } else {
+      incr unannotated
+    }
+  }
+  if {$unannotated + $unconnected != $found} {
+    stop "report_parasitic_annotation listed [expr {$unannotated + $unconnected}] unannotated drivers and counted $found"
+  }
   set nets [llength [get_nets -hierarchical *]]
-  set coverage [format "%d of %d nets unannotated, %d partly" $unannotated $nets $partial]
+  set coverage [format "%d of %d nets unannotated, %d partly, %d driver pins on no net" $unannotated $nets $partial $unconnected]
   puts "$label: parasitics, $coverage"
   if {$unannotated + $partial > $::env(FLAT_UNANNOTATED_MAX)} {
     stop "$coverage, more than $::env(FLAT_UNANNOTATED_MAX)"
