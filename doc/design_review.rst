@@ -16,8 +16,9 @@ window of R7. R6 rests on the back-pressure run and on assertions in the FIFOs a
 was checked on the placed lane only, by the floorplan check (52.2% at the floorplan) and ``signoff run
 --early``. R10 stays open until the top is routed and its crossing paths are reported.
 
-Two faults were found after the RTL freeze, in the top's placement and global route reports, and
-were fixed in the RTL with the reports as their reason (P1 and P2).
+Five faults were found after the RTL freeze, in the top's placement, global and detailed route
+reports and in the top's checks, and were fixed in the RTL with the report or the failing check as
+their reason (P1 to P5).
 
 A second review of the plan worked five more cases through it (S1 to S5). S1 to S3 were already handled
 by the design and now have the tests named here. S4 was a fault and was fixed. S5 narrows the sizing
@@ -102,4 +103,20 @@ P2    high      Found the same way: with the top's logic    Three registered cop
                 placement (1,043 endpoints), since it must  at the eighth edge; the end comes one edge  record: setup at SS +2.8 ps when placed.
                 cross the die in a cycle.                   later, at the fourth edge after the pin
                                                             rises, when the lanes' reset port rises.
+P3    high      Found in the top's first detailed route:    The west lanes' merged beat joins the east  Top bench, all windows against the model.   passes
+                1,154 of the router's 1,344 violations lay  merge at the pins of lanes 2 and 3, so one  Run record 'Projector, second route':
+                at the east end of the bus channel, where   beat of 128 wires leaves the channel. The   global route overflow and router
+                the west and east lanes' merged drain       west lanes' beats arrive one cycle later,   violations before and after.
+                beats (two times 128 wires) left the        which the credit count covers; only one
+                channel side by side, with the register     lane drains at a time.
+                file's inputs beside them.
+P4    low       Sign-off's RTL comparison with random       Bit 0 of the plane is set to 0 at the lane  Top bench. Sign-off's rtl check on the      bench passes
+                initial state found 4 differences at cycle  pins when Z is even, since a group of Z     next full run.
+                0 on the lanes' plane bit 0: synthesis      planes starts at a multiple of Z.
+                makes it constant for Z = 2, while the
+                unreset read pipeline starts at random.
+P5    low       The four-state check of the top stopped in  The assignments are written as if/else      Four-state check of the top: no control     passes
+                Icarus 13 on six enumerated state           branches, with the same behaviour.          output unknown after reset.
+                assignments in the cone limiter that were
+                written as conditional expressions.
 ====  ========  ==========================================  ==========================================  ==========================================  ===========

@@ -70,12 +70,16 @@ export MAX_ROUTING_LAYER = M7
 # (runs/projector_place_3.rst). It therefore stops at 0.3, and legalization places the rest. The
 # timing- and routability-driven modes are off: the flow's run with both diverged on this netlist.
 export PLACE_DENSITY = 0.60
+# Cells that global placement leaves on a macro can lie beyond the legalizer's default search of 500
+# sites and 100 rows (DPL-0036)
+export DETAIL_PLACEMENT_ARGS = -max_displacement {5000 1000}
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.3
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export SCAN_CHAINS = clk_noc {0 1} clk_core {2 3 4 5 6 7}
 export SCAN_ASYNC_INPUTS = core_rst_n noc_rst_n
 export SCAN_CHAIN_MAX = 1500
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_global_place.tcl
 
 # Clock tree, then the SDC again with the tree's arrivals and repair
@@ -93,13 +97,12 @@ export TNS_END_PERCENT = 20
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/pre_final_report.tcl
 
 # Global routing, with the layer margins of fastroute.tcl. The bus channel is the top's only
-# horizontal way across the lanes, and global routing has ended with overflow there in every run so
-# far (runs/projector_place_3.rst): let it end after ten rounds, and leave the rest to detailed
-# routing. Timing repair after global routing is skipped.
+# horizontal way across the lanes. Global routing may end with some overflow there
+# (runs/projector_route_2.rst), which detailed routing resolves; timing is repaired on the routed wires.
 export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 # Antenna repair after global routing: the kit has no antenna diode (GRT-0246), so it can change
 # nothing, and with overflow left it discards the global route (EST-0005 follows). For the same
 # reason repair after detailed routing is skipped too; the flow's antenna check after detailed

@@ -40,11 +40,13 @@ foreach row [$block getRows] {
 }
 puts [format "floorplan: keep-out %.3f %.3f %.3f %.3f um, %d rows cut back" {*}$keepout $cut]
 
-# Cap cell density in the channels between the lanes at 30%. The lanes face all their pins into
-# the bus channel, and the placer otherwise packs most of the top's logic there and into the gap
-# between the lane columns, which leaves no room to route. Logic that does not feed a lane pin
-# then moves to the west region and the east strip.
-set channel_density 30
+# Cap cell density in the channels between the lanes at 10% during global placement. The lanes face
+# all their pins into the bus channel, and the placer otherwise packs the top's logic there and into
+# the gap between the lane columns, which leaves no room to route. At 30% the limiter, the shadow set
+# and the decoder still spread along the channel and global routing overflowed there
+# (runs/projector_route_2.rst). Logic that does not feed a lane pin then moves to the west region and
+# the east strip.
+set channel_density 10
 set lane_top [expr {[lindex $lane_y 1] + $lane_height}]
 create_blockage -region [list [lindex $lane_x 0] [lindex $bus_channel 0] $lane_east [lindex $bus_channel 1]] -max_density $channel_density
 create_blockage -region [list [expr {[lindex $lane_x 0] + $lane_width}] [lindex $lane_y 0] [lindex $lane_x 1] $lane_top] -max_density $channel_density

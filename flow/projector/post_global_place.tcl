@@ -11,6 +11,17 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 puts "post_global_place: $lifted channel density caps lifted"
 
+# Release the registers held through global placement, so that legalization can move them onto
+# free sites
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+puts "post_global_place: $released held registers released"
+
 source [file join [file dirname [info script]] clear_keepout.tcl]
 
 # Stitch the scan chains

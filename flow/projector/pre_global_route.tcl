@@ -35,3 +35,14 @@ if {[info commands ::grt_global_route] eq ""} {
     ::grt_global_route {*}$args
   }
 }
+
+# Widen the detailed placer's search during repair, as after the tree (flow/scripts/pre_cts.tcl)
+if {[info commands ::grt_detailed_placement] eq ""} {
+  rename ::detailed_placement ::grt_detailed_placement
+  proc ::detailed_placement {args} {
+    if {[lsearch -exact $args -max_displacement] < 0} {
+      lappend args -max_displacement {5000 1000}
+    }
+    ::grt_detailed_placement {*}$args
+  }
+}
