@@ -46,3 +46,17 @@ if {[info commands ::grt_detailed_placement] eq ""} {
     ::grt_detailed_placement {*}$args
   }
 }
+
+# Repair only setup on the global route. Its hold repair reached a floor after about 1,000 rounds
+# (TNS -1.8 ns, worst -63.6 ps at a lane status capture) and then ran on for 1,000 more without
+# gain; -max_iterations does not bound it. Hold stays as the tree's repair left it, with 10 ps of
+# margin on placement parasitics, and the misses that remain after routing are listed.
+if {[info commands ::grt_repair_timing] eq ""} {
+  rename ::repair_timing ::grt_repair_timing
+  proc ::repair_timing {args} {
+    if {[lsearch -exact $args -hold] < 0 && [lsearch -exact $args -setup] < 0} {
+      lappend args -setup
+    }
+    ::grt_repair_timing {*}$args
+  }
+}
