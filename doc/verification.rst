@@ -138,14 +138,22 @@ Each session prints one line with the worst setup and hold slack, their totals, 
 through the lanes' inputs and through their outputs, and the annotation count. Its report holds the read
 messages and the worst paths across a lane boundary in full. The script does not judge slack, which
 sign-off does. It fails when a session cannot run: a missing file, an error in a read step, a cell without
-a model, a lane not linked, more than 20 nets without parasitics or 20 warnings from ``read_spef``
-(``--unannotated-max``), or no constrained path.
+a model, a lane not linked, any net without parasitics or any warning from ``read_spef``
+(``--unannotated-max``, 0 by default), or no constrained path. Driver pins on no net are counted apart:
+the clock trees' dummy loads (``clkload*``) leave their outputs open, so no extractor writes a net for
+them, and each lane holds 245 of them. They are printed on the session's line.
 
 Routed databases do not exist yet, so the mechanics were tested on the placed netlists. ``--no-parasitics``
 times without wires and ``--ideal-clocks`` keeps the clocks ideal for a netlist without a tree. Both are
 printed on every line that they affect. The SPEF reading was tested with placement estimates that OpenROAD
 wrote as SPEF, which annotated every one of 247,196 nets. A top SPEF written for the wrong design failed on
 209,782 ``read_spef`` warnings. The figures below come from placed netlists and are not timing results.
+
+On the routed top of the first route, the script counted 1,592 unannotated drivers in every session and
+failed. Read flat with the placed top and four routed lanes, 980 of those are the lanes' dummy loads
+(245 a lane, as many as the lane's tree builder reports inserting), and the rest are probably the top
+tree's own, which has not been checked. With those counted apart, that read annotated every net and
+failed again on one lane net taken out of the lane's SPEF, and on the lane's pre-ECO SPEF (8 warnings).
 
 .. csv-table::
    :header: Corner, Mode, "Setup WNS (ps)", "Hold WNS (ps)", "Across lanes, setup in and out (ps)", "Across lanes, hold in and out (ps)"

@@ -16,31 +16,34 @@ pairs, cells above them, pins along the north edge towards the top's bus channel
 ## Status
 
 The design is **not signed off**. The RTL was frozen at commit 333d1e5 (specification, RTL freeze);
-two later changes, each from the top's placement and global-route reports, are recorded in the design
-review (P1, P2): the register file's geometry read and the window trailer fields moved beside the units
-that hold them, and the core reset is registered once more beside each group of its users. The lane is
-signed off: its routed database missed setup at SS by 6.8 ps on one endpoint, a scripted timing ECO
-(`make lane-eco`) put one clock buffer at that endpoint's capture register, and the full `signoff run`
-on the result ends in SIGNOFF PASS with 27 checks (`runs/lane_eco_1.rst`). The top has been routed to GDS
-for the first time (`runs/projector_route_1.rst`): detailed routing ended after 13 rounds with 1,344
-router violations, 1,154 of them at the east end of the bus channel, where every east-west wire of the
-top runs and where the global route's overflow (5,049 edges) lies. Extracted, the routed top misses
-setup at SS by 149.1 ps on 142 endpoints and hold at FF by 53.0 ps on 364 (sign-off's slack check; no
-timing repair ran after global routing), and 501 pins exceed the slew limit. The first full sign-off
-run on the routed top had not ended at this commit. Of its checks that had ended, lock, placement,
-size, structure, design, equivalence, crossings, grid, bench, macros, coverage and gate simulation
-pass, and so do mutants; slack, electrical, clocks, drop, LVS, routing and the RTL comparison are open, and the rows that they and the routing, drop, DRC and LVS
-checks leave stand in `signoff/pending` with their figures. The whole design is about twice
-the planned 112,000 instances (`runs/sizing.rst`).
+five later changes, each from a report or a failing check, are recorded in the design review (P1 to
+P5). The lane is signed off: a scripted timing ECO (`make lane-eco`) on its routed database gives
+SIGNOFF PASS in the full `signoff run` (`runs/lane_eco_1.rst`). Rebuilt from a clean build folder
+on this commit's flow, it passed again with 28 checks, setup +3.6 ps at SS and hold +4.5 ps at FF
+(`runs/signoff.csv`).
+
+The top was routed to GDS once (`runs/projector_route_1.rst`), with 1,344 router violations at the east
+end of the bus channel and 5,049 edges of global-route overflow there. The second flow
+(`runs/projector_route_2.rst`) merges the west lanes' drain beat into the east merge at the lanes' pins
+(P3), holds the drain merge registers and the shadow set's read word at the channel's ends through
+global placement, caps the channels at 10% and holds back fewer tracks. Its global route after the
+tree ends with 831 edges of overflow. Setup after repair on the global route misses by 384.0 ps on 39
+endpoints, all on the `clk_noc` reset's path to the input FIFO's read-pointer synchronizer, which needs
+the registered reset copies of P2 (not yet made). Its detailed route had not finished at this commit,
+so the top has no routed database, GDS or sign-off run on this flow; the rows in `signoff/pending` give
+the figures of the first route's sign-off run and say what has changed since. The supply grid was
+rebuilt for the drop limit, which the first route missed (7.47%); OpenROAD's own solver estimates 1.93%
+on VSS with the new grid and feed points, a figure that sign-off has not confirmed. The whole design is
+about twice the planned 112,000 instances (`runs/sizing.rst`).
 
 ## Targets and results
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| `clk_core` at SS, setup | slack at least 0 | lane +3.6 ps, routed, after the timing ECO; projector -149.1 ps routed (142 endpoints; +2.8 ps placed) | `runs/lane_eco_1.rst`, `runs/projector_route_1.rst` |
-| Flat timing, top and lanes | slack at least 0 | SS setup -430.7 ps, FF hold -230.8 ps, on the earlier top's tree database (before P1 and P2) with estimated wires; did not run on the routed top (1,592 nets without parasitics) | verification summary, flat timing |
+| `clk_core` at SS, setup | slack at least 0 | lane +3.6 ps, routed, after the timing ECO; projector -149.1 ps routed in the first route (142 endpoints); second flow -384.0 ps after repair on the global route (39 endpoints, `clk_noc` reset path) | `runs/lane_eco_1.rst`, `runs/projector_route_1.rst`, `runs/projector_route_2.rst` |
+| Flat timing, top and lanes | slack at least 0 | SS setup -430.7 ps, FF hold -230.8 ps, on the earlier top's tree database (before P1 and P2) with estimated wires; not run on a routed top since its annotation count was mended (1,592 unannotated drivers on the first route, most of them clock-tree dummy loads on no net) | verification summary, flat timing |
 | Scan shift, every chain | every chain shifts | lane 4 chains, top 24 chains with its lanes, both routed: pass | verification summary, scan shift |
-| Hold at every corner | slack at least 0 | lane +4.1 ps at FF, routed, after the timing ECO; projector -53.0 ps at FF routed (364 endpoints) | `runs/lane_eco_1.rst`, sign-off run of the routed top (unfinished) |
+| Hold at every corner | slack at least 0 | lane +4.5 ps at FF, routed, after the timing ECO (rebuilt lane); projector -53.0 ps at FF on the first route (364 endpoints) | `runs/lane_eco_1.rst`, sign-off run of the first route |
 | Pass of 16 planes, four views (at Z = 2) | at most 9,216 cycles | 8,223 cycles | projector bench, workload run |
 | Slab read to lane input | 6 cycles | 6 cycles at every lane | `scripts/slab_latency.py` |
 | SLVT share | at most 28% a level | lane 12.1% routed, projector 20.7% placed | `scripts/slvt_share.py`, `runs/projector_place_3.rst` |
@@ -98,21 +101,22 @@ the checkout before a long run.
   registers spread over 216 ps at SS after its tree (585.3 to 801.7 ps, 27 levels, from
   `scripts/clock_tree.sh` on the clock-tree database of `runs/projector_place_3.rst`), which costs hold
   buffers (959 in the lane, 6,508 in the top).
-- The routed top is not clean. Its detailed route ended with 1,344 violations, most of them shorts and
-  spacing misses where the bus channel's east end meets the lanes. More router rounds gained under a
-  sixth a round and took up to an hour each; the cause is the number of wires that must cross the
-  channel's east end (`runs/projector_route_1.rst`).
-- Two of the project's own checks fail on the routed top at this commit. The four-state reset check of
-  the top (`scripts/x_check.sh projector`) stops in Icarus Verilog's elaboration: six enumeration
-  assignments from a conditional in `rtl/top/cone_limiter.sv` want an explicit cast. The floorplan
-  check's chain trace stops on chain 1 of the routed top at net `_0129_` and so counts 8,137 of 8,170
-  scan flops on a chain, naming the input FIFO's `write_rst_delay` registers among those off the chains.
-  The same trace stopped on 3 chains of the tree database, where the scan shift simulation shifted all
-  24; the scan shift simulation (`scripts/scan_shift.sh`) shifts all 24 chains of the routed top, so the
-  trace, not the chain, is at fault. The trace has not been mended.
-- Flat timing (`scripts/flat_timing.sh`) did not run on the routed top: 1,592 of its 248,817 nets had no
-  parasitics after reading the top's and the lanes' SPEF, against the 20 that it allows, so all four
-  sessions failed. The cause has not been found.
+- The top's route is not clean and not finished on the current flow. The first route ended with
+  1,344 violations where the bus channel's east end meets the lanes. The second flow cut the global
+  route's overflow to 831 edges, but its detailed router's violations fell no faster in the first four
+  rounds (35,174 to 4,909), mostly end-of-line and spacing misses on M2 to M4 (`runs/projector_route_2.rst`).
+- The `clk_noc` reset synchronizer serves the input FIFO at the west edge and the output side in the
+  east strip from the lane column gap, about 360 um each way in one 1.25 ns cycle, and misses setup by
+  384 ps after repair on the global route.
+- Hold repair on the top's global route reached a floor (TNS -1.8 ns at FF) and ran on without gain,
+  so it was stopped; repair there fixes setup only, and hold rests on the tree's repair.
+- The floorplan check's chain trace stopped on chain 1 of the first route's database. It now follows
+  up to 64 repeaters; on the second flow's tree database the old and the new trace both pass, so the
+  change has not been shown to mend that case.
+- The flat timing check counts driver pins on no net apart and allows no unannotated net. That was
+  tested on the placed top with four routed lanes, not yet on a routed top.
+- The supply drop on the second flow's grid rests on OpenROAD's own solver with a flat activity of
+  0.15 (an estimate), and the lanes' abstract loads each M6 pin at its midpoint, as sign-off does.
 - Macro timing views are typical only, so every path through a bank or slab macro is an estimate.
 
 ## Documents
