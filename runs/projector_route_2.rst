@@ -75,25 +75,29 @@ Figure                                 Route 1                             This 
 global route overflow after the tree   5,049 edges                          831 edges, at x = 320 to 400 um
                                                                             inside the channel
 setup after global routing (SS, flow)  not repaired                         -384.0 ps after repair, 39
-                                                                            endpoints, all in the input FIFO's
-                                                                            read-pointer synchronizer
-detailed routing, rounds 0 to 3        36,103, 10,352, 7,186, 3,355         35,174, 11,783, 10,354, 4,909
+                                                                            endpoints, worst at the input
+                                                                            FIFO's read-pointer synchronizer
+detailed routing, rounds 0 to 4        36,103, 10,352, 7,186, 3,355,        35,174, 11,783, 10,354, 4,909,
+                                       2,870                                3,909
 =====================================  ==================================  ====================================
 
-The setup miss that is left runs from the ``clk_noc`` reset synchronizer, which sits in the lane
-column gap beside the reset pin, to the input FIFO's synchronous-reset flops at the west edge: about
-360 um through the channel in one 1.25 ns cycle. Repair on the global route made it worse than after
-the tree (-72.3 ps), since the route has to leave the column gap through the crowded channel. The fix
-is that of P2 for the core reset: a registered copy of the noc reset beside each group of its users.
-It is an RTL change and was not made in this run.
+The worst setup path that is left starts at the core reset's ``clk_noc`` synchronizer
+(``u_core_reset_noc_sync``), which sits in the lane column gap beside the reset pins, and runs through
+the noc-side flush gate to the input FIFO's read-pointer synchronizer at the west edge: about 360 um
+through the channel in one 1.25 ns cycle, with 1,470 ps of data path in a timing of the global-route
+database with placement parasitics. Repair on the global route left it worse than after the tree
+(-72.3 ps). The fix is that of P2 for the core reset: a registered copy of the flush beside each group
+of its users. It is an RTL change and was not made in this run. The other failing endpoints were not
+listed from the flow's own report.
 
 Hold repair on the global route was stopped. It reached TNS -1.8 ns at FF (worst -63.6 ps, at a
 window status register that captures a lane's clip count) after about 1,000 rounds and then ran on
 for another 1,000 rounds without gain; ``-max_iterations`` did not bound it. Repair there now fixes
 setup only (``flow/projector/pre_global_route.tcl``), and hold stays as the tree's repair left it.
 
-The detailed router's violations fall as before, not faster, although the global route's overflow
-is a sixth of route 1's. The first rounds' violations are mostly end-of-line keep-outs, shorts and
+The detailed router's violations fall no faster than in route 1, and from round 2 on they stand
+higher, although the global route's overflow is a sixth of route 1's. Rounds 0 to 3 took 13, 16, 10
+and 12 minutes on 8 threads. The first rounds' violations are mostly end-of-line keep-outs, shorts and
 spacing on M2 to M4 (round 1: 2,103 keep-outs and 1,133 shorts on M2, 1,510 keep-outs on M4), so
 the tighter margin on M2 and M3 may be costing the router what it gained the global route. The run
 had not finished detailed routing when this record was written; it has no final database, GDS or

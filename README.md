@@ -28,8 +28,9 @@ end of the bus channel and 5,049 edges of global-route overflow there. The secon
 (P3), holds the drain merge registers and the shadow set's read word at the channel's ends through
 global placement, caps the channels at 10% and holds back fewer tracks. Its global route after the
 tree ends with 831 edges of overflow. Setup after repair on the global route misses by 384.0 ps on 39
-endpoints, all on the `clk_noc` reset's path to the input FIFO's read-pointer synchronizer, which needs
-the registered reset copies of P2 (not yet made). Its detailed route had not finished at this commit,
+endpoints. The worst path runs from the core reset's `clk_noc` synchronizer in the lane column gap,
+through the noc-side flush gate, to the input FIFO's read-pointer synchronizer at the west edge, and
+needs registered copies of the flush beside its users, as P2 did for the core reset (not yet made). Its detailed route had not finished at this commit,
 so the top has no routed database, GDS or sign-off run on this flow; the rows in `signoff/pending` give
 the figures of the first route's sign-off run and say what has changed since. The supply grid was
 rebuilt for the drop limit, which the first route missed (7.47%); OpenROAD's own solver estimates 1.93%
@@ -40,7 +41,7 @@ about twice the planned 112,000 instances (`runs/sizing.rst`).
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| `clk_core` at SS, setup | slack at least 0 | lane +3.6 ps, routed, after the timing ECO; projector -149.1 ps routed in the first route (142 endpoints); second flow -384.0 ps after repair on the global route (39 endpoints, `clk_noc` reset path) | `runs/lane_eco_1.rst`, `runs/projector_route_1.rst`, `runs/projector_route_2.rst` |
+| `clk_core` at SS, setup | slack at least 0 | lane +3.6 ps, routed, after the timing ECO; projector -149.1 ps routed in the first route (142 endpoints); second flow -384.0 ps after repair on the global route (39 endpoints, worst on the noc-side flush to the input FIFO) | `runs/lane_eco_1.rst`, `runs/projector_route_1.rst`, `runs/projector_route_2.rst` |
 | Flat timing, top and lanes | slack at least 0 | SS setup -430.7 ps, FF hold -230.8 ps, on the earlier top's tree database (before P1 and P2) with estimated wires; not run on a routed top since its annotation count was mended (1,592 unannotated drivers on the first route, most of them clock-tree dummy loads on no net) | verification summary, flat timing |
 | Scan shift, every chain | every chain shifts | lane 4 chains, top 24 chains with its lanes, both routed: pass | verification summary, scan shift |
 | Hold at every corner | slack at least 0 | lane +4.5 ps at FF, routed, after the timing ECO (rebuilt lane); projector -53.0 ps at FF on the first route (364 endpoints) | `runs/lane_eco_1.rst`, sign-off run of the first route |
@@ -103,11 +104,12 @@ the checkout before a long run.
   buffers (959 in the lane, 6,508 in the top).
 - The top's route is not clean and not finished on the current flow. The first route ended with
   1,344 violations where the bus channel's east end meets the lanes. The second flow cut the global
-  route's overflow to 831 edges, but its detailed router's violations fell no faster in the first four
-  rounds (35,174 to 4,909), mostly end-of-line and spacing misses on M2 to M4 (`runs/projector_route_2.rst`).
-- The `clk_noc` reset synchronizer serves the input FIFO at the west edge and the output side in the
-  east strip from the lane column gap, about 360 um each way in one 1.25 ns cycle, and misses setup by
-  384 ps after repair on the global route.
+  route's overflow to 831 edges, but its detailed router's violations fell no faster in the first five
+  rounds (35,174 to 3,909, against 36,103 to 2,870 in the first route), mostly end-of-line and spacing
+  misses on M2 to M4 (`runs/projector_route_2.rst`).
+- The core reset's `clk_noc` synchronizer sits in the lane column gap and drives the noc-side flush
+  of the input FIFO at the west edge, about 360 um away, in one 1.25 ns cycle. That path misses setup
+  by 384 ps after repair on the global route.
 - Hold repair on the top's global route reached a floor (TNS -1.8 ns at FF) and ran on without gain,
   so it was stopped; repair there fixes setup only, and hold rests on the tree's repair.
 - The floorplan check's chain trace stopped on chain 1 of the first route's database. It now follows
