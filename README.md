@@ -19,7 +19,7 @@ The design is **not signed off**. The RTL was frozen at commit 333d1e5 (specific
 five later changes, each from a report or a failing check, are recorded in the design review (P1 to
 P5). The lane is signed off: a scripted timing ECO (`make lane-eco`) on its routed database gives
 SIGNOFF PASS in the full `signoff run` (`runs/lane_eco_1.rst`). Rebuilt from a clean build folder
-on this commit's flow, it passed again with 28 checks, setup +3.6 ps at SS and hold +4.5 ps at FF
+on this commit's flow, its recorded run passed again with 27 checks, setup +3.6 ps at SS and hold +4.5 ps at FF
 (`runs/signoff.csv`).
 
 The top was routed to GDS once (`runs/projector_route_1.rst`), with 1,344 router violations at the east
