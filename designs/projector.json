@@ -33,6 +33,7 @@
     "rtl/top/read_sequencer.sv",
     "rtl/top/register_file.sv",
     "rtl/top/reset_copy.sv",
+    "rtl/top/reset_stage.sv",
     "rtl/top/retirement_controller.sv",
     "rtl/top/slab_array.sv",
     "rtl/top/slab_ram.sv",

@@ -1,6 +1,9 @@
 # Projector top level
 include = ["signoff/projector.limits.toml", "signoff/projector.sources.toml"]
 design = "designs/projector.json"
+# The top is about seven times the lane, whose layout checks took up to 16 minutes (drc), so every
+# tool's time-out is tripled
+patience = 3
 
 # Database stage that the layout checks read: 6_final for sign-off, an earlier one for a quick look
 [vars]

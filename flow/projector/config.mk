@@ -40,9 +40,11 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
-# The core reset's copies stay apart (rtl/top/reset_copy.sv). The slang front end names each
-# instance's module after its path.
-export SYNTH_KEEP_MODULES = $(foreach copy,engine west east,reset_copy$$projector.u_core_reset_$(copy))
+# The core reset's copies and the clk_noc synchronizers' last stages stay apart
+# (rtl/top/reset_copy.sv, rtl/top/reset_stage.sv). The slang front end names each instance's module
+# after its path.
+export SYNTH_KEEP_MODULES = $(foreach copy,engine west east,reset_copy$$projector.u_core_reset_$(copy)) \
+  $(foreach copy,noc_reset_west noc_reset_east core_reset_noc_west core_reset_noc_east,reset_stage$$projector.u_$(copy))
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # Outline, 1.94 to 1, which the lane grid, the slab array and the keep-out set. The width is a
@@ -111,7 +113,8 @@ export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Detailed routing. With the global route's overflow left in the bus channel, detailed routing
-# gained under a tenth of its violations a round after the fourth round (2,870 to 2,064 over rounds
-# 4 to 8, ten to fifteen minutes each; runs/projector_place_3.rst). It stops after twelve rounds
+# gained under a tenth of its violations a round after the fourth round (first route: 2,870 to 2,064
+# over rounds 4 to 8; second flow: 3,881, 3,530 and 3,240 after rounds 4 to 6), while rounds 10 and
+# 11 of the first route took 40 and 58 minutes (runs/projector_route_1.rst). It stops after round 8
 # and the database goes on with the violations that are left, which sign-off reports.
-export DETAILED_ROUTE_END_ITERATION = 12
+export DETAILED_ROUTE_END_ITERATION = 8

@@ -34,12 +34,11 @@ module projector
   logic core_reset_sync_n;
   logic [3:0] core_reset_delay;
   logic core_reset_n;
-  logic noc_reset_n;
-  logic core_reset_noc_n;
   logic noc_reset_core_n;
   logic core_flush_west_n;
   logic core_flush_east_n;
-  logic noc_flush_n;
+  logic noc_flush_west_n;
+  logic noc_flush_east_n;
   logic lane_reset_n;
 
   // Input path
@@ -143,16 +142,51 @@ module projector
     .rst_n(core_reset_sync_n)
   );
 
-  reset_sync u_noc_reset_sync (
+  // The clk_noc users lie at the die's west edge (input stream and the input FIFO's write side) and
+  // east edge (output stream and the output FIFO's read side), and the reset pins between the lane
+  // columns, too far for one register to reach both in a cycle. Each clk_noc synchronizer's third
+  // stage is therefore a copy beside each group, and both copies sample the same second stage.
+  logic noc_reset_early_n;
+  logic core_reset_noc_early_n;
+  logic noc_reset_west_n;
+  logic noc_reset_east_n;
+  logic core_reset_noc_west_n;
+  logic core_reset_noc_east_n;
+
+  reset_sync #(.STAGES(2)) u_noc_reset_sync (
     .clk(clk_noc),
     .async_rst_n(noc_rst_n),
-    .rst_n(noc_reset_n)
+    .rst_n(noc_reset_early_n)
   );
 
-  reset_sync u_core_reset_noc_sync (
+  reset_sync #(.STAGES(2)) u_core_reset_noc_sync (
     .clk(clk_noc),
     .async_rst_n(core_rst_n),
-    .rst_n(core_reset_noc_n)
+    .rst_n(core_reset_noc_early_n)
+  );
+
+  reset_stage u_noc_reset_west (
+    .clk(clk_noc),
+    .rst_early_n(noc_reset_early_n),
+    .rst_n(noc_reset_west_n)
+  );
+
+  reset_stage u_noc_reset_east (
+    .clk(clk_noc),
+    .rst_early_n(noc_reset_early_n),
+    .rst_n(noc_reset_east_n)
+  );
+
+  reset_stage u_core_reset_noc_west (
+    .clk(clk_noc),
+    .rst_early_n(core_reset_noc_early_n),
+    .rst_n(core_reset_noc_west_n)
+  );
+
+  reset_stage u_core_reset_noc_east (
+    .clk(clk_noc),
+    .rst_early_n(core_reset_noc_early_n),
+    .rst_n(core_reset_noc_east_n)
   );
 
   reset_sync u_noc_reset_core_sync (
@@ -210,7 +244,8 @@ module projector
   // Empty both FIFOs on either reset
   assign core_flush_west_n = core_reset_west_n && noc_reset_core_n;
   assign core_flush_east_n = core_reset_east_n && noc_reset_core_n;
-  assign noc_flush_n = noc_reset_n && core_reset_noc_n;
+  assign noc_flush_west_n = noc_reset_west_n && core_reset_noc_west_n;
+  assign noc_flush_east_n = noc_reset_east_n && core_reset_noc_east_n;
 
   // Register the lane reset once more, for its distance to the lanes
   always_ff @(posedge clk_core) begin
@@ -220,8 +255,8 @@ module projector
   // Input stream
   stream_input u_stream_input (
     .clk(clk_noc),
-    .rst_n(noc_reset_n),
-    .flush_n(core_reset_noc_n),
+    .rst_n(noc_reset_west_n),
+    .flush_n(core_reset_noc_west_n),
     .scan_en(scan_en),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tvalid(s_axis_tvalid),
@@ -235,7 +270,7 @@ module projector
   async_fifo #(.WIDTH(129)) u_input_fifo (
     .scan_en(scan_en),
     .write_clk(clk_noc),
-    .write_rst_n(noc_flush_n),
+    .write_rst_n(noc_flush_west_n),
     .write_valid(input_write_valid),
     .write_data(input_write_data),
     .write_ready(input_write_ready),
@@ -427,7 +462,7 @@ module projector
     .write_ready(output_write_ready),
     .write_level(output_write_level),
     .read_clk(clk_noc),
-    .read_rst_n(noc_flush_n),
+    .read_rst_n(noc_flush_east_n),
     .read_enable(output_read),
     .read_valid(output_read_valid),
     .read_data(output_read_data)
@@ -436,8 +471,8 @@ module projector
   // Output stream
   stream_output u_stream_output (
     .clk(clk_noc),
-    .rst_n(noc_reset_n),
-    .flush_n(core_reset_noc_n),
+    .rst_n(noc_reset_east_n),
+    .flush_n(core_reset_noc_east_n),
     .scan_en(scan_en),
     .fifo_valid(output_read_valid),
     .fifo_data(output_read_data),
