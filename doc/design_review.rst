@@ -16,9 +16,9 @@ window of R7. R6 rests on the back-pressure run and on assertions in the FIFOs a
 was checked on the placed lane only, by the floorplan check (52.2% at the floorplan) and ``signoff run
 --early``. R10 stays open until the top is routed and its crossing paths are reported.
 
-Five faults were found after the RTL freeze, in the top's placement, global and detailed route
+Six faults were found after the RTL freeze, in the top's placement, global and detailed route
 reports and in the top's checks, and were fixed in the RTL with the report or the failing check as
-their reason (P1 to P5).
+their reason (P1 to P6).
 
 A second review of the plan worked five more cases through it (S1 to S5). S1 to S3 were already handled
 by the design and now have the tests named here. S4 was a fault and was fixed. S5 narrows the sizing
@@ -119,4 +119,13 @@ P5    low       The four-state check of the top stopped in  The assignments are 
                 Icarus 13 on six enumerated state           branches, with the same behaviour.          output unknown after reset.
                 assignments in the cone limiter that were
                 written as conditional expressions.
+P6    high      Found in the top's second global route:     Each clk_noc reset synchronizer's third     Top bench, including the reset sweep and    passes
+                setup at SS missed by 384.0 ps on 39        stage is a copy beside each group of its    the resets at their minimum length (same
+                endpoints after repair. The worst path ran  users: in the west for the input stream     8,223-cycle pass). Global route of the
+                from the core reset's clk_noc synchronizer  and the input FIFO's write side, in the     same flow: setup at SS +0.2 ps after
+                beside the reset pins, between the lane     east for the output stream and the output   repair, no failing endpoint (the flow's
+                columns, through the noc-side flush gate    FIFO's read side. Both copies sample the    log).
+                to the input FIFO's read-pointer            same second stage, so every user leaves
+                synchronizer at the west edge, about 360    reset on the same edge as before. The
+                um in one 1.25 ns cycle.                    copies are kept apart in synthesis.
 ====  ========  ==========================================  ==========================================  ==========================================  ===========

@@ -216,12 +216,13 @@ RTL freeze
 
 The RTL is frozen at commit 333d1e5. Both levels were laid out from its netlists (the top from commit 2e32262, whose one extra reset synchronizer synthesis merged into the other, which leaves the same logic; the two netlists have not been compared). A later change to ``rtl/``
 needs a reason from a report, a review or a failing test, and is recorded with it in the design review.
-Five such changes followed (Design review, P1 to P5). From the top's placement and global route, the
+Six such changes followed (Design review, P1 to P6). From the top's placement and global route, the
 register file's geometry read and the window trailer fields moved beside the units that hold them, and
 the core reset is registered once more beside each group of its users. From the top's first detailed
 route, the west lanes' merged drain beat joins the east merge at the pins of lanes 2 and 3, so that
 the west lanes' beats reach the arbiter one cycle later. From the top's checks, the lanes' plane bit 0
-is set at the pins for an even Z, and the cone limiter's state assignments are written as branches.
+is set at the pins for an even Z, and the cone limiter's state assignments are written as branches. From the top's second global route,
+each clk_noc reset synchronizer's last stage is copied beside its users in the west and in the east.
 The frozen outline follows from the measured areas at the lane's 52% starting utilization.
 
 ==========================  ================================================================
