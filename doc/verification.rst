@@ -112,6 +112,7 @@ shows instead, or as stuck.
    projector, "provisional placed netlist, lanes as above", 24, "805 to 1,351 (25,078)", "pass, all non-inverting"
    lane, "routed database (Lane, first route to GDS)", 4, "1,198 each (4,792)", "pass, 249 s"
    projector, "clock tree database, with the routed lane", 24, "802 to 1,198 (27,408)", "pass, 749 s"
+   projector, "routed database (Projector, third route), with the routed lane", 24, "806 to 1,198 (27,334)", "pass, 264 s"
 
 A copy of the lane netlist with one scan input tied low (flip-flop 795 of chain 0) fails as it should. The
 trace stops after 794 flip-flops and the simulation sees chain 0 stuck at 0.
@@ -186,3 +187,17 @@ clock pins. The report holds only the paths across a lane boundary, and the wors
 top have not been examined.
 One SPEF is read for both corners, as the flow writes one. A session of the placed top with parasitics and
 propagated clocks took 2 to 9 minutes.
+
+The routed top of the third route (Projector, third route), read with its own extracted SPEF and the
+ECO'd lane's SPEF for each lane, annotated all 249,010 nets; 1,505 driver pins on no net were counted
+apart. The four sessions took 270 s together. Flat setup and hold agree with sign-off's timing of the top
+against the lane views to within 1.5 ps in each session, and the paths across a lane boundary miss hold
+only on the way out of the lanes.
+
+.. csv-table::
+   :header: Corner, Mode, "Setup WNS (ps)", "Setup TNS (ns)", "Hold WNS (ps)", "Hold TNS (ns)", "Across lanes, hold in and out (ps)"
+
+   SS, func, -57.3, -0.865, -11.8, -0.251, "94.3, -11.8"
+   SS, shift, +782.1, 0, -11.8, -0.012, "94.3, -11.8"
+   FF, func, +319.0, 0, -27.5, -6.304, "8.9, -17.0"
+   FF, shift, +857.5, 0, -26.0, -0.171, "8.9, -13.6"

@@ -143,6 +143,27 @@ lane-eco:
 	cp $(eco_results)/6_1_fill.sdc $(eco_results)/6_final.sdc
 	test -s $(eco_results)/6_final.gds
 
+# Timing ECO on the routed top (flow/projector/eco.tcl): slew, setup and hold repair on the extracted
+# wires, written as the flow variant eco beside the routed database
+PROJECTOR_ECO_HOLD_MARGIN ?= 5
+PROJECTOR_ECO_ROUTE_END_ITERATION ?= 2
+projector_eco_results = $(WORK_projector)/results/asap7/projector/$(ECO_VARIANT)
+orfs_projector_eco = $(orfs_projector) FLOW_VARIANT=$(ECO_VARIANT)
+
+.PHONY: projector-eco
+projector-eco:
+	test -s $(results_projector)/6_final.odb
+	rm -f $(projector_eco_results)/6_*
+	$(orfs_projector_eco) run RUN_SCRIPT=$(flow_root)/flow/projector/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_SOURCE=$(results_projector)/6_final.odb ECO_HOLD_MARGIN=$(PROJECTOR_ECO_HOLD_MARGIN) \
+	  ECO_ROUTE_END_ITERATION=$(PROJECTOR_ECO_ROUTE_END_ITERATION)
+	test -s $(projector_eco_results)/6_eco.odb
+	cp $(projector_eco_results)/6_eco.odb $(projector_eco_results)/6_1_fill.odb
+	cp $(projector_eco_results)/6_eco.sdc $(projector_eco_results)/6_1_fill.sdc
+	$(orfs_projector_eco) do-6_report do-gds
+	cp $(projector_eco_results)/6_1_fill.sdc $(projector_eco_results)/6_final.sdc
+	test -s $(projector_eco_results)/6_final.gds
+
 # Projector top level: lane views and crossing checks
 
 # Lane views, as the lane flow writes them. A provisional set may be named on the command line.

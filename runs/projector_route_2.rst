@@ -106,7 +106,8 @@ sign-off run.
 Not done
 --------
 
-* The detailed route, fill, GDS, final report and sign-off of this flow.
+* The detailed route, fill, GDS, final report and sign-off of this flow. Its detailed route was run again
+  and stopped in round 1 for the third route (``projector_route_3.rst``), which adds Design review P6.
 * The flat timing, four-state and scan checks on this flow's routed top.
 * The supply grid's drop was estimated with OpenROAD's own solver, loaded and fed as sign-off does
   it (the lanes' abstract pins loaded at their midpoints): 2.34% on VSS and 1.80% on VDD with the

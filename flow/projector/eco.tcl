@@ -1,0 +1,103 @@
+# Timing ECO on the routed top: slew, setup and hold repair on the extracted wires
+#
+# The routed top's sign-off timing misses hold at every corner (543 endpoints at FF, most of them scan
+# inputs and the slab read pipeline's copies), setup at SS on 51 endpoints and the slew limit on 126
+# pins at SS (runs/projector_route_3.rst). Repair needs the extracted wires, which the flow's repair
+# after global routing did not see. New and resized cells are legalized with every other cell locked,
+# only the nets that they touch lose their wiring, and the router then routes those nets.
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+set block [ord::get_db_block]
+puts "eco: $::env(ECO_SOURCE)"
+
+# Annotate both corners with the routed database's own extraction (the flow's final report writes
+# it), then read the constraints, whose port budgets follow the registers' clock arrivals, and
+# annotate again (as flow/scripts/eco_timing.tcl does). No extraction runs in this session: after
+# extract_parasitics in the same session, the router read over a million violations in the untouched
+# wiring of the top, as it did hundreds of thousands in the lane's.
+set spef [file rootname $::env(ECO_SOURCE)].spef
+foreach scene {slow fast} {
+  read_spef -corner $scene $spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+foreach scene {slow fast} {
+  read_spef -corner $scene $spef
+}
+foreach {scene side} {slow max fast min} {
+  puts [format "eco: before, %s %s wns %.1f ps" $scene $side \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]]
+}
+
+# Each placed cell's master and place before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Slew and capacitance first, then setup at SS, then hold with a margin for the 4 to 6 ps that flat
+# timing takes from hold inside a block ('signoff help closing')
+repair_design -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 50 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose
+
+# New and changed cells: legalize them alone, with every other cell locked where it is
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "eco: [llength $changed] new or changed cells"
+
+# Route again every signal net that a new or changed cell touches
+set ripped 0
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr ripped
+    }
+  }
+}
+puts "eco: wiring removed from $ripped nets"
+global_route -end_incremental
+
+# The router's first rounds route the nets without wiring. The violations that the main route left
+# in the bus channel stay for sign-off to report.
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/6_eco_maze.log \
+  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
+if {![design_is_routed]} {
+  error "eco: nets are left unrouted"
+}
+
+# Refill the rows and tie the new cells' supply pins
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_eco.odb
+file copy -force [file rootname $::env(ECO_SOURCE)].sdc $::env(RESULTS_DIR)/6_eco.sdc
+puts "eco: $::env(RESULTS_DIR)/6_eco.odb"

@@ -16,46 +16,43 @@ pairs, cells above them, pins along the north edge towards the top's bus channel
 ## Status
 
 The design is **not signed off**. The RTL was frozen at commit 333d1e5 (specification, RTL freeze);
-five later changes, each from a report or a failing check, are recorded in the design review (P1 to
-P5). The lane is signed off: a scripted timing ECO (`make lane-eco`) on its routed database gives
+six later changes, each from a report or a failing check, are recorded in the design review (P1 to
+P6). The lane is signed off: a scripted timing ECO (`make lane-eco`) on its routed database gives
 SIGNOFF PASS in the full `signoff run` (`runs/lane_eco_1.rst`). Rebuilt from a clean build folder
 on this commit's flow, its recorded run passed again with 27 checks, setup +3.6 ps at SS and hold +4.5 ps at FF
 (`runs/signoff.csv`).
 
-The top was routed to GDS once (`runs/projector_route_1.rst`), with 1,344 router violations at the east
-end of the bus channel and 5,049 edges of global-route overflow there. The second flow
-(`runs/projector_route_2.rst`) merges the west lanes' drain beat into the east merge at the lanes' pins
-(P3), holds the drain merge registers and the shadow set's read word at the channel's ends through
-global placement, caps the channels at 10% and holds back fewer tracks. Its global route after the
-tree ends with 831 edges of overflow. Setup after repair on the global route misses by 384.0 ps on 39
-endpoints. The worst path runs from the core reset's `clk_noc` synchronizer in the lane column gap,
-through the noc-side flush gate, to the input FIFO's read-pointer synchronizer at the west edge, and
-needs registered copies of the flush beside its users, as P2 did for the core reset (not yet made). Its detailed route had not finished at this commit,
-so the top has no routed database, GDS or sign-off run on this flow; the rows in `signoff/pending` give
-the figures of the first route's sign-off run and say what has changed since. The supply grid was
-rebuilt for the drop limit, which the first route missed (7.47%); OpenROAD's own solver estimates 1.93%
-on VSS with the new grid and feed points, a figure that sign-off has not confirmed. The whole design is
+The top has been routed to GDS three times. The third route (`runs/projector_route_3.rst`) carries the
+RTL change P6, which copies each `clk_noc` reset synchronizer's last stage beside its users; it took
+setup after repair on the global route from -384.0 ps to +0.2 ps. Its full `signoff run` ended with
+setup -57.3 ps at SS (51 endpoints), hold -27.5 ps at FF (543 endpoints), 2,459 router violations,
+353 DRC markers in the sampled windows and 36 shorts, all listed in `signoff/pending`. The static
+drop passes (1.94% on VSS, 0.96% on VDD, against 2%), and so do the RTL comparison, equivalence,
+crossings and the gate-level benches. The router's violations lie where global routing overflows:
+the bus channel east of x = 340 um and the west region beside the slab array. The whole design is
 about twice the planned 112,000 instances (`runs/sizing.rst`).
 
 ## Targets and results
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| `clk_core` at SS, setup | slack at least 0 | lane +3.6 ps, routed, after the timing ECO; projector -149.1 ps routed in the first route (142 endpoints); second flow -384.0 ps after repair on the global route (39 endpoints, worst on the noc-side flush to the input FIFO) | `runs/lane_eco_1.rst`, `runs/projector_route_1.rst`, `runs/projector_route_2.rst` |
-| Flat timing, top and lanes | slack at least 0 | SS setup -430.7 ps, FF hold -230.8 ps, on the earlier top's tree database (before P1 and P2) with estimated wires; not run on a routed top since its annotation count was mended (1,592 unannotated drivers on the first route, most of them clock-tree dummy loads on no net) | verification summary, flat timing |
-| Scan shift, every chain | every chain shifts | lane 4 chains, top 24 chains with its lanes, both routed: pass | verification summary, scan shift |
-| Hold at every corner | slack at least 0 | lane +4.5 ps at FF, routed, after the timing ECO (rebuilt lane); projector -53.0 ps at FF on the first route (364 endpoints) | `runs/lane_eco_1.rst`, sign-off run of the first route |
+| `clk_core` at SS, setup | slack at least 0 | lane +3.6 ps, routed, after the timing ECO; projector -57.3 ps routed (third route, 51 endpoints; the first route had -149.1 ps) | `runs/lane_eco_1.rst`, `runs/projector_route_3.rst` |
+| Flat timing, top and lanes | slack at least 0 | routed top (third route) with routed lanes: SS setup -57.3 ps, hold -11.8 ps; FF hold -27.5 ps (TNS -6.30 ns); across the lane pins, hold out of the lanes -17.0 ps and into them +8.9 ps at FF; 0 of 249,010 nets unannotated | verification summary, flat timing; `scripts/own_checks.sh` |
+| Scan shift, every chain | every chain shifts | lane 4 chains, top 24 chains of 806 to 1,198 flops with its lanes, both routed (third route): pass | verification summary, scan shift |
+| Hold at every corner | slack at least 0 | lane +4.5 ps at FF, routed, after the timing ECO (rebuilt lane); projector -27.5 ps at FF (543 endpoints), -12.5 ps at SS, third route | `runs/lane_eco_1.rst`, `runs/projector_route_3.rst` |
 | Pass of 16 planes, four views (at Z = 2) | at most 9,216 cycles | 8,223 cycles | projector bench, workload run |
 | Slab read to lane input | 6 cycles | 6 cycles at every lane | `scripts/slab_latency.py` |
-| SLVT share | at most 28% a level | lane 12.1% routed, projector 20.7% placed | `scripts/slvt_share.py`, `runs/projector_place_3.rst` |
+| SLVT share | at most 28% a level | lane 12.1% routed, projector 16.6% routed (third route) | `scripts/slvt_share.py` |
 | Lane starting utilization | 52% | 52.0% at 149.0 x 111.8 um | `scripts/check_floorplan.py` |
 | Lane static drop | at most 1% | 0.72% | `runs/lane_route_1.rst` |
+| Top static drop | at most 2% | VSS 1.94%, VDD 0.96% (sign-off, third route) | `runs/projector_route_3.rst` |
+| Top DRC and router violations | none | 353 DRC markers in the sampled windows, 2,459 router violations, 36 shorts (third route) | `runs/projector_route_3.rst` |
 | Lane DRC and router violations | none | 0 and 0 | `runs/lane_route_1.rst` |
-| Size | about 112,000 placed instances | lane 49,920 routed (x 4), top 36,014 routed | `runs/sizing.rst`, run records |
+| Size | about 112,000 placed instances | lane 49,920 routed (x 4), top 46,515 standard cells routed (third route) | `runs/sizing.rst`, run records |
 | Withdrawn shapes | none in any netlist or database | none in either level's netlist or routed database (`scripts/own_checks.sh` on the routed top) | `scripts/check_withdrawn.py` |
-| Mutants | 26 of 30, 14 of 20 | lane 29 of 30, 18 of 20; projector 30 of 30, 20 of 20 | `signoff run --only mutants` |
-| Coverage | 90% of lines and branches | lane 99.5%, 98.7%; projector 99.4%, 98.1% | `signoff run` |
-| Channels, keep-out | at most 12 um; keep-out empty | channels 5.7 to 11.9 um; keep-out empty on every layer of the routed top (47,609 routed nets, no signal above M7) | `scripts/check_floorplan.py` |
+| Mutants | 26 of 30, 14 of 20 | lane 29 of 30, 18 of 20; projector 30 of 30, 20 of 20 | `signoff run` (third route) |
+| Coverage | 90% of lines and branches | lane 99.5%, 98.7%; projector 99.3%, 98.3% | `signoff run` (third route) |
+| Channels, keep-out | at most 12 um; keep-out empty | channels 5.7 to 11.9 um; keep-out empty on every layer of the routed top (third route, 47,802 routed nets) | `scripts/check_floorplan.py` |
 
 Each figure comes from the run named beside it, and each run record names the commit it ran on.
 
@@ -76,6 +73,7 @@ Verilator, Icarus Verilog 13, KLayout and Python 3.11. `make model` installs Deb
 | `make model` | Runs the two Murphi models, outside CI |
 | `make lane-place`, `make projector-place` | Runs a level through placement, a database kept after each stage |
 | `make lane-eco` | The scripted timing ECO on the routed lane, written as the flow variant `eco`, from which the lane's views come |
+| `make projector-eco` | The scripted timing ECO on the routed top (slew, setup and hold repair on the extracted wires), written as the flow variant `eco` beside the routed database |
 | `make lane-check`, `make lane-early` | Floorplan and scan check, and `signoff run --early`, on the placed lane |
 | `make projector-sources` | Rewrites the top's supply feed points under the assumed bumps |
 
@@ -102,23 +100,24 @@ the checkout before a long run.
   registers spread over 216 ps at SS after its tree (585.3 to 801.7 ps, 27 levels, from
   `scripts/clock_tree.sh` on the clock-tree database of `runs/projector_place_3.rst`), which costs hold
   buffers (959 in the lane, 6,508 in the top).
-- The top's route is not clean and not finished on the current flow. The first route ended with
-  1,344 violations where the bus channel's east end meets the lanes. The second flow cut the global
-  route's overflow to 831 edges, but its detailed router's violations fell no faster in the first five
-  rounds (35,174 to 3,909, against 36,103 to 2,870 in the first route), mostly end-of-line and spacing
-  misses on M2 to M4 (`runs/projector_route_2.rst`).
-- The core reset's `clk_noc` synchronizer sits in the lane column gap and drives the noc-side flush
-  of the input FIFO at the west edge, about 360 um away, in one 1.25 ns cycle. That path misses setup
-  by 384 ps after repair on the global route.
+- The top's route is not clean. Global routing ends with 854 edges of overflow after the tree, in the
+  bus channel east of x = 320 um and in the lanes' pin access beside it, and the detailed router, stopped
+  after its round 8, leaves 2,420 violations: 1,598 in the channel at x = 340 to 360 um and 757 in the
+  west region beside the slab array (`runs/projector_route_3.rst`). The channel is the top's only
+  east-west way past the lanes, and more rounds gained under 3% a round at the end. A trial that took
+  the lane's M6 obstruction out of its abstract gave global routing no M6 over the lanes.
+- One net (`net1771`) runs on M6 across lane 0 at y = 58 um, where global routing sent it over the
+  lane, and shorts the lane's obstruction and supply straps (46 of the router's violations).
 - Hold repair on the top's global route reached a floor (TNS -1.8 ns at FF) and ran on without gain,
-  so it was stopped; repair there fixes setup only, and hold rests on the tree's repair.
+  so it was stopped; repair there fixes setup only, and hold rests on the tree's repair until the
+  timing ECO on the routed database (`make projector-eco`).
 - The floorplan check's chain trace stopped on chain 1 of the first route's database. It now follows
-  up to 64 repeaters; on the second flow's tree database the old and the new trace both pass, so the
-  change has not been shown to mend that case.
-- The flat timing check counts driver pins on no net apart and allows no unannotated net. That was
-  tested on the placed top with four routed lanes, not yet on a routed top.
-- The supply drop on the second flow's grid rests on OpenROAD's own solver with a flat activity of
-  0.15 (an estimate), and the lanes' abstract loads each M6 pin at its midpoint, as sign-off does.
+  up to 64 repeaters and passes all 24 chains of the third route's routed database; the first route's
+  database is no longer at hand, so the change has not been shown to mend that case.
+- Flat timing counts driver pins on no net apart (1,505 on the third route, the clock trees' dummy
+  loads) and allows no unannotated net.
+- The top's static drop (1.94% on VSS against 2%) rests on feed points at assumed bump positions
+  (integration notes) and on the lanes' abstract, which loads each M6 pin at its midpoint.
 - Macro timing views are typical only, so every path through a bank or slab macro is an estimate.
 
 ## Documents
