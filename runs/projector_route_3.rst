@@ -4,7 +4,9 @@ Projector, third route: clk_noc reset stages
 The second flow's global route (``projector_route_2.rst``) missed setup at SS by 384.0 ps on 39
 endpoints after repair, all of them in ``clk_noc``. This run takes the same flow, with the RTL change
 of Design review P6 and the detailed router stopped after its round 8, from synthesis to GDS and a
-full sign-off run. The second flow's detailed route was stopped in its round 1 for this run.
+full sign-off run. The second flow's detailed route was stopped in its round 1 for this run. The layout was
+built from the RTL and flow of commit 3450e34; the sign-off runs and the ECO trial used the
+configuration of this record's commit, which differs only in the pending list and the ECO stage.
 
 The failing path
 ----------------
@@ -79,10 +81,11 @@ worst reported path. Fill, the final report and the GDS merge took 13 minutes.
 Sign-off
 --------
 
-The full ``signoff run`` of this database (recorded in ``runs/signoff.csv`` at first, 20 checks
-passed) ended in SIGNOFF FAIL, because four rows of the pending list had nothing left to fail under
-them: the static drop, the RTL comparison with random initial state (Design review P4), the levels
-check and the record check now pass. The list has been brought up to date. The open items:
+The first full ``signoff run`` of this database ended in SIGNOFF FAIL, because four rows of the pending
+list had nothing left to fail under them: the static drop, the RTL comparison with random initial
+state (Design review P4), the levels check and the record check now pass. With the list brought up to
+date, the full run was repeated (28 minutes on 10 threads) and ended in SIGNOFF OPEN: 23 checks passed
+and six are open, with the same figures, which ``runs/signoff.csv`` records. The open items:
 
 =====================  =====================================================================================
 Check                  Result
@@ -93,7 +96,8 @@ clocks                 clock slew at TT 104.3 ps against 60 ps on 31 of 8,166 pi
                        register skew at SS 65.0 ps against 50 ps (2 of 12 port registers)
 electrical             slew over 0.32 ns on 126 pins at SS (worst 0.476 ns), 15 at TT, 11 at FF
 routing                2,459 router violations (sign-off's count), 768 shorts; 4 of 32 items pass
-drc                    353 markers on 12 rules in the sampled windows, at the router's violations
+drc                    353 markers on 12 rules in the sampled windows: 289 in the bus channel, 62 in the west
+                       region, 2 on the net across lane 0, all where the router left violations
 lvs                    36 shorts, one of them VDD to VSS
 =====================  =====================================================================================
 
@@ -102,3 +106,34 @@ and 0), rtl (with random initial state), equiv, crossings, gatesim, power (522.2
 in the macros, an estimate: the macro views are typical only), grid, placement, macros, corners,
 parasitics, sdc, constrained, exceptions, levels, coverage and mutants. The drop figures are sign-off's
 with the feed points of ``signoff/projector.sources.toml``; the first route had 7.47% on VSS.
+
+Timing ECO trial
+----------------
+
+``make projector-eco`` (``flow/projector/eco.tcl``, 4 threads) read the routed database with the flow's
+own extraction at both corners and repaired slew (39 buffers), setup at SS (55 resized cells; +0.45 ps
+in its own estimate) and hold with a 5 ps margin (664 endpoints, 141 buffers). It legalized the 722 new
+or changed cells with every other cell locked, took the wiring off the 778 nets that they touch and ran
+the router for three rounds: 14,326, 3,559 and 3,017 violations. A first attempt that extracted the
+wires in the ECO's own session made the router read over a million violations in the untouched wiring
+(as in the lane's ECO) and was stopped.
+
+Sign-off's timing checks alone on the ECO's database (``signoff run --only slack,electrical,clocks
+-D variant=eco``, not a full run):
+
+=====================  ==================================  ==================================
+Figure                 Routed database                     After the ECO
+=====================  ==================================  ==================================
+setup at SS            -57.3 ps, 51 endpoints              -56.8 ps, 40 endpoints
+hold, every corner     -27.5 ps at FF (543 endpoints)      met at every corner, both modes
+slew at SS             126 pins, worst 0.476 ns            37 pins, worst 0.855 ns
+capacitance            none over                           5 pins over (worst 41.9 fF of 23.0)
+router violations      2,420                               3,017
+=====================  ==================================  ==================================
+
+The hold repair works on the routed wires. Setup did not gain: the worst path (the decoder's header
+register to the slot table's plane match) ran through the router's detours again once its nets were
+rerouted in the crowded channel, and the rerouted nets there added slew and capacitance misses and 597
+more router violations. Three router rounds are too few on a database that carries the main route's
+violations, since the first ECO round reopens their regions. The ECO's database is not the one that
+sign-off reads (``variant = "base"`` in ``signoff/projector.toml``).

@@ -5,14 +5,16 @@ design = "designs/projector.json"
 # tool's time-out is tripled
 patience = 3
 
-# Database stage that the layout checks read: 6_final for sign-off, an earlier one for a quick look
+# Database that the layout checks read: 6_final of the routed flow for sign-off; -D variant=eco reads
+# the timing ECO's database (make projector-eco), and -D stage= an earlier stage for a quick look
 [vars]
+variant = "base"
 stage = "6_final"
 
 [files]
 synth = "build/projector/synth.v"
-odb = "build/projector/results/asap7/projector/base/$stage.odb"
-gds = "build/projector/results/asap7/projector/base/6_final.gds"
+odb = "build/projector/results/asap7/projector/$variant/$stage.odb"
+gds = "build/projector/results/asap7/projector/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

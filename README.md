@@ -24,12 +24,14 @@ on this commit's flow, its recorded run passed again with 27 checks, setup +3.6 
 
 The top has been routed to GDS three times. The third route (`runs/projector_route_3.rst`) carries the
 RTL change P6, which copies each `clk_noc` reset synchronizer's last stage beside its users; it took
-setup after repair on the global route from -384.0 ps to +0.2 ps. Its full `signoff run` ended with
+setup after repair on the global route from -384.0 ps to +0.2 ps. Its full `signoff run` ends in SIGNOFF OPEN with
 setup -57.3 ps at SS (51 endpoints), hold -27.5 ps at FF (543 endpoints), 2,459 router violations,
 353 DRC markers in the sampled windows and 36 shorts, all listed in `signoff/pending`. The static
 drop passes (1.94% on VSS, 0.96% on VDD, against 2%), and so do the RTL comparison, equivalence,
 crossings and the gate-level benches. The router's violations lie where global routing overflows:
-the bus channel east of x = 340 um and the west region beside the slab array. The whole design is
+the bus channel east of x = 340 um and the west region beside the slab array. A scripted timing ECO on the routed
+database (`make projector-eco`) meets hold at every corner in sign-off's timing, but leaves setup at
+-56.8 ps and adds router violations, so sign-off still reads the routed database before it. The whole design is
 about twice the planned 112,000 instances (`runs/sizing.rst`).
 
 ## Targets and results
