@@ -28,3 +28,9 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline frozen with the RTL: 149.04 x 111.78 um, 52% at the start of placement
+[[goal]]
+figure = "die_area_um2"
+min = 16659
+max = 16660

@@ -73,3 +73,9 @@ load_ff = 10
 figure = "pass_cycles_at_two_voxels"
 value = "bench_pass_cycles * bench_voxels_per_cycle / 2"
 max = 9216
+
+# outline frozen with the RTL: 469.584 x 238.68 um, 1.97 to 1
+[[goal]]
+figure = "die_area_um2"
+min = 112080
+max = 112081
