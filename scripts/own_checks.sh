@@ -53,6 +53,9 @@ check projector-clock-tree bash scripts/clock_tree.sh projector $top_final.odb $
 check lane-scan-shift bash scripts/scan_shift.sh lane $lane_final.odb
 check projector-scan-shift bash scripts/scan_shift.sh --lane $lane_final.odb projector $top_final.odb
 
+# Worst setup slack at each edge of the slab read pipeline
+check stage-slack bash scripts/stage_slack.sh $top_final.odb $top_final.spef
+
 # Every clock crossing of the routed top within its bound, with the top's parasitics, in both modes
 check projector-crossings make --no-print-directory projector-crossings FLOW_THREADS=2 \
   CROSSINGS_DB=$top_final.odb CROSSINGS_SPEF=$top_final.spef
