@@ -69,7 +69,8 @@ window banks       ``fakeregfile_128x64``     8 a    bank ``2*(row mod 4) + (cha
 
 The memory release withdrew the 256x256 and 256x128 single-port shapes, on which the slab buffer had four
 macros. The buffer is rebanked on 16 macros of 256x64, one plane each, which keeps the architecture's
-read latency of six cycles. The kit set-up script removes the withdrawn shapes from a run-time copy of the
+read latency of six cycles. The rebank note (Slab buffer rebank) gives the buffer before and after,
+the measured latency and the buffer's area and power. The kit set-up script removes the withdrawn shapes from a run-time copy of the
 platform, which every flow step uses, and a check of the netlists and databases confirms that neither
 appears. Every macro is reached through a wrapper (``slab_ram``, ``window_ram``). The kit ships no usable
 model of ``fakeregfile_128x64``, so the project has its own, with the LEF's pins and read-before-write on
@@ -165,12 +166,21 @@ enable.
 Power
 -----
 
-The supply is VDD and VSS at 0.7 V typical. The specification's macro power is 5 mW for each window bank
-(160 mW for 32) and 4 mW for each slab macro (64 mW), and the logic and clock are estimated at about
-80 mW, about 300 mW in all. The 3% static drop limit is shared out as 2% for the top and 1% inside each
-lane, since the drops add. A lane has M1 and M2 rails with M5 and M6 straps, M5 straps over its banks,
-and its supply pins on M6. The top joins the lanes' M6 pins from M7 and builds an M7, M8 and M9 mesh fed
-at the chip's bump positions.
+The supply is VDD and VSS at 0.7 V typical. The third route's sign-off run measured 522.2 mW on the
+top's workload, of which 512.1 mW in the macros (run record "Projector, third route: clk_noc reset
+stages", Sign-off). Sign-off counts each lane at its own run's 100.8 mW, of which 84.1 mW in its eight
+banks (run record "Lane, first route to GDS"), and each slab macro at its Liberty view's 2.82 mW plus
+the specified 4 mW. That makes 403.0 mW for the four lanes, 109.1 mW for the 16 slab macros (Slab buffer
+rebank, Area and power) and 10.1 mW for the top's own logic and clock, about 4.7 W/mm2 over the die.
+Every macro view is typical only, so these figures are estimates. The plan's 300 mW counted each bank
+and slab macro at its specified figure alone (5 mW and 4 mW), and sign-off adds those figures to the
+views' own clock and leakage power. The figure of the signed-off database will come from the power
+check of its ``signoff run``.
+
+The 3% static drop limit is shared out as 2% for the top and 1% inside each lane, since the drops add.
+A lane has M1 and M2 rails with M5 and M6 straps, M5 straps over its banks, and its supply pins on M6.
+The top joins the lanes' M6 pins from M7 and builds an M7, M8 and M9 mesh fed at the chip's bump
+positions (integration notes, Supply and bumps).
 
 Floorplan
 ---------
@@ -179,34 +189,78 @@ Utilization here means cells, taps and macros over the core area, as ``signoff``
 first estimate of the lane (118 x 93 um) did not survive the first synthesis: the lane synthesized to
 5,456 um2 of cells and 3,971 flip-flops, and its eight banks take 2,247 um2. At 52% that needs a core of
 about 15,000 um2, so the lane outline became 143.0 x 111.8 um, which gave 52.2% at the floorplan. The
-pipeline stages added to close timing brought the cells to 6,084 um2, and the outline is now 149.0 x
-111.8 um (1.33 to 1), at 52.0%. Widths are multiples of 0.432 um (sites and M5 tracks) and heights of
-0.54 um (row pairs), so that mirrored copies stay on the same grid. The banks stand 2.16 um above the
-lane's origin and the slab macros on multiples of 4.32 um, because a macro pin lies 60 nm above a 48 nm
-step and only then meets an M4 track.
+pipeline stages added to close timing brought the cells to 6,084 um2, and the outline is now 149.04 x
+111.78 um (1.33 to 1), at 52.0%.
+
+Every size below is set by ``flow/projector/geometry.tcl`` from the lane's and the slab macro's LEF
+outlines, and ``flow/projector/floorplan.toml`` holds the targets that the floorplan check enforces
+(pin edges, macro counts and arrangement, keep-out, channels at most 12 um, 24 chains). Widths are
+multiples of 0.432 um (sites and M5 tracks) and heights of 0.54 um (row pairs), so that mirrored
+copies stay on one grid. Slab macros stand on multiples of 4.32 um in y, because a macro pin lies 60 nm
+above a 48 nm step and only then meets an M4 track, and the lanes' banks 2.16 um above the lane's
+origin for the same reason.
 
 ==================  =====================================  =============================================
 Region              Place                                  Contents
 ==================  =====================================  =============================================
-slab array          west, x 2 to about 94 um               16 slab macros in four columns, columns 0 and
+slab array          x 2.16 to 94.05 um                     16 slab macros in four columns, columns 0 and
                                                            2 mirrored (MY) so that each pair of columns
                                                            faces one pin channel, two macros below and
                                                            two above a gap level with the bus channel
-lanes               2 x 2 grid east of the slab array      lanes 0 and 2 below the bus channel (R0),
-                                                           lanes 1 and 3 above it (MX), columns 10.4 um
-                                                           apart
-bus channel         between the lane rows, 11.9 um         the E3 to E5 registers of the slab bus, the
+lanes               x 105.41 to 254.45 and 264.82 to       lanes 0 and 2 below the bus channel (R0),
+                    413.86 um                              lanes 1 and 3 above it (MX)
+bus channel         y 113.94 to 125.82 um                  the E3 to E5 registers of the slab bus, the
                                                            drain bus
-east strip          east of the lanes                      drain arbiter, output FIFO and ``m_axis``
+east strip          x 413.86 to 469.58 um                  drain arbiter, output FIFO and ``m_axis``
                                                            pins, south of the keep-out
-keep-out            northeast corner, 50 x 40 um           nothing: no cells and no wires on any layer
+keep-out            x 419.58 to 469.58, y 198.68 to        nothing: no cells and no wires on any layer
+                    238.68 um
 ==================  =====================================  =============================================
 
-The die is 469.6 x 238.7 um (1.97 to 1). Its height is set by two lanes and the bus channel, and its
-width by the slab array with its two 11.4 um pin channels, two lanes with their channel, and the
-keep-out, which the northeast lane must clear. Every channel beside a lane is at most 12 um wide. ``s_axis`` pins lie on the west edge,
-``m_axis`` pins on the east edge between 40 and 150 um, and clocks, resets and scan on the south edge.
+The die's width is the sum of the items along the bus channel, west to east:
+
+=====================================  ==========  ==============================================
+Item                                   Width (um)  Reason
+=====================================  ==========  ==============================================
+margin to the first slab column        2.160       2.0 um rounded up to the 0.432 um grid
+slab column 0 (MY)                     16.720      macro outline
+pin channel of columns 0 and 1         11.360      11.0 um asked, rounded up to the grid; holds
+                                                   the write-data and E1 registers of its macros
+slab column 1                          16.720
+columns 1 and 2, back to back          2.288       2.0 um asked, rounded up
+slab column 2 (MY)                     16.720
+pin channel of columns 2 and 3         11.360      as above
+slab column 3                          16.720
+slab array to lanes                    11.360      11.3 um asked, rounded up; under the 12 um cap
+lanes 0 and 1                          149.040     lane outline
+lane column gap                        10.368      24 sites; holds the clock and reset pins
+lanes 2 and 3                          149.040
+northeast lane to keep-out             5.728       what is left, at least 2 um
+keep-out                               50.000      requirements
+die                                    469.584
+=====================================  ==========  ==============================================
+
+The die's height is 2.16 um below the lanes (four row pairs), two lanes of 111.78 um, the bus channel of
+11.88 um and 1.08 um above, 238.68 um in all (1.97 to 1). The bus channel is 22 row pairs of 0.54 um,
+the widest that the 12 um cap allows, because it carries every horizontal wire between the west region
+and the east strip: the lanes take M1 to M6 and the top may cross them only on M7, which runs
+vertically. It has about 300 M2, 247 M4 and 185 M6 tracks (run record "Projector, placement after the
+register-read and reset changes"). The core is inset 0.864 um at the sides and 1.08 um at top and
+bottom, which gives 467.856 x 236.52 um (110,657 um2).
+
+The slab rows are placed about the bus channel's centre (y 119.88 um): two rows below a gap of at
+least 24 um and two above it, each snapped to 4.32 um, so the macros stand at y 21.60, 63.60, 133.92 and
+175.92 um and the gap runs from 105.60 to 133.92 um. The gap holds the input FIFO, the decoder and the E2
+select, beside the ``s_axis`` pins. The keep-out's south edge (198.68 um) lies inside the northeast
+lane's height, so that lane must end west of it, which sets the die's width. The floorplan stops with an
+error if the grid does not fit the outline, if the northeast lane comes within 2 um of the keep-out, or
+if a channel beside the lanes is wider than 12 um.
+
+``s_axis`` pins lie on the west edge in the slab array's gap, ``m_axis`` pins on the east edge between 40
+and 150 um, and clocks, resets and scan on the south edge (integration notes, Floorplan and keep-out).
 The lanes carry all their pins on their north edge (in their own frame), towards the bus channel.
+During global placement the bus channel and the lane column gap are held to 10% cell density, so that
+the top's logic does not fill them.
 
 Lanes route on M1 to M6 and carry their supply pins on M6. The top routes signals on M1 to M7, and over
 the lanes only on M7. M8 and M9 carry power only.
