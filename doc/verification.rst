@@ -60,6 +60,8 @@ Own checks
    ``scripts/check_floorplan.py``, "utilization, pin sides, macro orientation, layers, keep-out and scan chains on a placed database", lane passes
    ``scripts/check_withdrawn.py``, no withdrawn memory shape in a netlist or database, lane passes
    ``make model``, the slot protocol and bank models in Murphi, both pass
+   ``scripts/stage_slack.sh``, "worst setup slack at SS of the endpoints at each slab read edge, E0 to E6, on a routed top", "not run on the top yet; finds every stage on a small stand-in"
+   ``scripts/macro_figures.py``, "slab buffer area and power before and after the rebank, from the macro views", "11,172 and 11,236 um2, 11.3 and 45.1 mW (estimates)"
 
 Not done yet
 ------------

@@ -43,7 +43,8 @@ about twice the planned 112,000 instances (`runs/sizing.rst`).
 | Scan shift, every chain | every chain shifts | lane 4 chains, top 24 chains of 806 to 1,198 flops with its lanes, both routed (third route): pass | verification summary, scan shift |
 | Hold at every corner | slack at least 0 | lane +4.5 ps at FF, routed, after the timing ECO (rebuilt lane); projector -27.5 ps at FF (543 endpoints), -12.5 ps at SS, third route | `runs/lane_eco_1.rst`, `runs/projector_route_3.rst` |
 | Pass of 16 planes, four views (at Z = 2) | at most 9,216 cycles | 8,223 cycles | projector bench, workload run |
-| Slab read to lane input | 6 cycles | 6 cycles at every lane | `scripts/slab_latency.py` |
+| Slab read to lane input | 6 cycles | 6 cycles at every lane (commit 6ea4c41) | `scripts/slab_latency.py` |
+| Power | none set; 4 mW a slab macro and 5 mW a bank assumed | 522.2 mW on the third route, 512.1 mW of it in the macros; an estimate, since every macro view is typical only | `runs/projector_route_3.rst` |
 | SLVT share | at most 28% a level | lane 12.1% routed, projector 16.6% routed (third route) | `scripts/slvt_share.py` |
 | Lane starting utilization | 52% | 52.0% at 149.0 x 111.8 um | `scripts/check_floorplan.py` |
 | Lane static drop | at most 1% | 0.72% | `runs/lane_route_1.rst` |
@@ -69,6 +70,7 @@ Verilator, Icarus Verilog 13, KLayout and Python 3.11. `make model` installs Deb
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: the checks that CI runs (see below) |
+| `make kit` | Sets up the run-time kit in `build/kit/asap7` without the withdrawn shapes (every flow target runs it first) |
 | `make` | Builds both levels to GDS and writes their hand-off views (GDS, LEF, Liberty a corner, netlist, SPEF, SDC) to `build/LEVEL/views` |
 | `make signoff` | `make`, then `signoff run` on both levels and the project's own checks (`scripts/own_checks.sh`) |
 | `make cases` | Regenerates `tests/cases` from the reference model |
@@ -89,6 +91,16 @@ latency. Each fails when it cannot run.
 through global and detailed placement, `signoff run --early` on the placed lane and on the synthesized
 projector, and the floorplan, scan and withdrawn-shape checks. Make `build/` a link to a folder outside
 the checkout before a long run.
+
+## Kit set-up
+
+Every flow step reads a copy of the ASAP7 platform in `build/kit/asap7` instead of the installed one.
+`make kit` (or `bash flow/kit_setup.sh build/kit/asap7`) copies `$FLOW_HOME/platforms/asap7` there and
+removes the two withdrawn memory shapes, `fakeram7_256x256` and `fakeram_256x128`, from every LEF,
+Liberty, Verilog and GDS file and from the platform's lists, deleting the files that hold nothing else.
+On the installed platform that deletes seven files (both shapes' LEF and Liberty views and three Verilog
+models). `scripts/check_withdrawn.py FILE...` then confirms that neither shape is in a netlist, DEF or
+database, and fails on a file that it cannot read. The integration notes give the details.
 
 ## Known weaknesses
 
@@ -121,10 +133,16 @@ the checkout before a long run.
 - The top's static drop (1.94% on VSS against 2%) rests on feed points at assumed bump positions
   (integration notes) and on the lanes' abstract, which loads each M6 pin at its midpoint.
 - Macro timing views are typical only, so every path through a bank or slab macro is an estimate.
+- The hand-off views hold one SDC, the functional mode as the flow wrote it (`scan_en` free). Sign-off's
+  two modes are the committed `flow/LEVEL/func.sdc` and `shift.sdc`, which the chip team reads from the
+  repository (integration notes, Views).
+- The slack of each slab read stage on the signed-off top is not known yet. `scripts/stage_slack.sh`
+  gives it and runs among the own checks, but it has run only on a small stand-in so far.
 
 ## Documents
 
 The documents in `doc/` are the specification, which gives the structure, clocking, memories, floorplan
 and budgets, and the interface specification, which defines ports, packets, registers, the arithmetic
-and the resets. Beside them are the design review with each finding's test, the test cases, the
-protocol models, the verification summary and the integration notes. `runs/` holds the run records.
+and the resets. Beside them are the rebank note on the slab buffer, the design review with each
+finding's test, the test cases, the protocol models, the verification summary and the integration
+notes with the hand-off views, budgets and kit set-up. `runs/` holds the run records.
