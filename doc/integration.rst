@@ -69,8 +69,8 @@ with several corners loaded the fast view would get the slow clock-to-output del
 File                   View                          Corner             Mode  Written by
 =====================  ============================  =================  ====  ========================
 ``LEVEL_slow.lib``     timing model                  SS, 0.63 V, 100 C  func  ``write_timing_model``
-``LEVEL_typical.lib``  timing model                  TT                 func  ``write_timing_model``
-``LEVEL_fast.lib``     timing model                  FF                 func  ``write_timing_model``
+``LEVEL_typical.lib``  timing model                  TT, 0.7 V, 25 C    func  ``write_timing_model``
+``LEVEL_fast.lib``     timing model                  FF, 0.77 V, 0 C    func  ``write_timing_model``
 ``LEVEL.lef``          abstract, occupied layers                              ``write_abstract_lef``,
                        turned into obstructions                               typical session
 ``LEVEL.v``            netlist without physical                               flow's final report
