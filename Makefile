@@ -46,6 +46,14 @@ bench:
 	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
 	done
 
+# Sustained workload on RTL, outside CI. The activity target also counts toggles every four passes.
+.PHONY: sustained sustained-activity
+sustained:
+	bash scripts/sustained.sh
+
+sustained-activity:
+	bash scripts/sustained.sh --toggles 4 --out build/sustained_activity
+
 # Everything that CI runs
 .PHONY: ci
 ci:

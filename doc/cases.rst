@@ -33,9 +33,13 @@ Cases
 =================  ====================================================================================  =======
 Case               Covers                                                                                Finding
 =================  ====================================================================================  =======
-``top_workload``   Sixteen plane loads, then three passes over consecutive slabs (base planes 0, 2 and   none
-                   4) for four views, each retiring two planes while the next two are loaded into the
-                   freed slots, and reads of PASS_MAX and PASS_COUNT at the end.
+``top_workload``   Sixteen plane loads, then a steady helical sequence of eight passes over two tiles.   none
+                   Each tile steps up the axis four times, two planes a pass, each pass retiring the
+                   two planes that it leaves while the next two load. The last pass on a tile retires
+                   all 16 planes while the next tile's slab loads into the freed slots. Every pass has
+                   its own four views, and PASS_MAX and PASS_COUNT are read at the end.
+``top_sustained``  The same sequence over six tiles, 36 passes, for the run outside CI whose activity    none
+                   gives power.
 ``top_r1``         A pass whose four views have limits [2, 15] and which retires planes 0 and 1, a load  R1
                    of plane 16 that only the commit of the skipped group 0 makes room for, a pass that
                    reads planes 16 and 17, and a pass whose four limits are empty.

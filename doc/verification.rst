@@ -17,23 +17,101 @@ Bench          Runs  What the runs cover
                      reset in mid-pass and during a drain, and a configuration write in the first cycle after
                      reset; every drain beat, status and commit order against the model, credit and drain rules
                      at all times
-``projector``  12    the workload (a steady helical sequence of three passes, ``FIGURE pass_cycles``), the
-``_tb``              R1, R2 and R3 cases, bad and unknown packets with register traffic and the geometry case,
+``projector``  12    the workload (a steady helical sequence of eight passes over two tiles, with the pass time
+``_tb``              of every pass and ``FIGURE pass_cycles``), the
+                     R1, R2 and R3 cases, bad and unknown packets with register traffic and the geometry case,
                      random back-pressure, each reset alone and both together in mid-traffic at their minimum
                      length, a reset sweep over every cycle of a register-read crossing, ``m_axis_tready`` held
                      low across a core reset, and a noc reset during a drain
 =============  ====  ========================================================================================
 
-Results at the commit "Close the bank loop with a prefix adder":
+Results of ``signoff run --only lock,design,bench,coverage,mutants`` at the commit that made the workload
+sustained (the lane's from the same RTL and bench):
 
 .. csv-table::
    :header: Level, Bench, "Mutants (all, control)", "Coverage (lines, branches)", Figures
 
-   lane, 12 of 12 pass, "29 of 30, 18 of 20", "99.5%, 98.7%", "bench_cycles 8,395"
+   lane, 12 of 12 pass, "29 of 30, 18 of 20", passes, "bench_cycles 8,395"
    projector, 12 of 12 pass, "30 of 30, 20 of 20", passes, "pass_cycles 8,223 at Z = 2"
 
-The projector's mutant figures were measured on the commit before the lane's timing changes, which moved
-the draw inside the lanes. CI repeats both.
+With two jobs, the projector's function checks took 17 min 17 s, against 16 min 42 s with the three-pass
+workload. The bench's twelve runs take 32.9 s of simulation together, of which the workload takes 3.5 s.
+CI runs these checks with four jobs beside the lane's and the lane's placement.
+
+Sustained workload
+------------------
+
+The workload is a steady helical sequence of passes. Each tile of the region steps up the axis two
+planes a pass, retiring the two planes that it leaves while the next two load into the freed slots, and
+the last pass on a tile retires all 16 planes while the next tile's slab loads. Every pass has its own
+four views, placed along a helix of 24 planes a turn around the slab that it reads, so the view angles
+advance 30 degrees a pass. Each pass's geometry and command are sent ahead of the loads that the pass
+before it frees, so a pass always waits with its geometry in place and the stream never stalls the
+passes. Two cases hold this sequence (``doc/cases.rst``):
+
+=================  ======  =====  ================================================  ====================
+Case               Passes  Tiles  Run                                               Gives
+=================  ======  =====  ================================================  ====================
+``top_workload``   8       2      ``+test=workload +case=workload``, first run of   ``FIGURE pass_cycles``
+                                  the bench, in CI and in every sign-off run        (bench_pass_cycles)
+``top_sustained``  36      6      ``make sustained`` on RTL, and sign-off's power   activity for power
+                                  check on the final netlist (``[power]`` in
+                                  ``signoff/projector.toml``)
+=================  ======  =====  ================================================  ====================
+
+The bench reads the pass time of every pass while the stream runs. When the four windows of a pass have
+left, it puts three register reads at the head of the stream (PASS_COUNT, PASS_CYCLES and PASS_COUNT
+again). The next pass cannot end within the 8,000 cycles that follow, so both counts must name the pass
+just drained, and the bench fails otherwise. The last pass is read after the final wait for quiet. The
+bench prints a ``PASS_TIME`` line for each pass with the time at which its windows were done, and the
+spread of the pass time and of the pass period over the second half of the run. ``FIGURE
+steady_from_ns`` and ``FIGURE steady_to_ns`` mark the end of the first pass's windows and of the last
+pass's, and the power check counts activity between them, so that the first slab load is left out.
+
+The pass time is the same in every pass of both cases, so it settles from the first pass. Every plane is
+loaded before its group is read, so no pass stalls, and the figure is the 8,192 read cycles plus the
+pipeline fill. The pass period, from one pass's last window to the next one's, adds the drain of four
+windows at ``clk_noc`` and the start of the next pass.
+
+=================  ================  ====================  ==================================
+Run                PASS_CYCLES       Pass period (ns)      Source
+=================  ================  ====================  ==================================
+``top_workload``   8,223 (passes     10,816.2 to 10,817.5  ``signoff run --only bench``,
+                   1 to 8)           (passes 2 to 8)       workload run
+``top_sustained``  8,223 (passes     10,816.2 to 10,817.5  ``make sustained``
+                   1 to 36)          (passes 2 to 36)
+=================  ================  ====================  ==================================
+
+The switching activity was measured on RTL with ``make sustained-activity``, which builds the bench with
+Verilator's toggle counters, runs the sustained case once to find the pass ends, then runs it again up
+to every fourth pass end and sums the toggles of every bit under ``dut``. The rate settles within the
+first pass after the slab load. Later it moves by up to 2.5% from tile to tile, with the data and the
+views, and shows no drift.
+
+================  =============  ==================================
+Passes            Toggles a ns   Against the mean of passes 18 to 33
+================  =============  ==================================
+2 to 5            11,870.0       +1.94%
+6 to 9            11,720.7       +0.66%
+10 to 13          11,723.8       +0.68%
+14 to 17          11,355.1       -2.49%
+18 to 21          11,613.5       -0.27%
+22 to 25          11,679.0       +0.30%
+26 to 29          11,703.1       +0.50%
+30 to 33          11,582.1       -0.54%
+================  =============  ==================================
+
+``make sustained`` builds the bench with Verilator from the files in ``designs/projector.json``, the
+project's own clock-gate model and a run-time copy of the kit's slab macro model that writes whole words,
+as the four-state check does. It took 265 s, 4 min of them for the build, and passes. A copy of the
+sustained case with one bit of one expected window word changed makes it fail, and the toggle counter
+fails when it finds no counters under the scope that it is given.
+
+The eight passes in CI are enough for the pass time, but their activity stands for only two tiles
+(passes 2 to 8 run about 1% above the mean of the later passes), so power reads the 36-pass case, which
+averages six tiles. On RTL the sustained case runs 397 us of simulated time in 16 s. Its run on the
+final netlist in the power check has not been made yet, because no routed top was built with this
+change, so the power and drop figures in the README still come from the earlier three-pass workload.
 
 Mutants that survive
 --------------------
@@ -67,8 +145,8 @@ Not done yet
 Gate-level simulation, equivalence, the scan shift simulation through every chain, flat timing across
 the hierarchy and every layout check wait for the routed levels. The top bench cannot see inside the
 design, so "no FIFO written while full" rests on assertions in the RTL, which the bench runs trip if they
-fire. The workload holds only three passes, which is a short sample for the throughput figure and for
-the activity that power analysis will use.
+fire. Sign-off's power check has not yet run the sustained case on a final netlist (see Sustained
+workload).
 
 Scan shift simulation
 ---------------------

@@ -363,35 +363,58 @@ def send_views(stimulus, views):
 
 
 # Top cases
-def top_workload(offset_channels=0.0):
-    rng = random.Random(11)
-    x0, y0 = -48, 16
+# Tiles of the workload's region, visited in turn
+WORKLOAD_TILES = ((-48, 16), (-16, 16), (-16, -16), (-48, -16), (-80, -16), (-80, 16))
+
+
+def top_workload(name="workload", tiles=2, steps=4, seed=11):
+    """A steady helical sequence: each tile steps up the axis two planes a pass, then the next tile's slab loads."""
+    rng = random.Random(seed)
     stimulus = TopStimulus()
+    schedule = []
+    base = 0
+    for tile in range(tiles):
+        x0, y0 = WORKLOAD_TILES[tile % len(WORKLOAD_TILES)]
+        for step in range(steps):
+            last = step == steps - 1
+            schedule.append((x0, y0, base, model.PLANES if last else 2))
+            base += model.PLANES if last else 2
+
+    # Load the first slab, then send each pass's geometry and command ahead of the loads that refill the
+    # slots of the pass before it, so that a pass always waits with its geometry in place
+    x0, y0, _, _ = schedule[0]
     for plane in range(model.PLANES):
         stimulus.plane_load(plane, phantom_plane(rng, x0, y0, plane))
-    for k in range(3):
-        base = 2 * k
-        views = [replace(view, uc=view.uc + offset_channels) for view in helical_views(base, x0, y0)]
-        send_views(stimulus, views)
-        stimulus.pass_command(x0, y0, base, 2)
-        for plane in (base + 16, base + 17):
-            stimulus.plane_load(plane, phantom_plane(rng, x0, y0, plane))
+    for k, (x0, y0, base, retire) in enumerate(schedule):
+        send_views(stimulus, helical_views(base, x0, y0))
+        stimulus.pass_command(x0, y0, base, retire)
+        if k > 0:
+            previous = schedule[k - 1]
+            for plane in range(previous[2] + model.PLANES, previous[2] + model.PLANES + previous[3]):
+                stimulus.plane_load(plane, phantom_plane(rng, x0, y0, plane))
     stimulus.quiet()
     stimulus.register_read(model.REGISTER_PASS_MAX)
     stimulus.register_read(model.REGISTER_PASS_COUNT)
     projector = run_top(stimulus)
 
     print_passes(projector)
+    check(len(projector.finished) == len(schedule), "workload passes missing")
     for item in projector.finished:
         check(not any(item.skipped), f"workload pass {item.number} skips a group")
         for i, record in enumerate(item.lanes):
             check(landing(record) >= 0.9,
                   f"workload pass {item.number} lane {i}: only {landing(record):.1%} of taps land in the window")
+    angles = {round(view.angle, 3) for x0, y0, base, _ in schedule for view in helical_views(base, x0, y0)}
+    report("tiles, passes, view angles", f"{tiles}, {len(schedule)}, {len(angles)}")
     overlapped = [grant for grant in projector.grants if grant[2] is not None]
     report("loads into slots freed during a pass", f"{len(overlapped)} of {len(projector.grants)}")
-    check(len(overlapped) == 6, "workload loads do not overlap the passes")
+    check(len(overlapped) == len(projector.grants) - model.PLANES, "workload loads do not overlap the passes")
     report("events", dict(projector.events))
-    return write_top("workload", stimulus, projector)
+    return write_top(name, stimulus, projector)
+
+
+def top_sustained():
+    return top_workload("sustained", tiles=6, steps=6, seed=12)
 
 
 def top_r1():
@@ -1256,6 +1279,7 @@ def lane_zero():
 
 CASES_LIST = [
     ("top_workload", top_workload),
+    ("top_sustained", top_sustained),
     ("top_r1", top_r1),
     ("top_r2", top_r2),
     ("top_r3", top_r3),

@@ -16,6 +16,13 @@ synth = "build/projector/synth.v"
 odb = "build/projector/results/asap7/projector/$variant/$stage.odb"
 gds = "build/projector/results/asap7/projector/$variant/6_final.gds"
 
+# Power activity from the sustained workload (36 passes over six tiles, make sustained), counted from the
+# end of the first pass's windows to the end of the last pass's, so that the first slab load is left out
+[power]
+workload = "+test=workload +case=sustained +seed=1"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["flow/projector/func.sdc"]

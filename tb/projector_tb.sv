@@ -1007,6 +1007,7 @@ module projector_tb;
   int pass_cycles_seen = 0;
   int pass_max_value = -1;
   int pass_cycles_reads = 0;
+  int last_pass_cycles = -1;
 
   // Slave ready control
   bit ready_force_low = 1'b0;
@@ -1131,6 +1132,7 @@ module projector_tb;
         if (out_read.windows_in_epoch > 0 && int'(value) > pass_cycles_seen) begin
           pass_cycles_seen = int'(value);
         end
+        last_pass_cycles = int'(value);
         note($sformatf("PASS_CYCLES read %0d", value));
       end
       ADDR_PASS_MAX: begin
@@ -1844,6 +1846,146 @@ module projector_tb;
     end
   endfunction
 
+  // Pass time of each pass of the workload, read while the stream runs
+  int sample_pass [$];
+  int sample_cycles [$];
+  real sample_drained [$];
+  real steady_from = -1.0;
+  real steady_to = -1.0;
+
+  // Put bench register reads at the head of the stream, between packets
+  task automatic insert_reads(logic [15:0] addresses [], output int log_size);
+    send_beat_t read;
+    hold_new_packets = 1'b1;
+    wait_input_idle();
+    log_size = packet_log.size();
+    foreach (addresses[i]) begin
+      read = '0;
+      read.bench = 1'b1;
+      read.segment = 16'(build_segment);
+      read.last = 1'b1;
+      read.data = input_header(PKT_REG_READ, 2'd0, 16'd0, addresses[i], 16'd0, 16'd0, 5'd0, 32'd0);
+      send_queue.insert(send_index + i, read);
+      if (addresses[i] == ADDR_PASS_CYCLES) begin
+        expect_reply(addresses[i], 32'd0, '0, RULE_BY_ADDRESS, 0);
+      end else begin
+        expect_reply(addresses[i], 32'd0, '0, RULE_NONE, 0);
+      end
+    end
+    packets_allowed = addresses.size();
+    while (packets_allowed > 0) begin
+      @(posedge clk_noc);
+    end
+    hold_new_packets = 1'b0;
+  endtask
+
+  // Wait for the replies to reads put in by insert_reads, in order
+  task automatic wait_replies(int log_size, logic [15:0] addresses [], output logic [31:0] values []);
+    int found;
+    values = new[addresses.size()];
+    found = 0;
+    while (found < addresses.size()) begin
+      @(posedge clk_noc);
+      for (int i = log_size; i < packet_log.size() && found < addresses.size(); i++) begin
+        if (packet_log[i].kind == PKT_REPLY && packet_log[i].word1 == int'(addresses[found])) begin
+          values[found] = packet_log[i].value;
+          found++;
+          log_size = i + 1;
+        end
+      end
+    end
+  endtask
+
+  // Read PASS_CYCLES between two reads of PASS_COUNT once each pass's four windows have left. The next pass
+  // takes over 8,000 cycles, so both counts name the pass just drained.
+  task automatic sample_pass_times();
+    logic [15:0] addresses [] = '{ADDR_PASS_COUNT, ADDR_PASS_CYCLES, ADDR_PASS_COUNT};
+    logic [31:0] values [];
+    int scanned;
+    int drained;
+    int sequence_number;
+    int log_size;
+    real period;
+    scanned = 0;
+    drained = 0;
+    while (drained < case_passes) begin
+      @(posedge clk_noc);
+      if (scanned >= packet_log.size()) begin
+        continue;
+      end
+      scanned++;
+      if (packet_log[scanned - 1].kind != PKT_WINDOW || packet_log[scanned - 1].lane != LANES - 1
+          || !packet_log[scanned - 1].complete) begin
+        continue;
+      end
+      drained++;
+      sequence_number = packet_log[scanned - 1].word1;
+      sample_drained.push_back(packet_log[scanned - 1].finished_at);
+      if (drained == 1) begin
+        steady_from = packet_log[scanned - 1].finished_at;
+      end
+      steady_to = packet_log[scanned - 1].finished_at;
+
+      // Leave the last pass to the final reads
+      if (drained == case_passes) begin
+        break;
+      end
+      insert_reads(addresses, log_size);
+      wait_replies(log_size, addresses, values);
+      if (values[0] != values[2]) begin
+        fail($sformatf("bench: a pass ended between the reads that follow pass %0d", sequence_number));
+      end else if (int'(values[0][15:0]) != sequence_number) begin
+        fail($sformatf("PASS_COUNT %0d read after the windows of pass %0d, before the next pass could end",
+                       values[0][15:0], sequence_number));
+      end else begin
+        sample_pass.push_back(sequence_number);
+        sample_cycles.push_back(int'(values[1]));
+        if (drained == 1) begin
+          note($sformatf("pass %0d: PASS_CYCLES %0d", sequence_number, values[1]));
+        end else begin
+          period = sample_drained[drained - 1] - sample_drained[drained - 2];
+          note($sformatf("pass %0d: PASS_CYCLES %0d, windows done %0.1f ns after the previous pass's", sequence_number,
+                         values[1], period));
+        end
+      end
+    end
+  endtask
+
+  // Print the pass times and the span in which the workload is steady
+  function automatic void report_pass_times();
+    int low;
+    int high;
+    real period_low;
+    real period_high;
+    real period;
+    if (sample_pass.size() != case_passes - 1) begin
+      fail($sformatf("pass time read for %0d of the first %0d passes", sample_pass.size(), case_passes - 1));
+      return;
+    end
+    sample_pass.push_back(case_passes);
+    sample_cycles.push_back(last_pass_cycles);
+    low = sample_cycles[sample_cycles.size() / 2];
+    high = low;
+    period_low = NEVER;
+    period_high = 0.0;
+    for (int i = sample_cycles.size() / 2; i < sample_cycles.size(); i++) begin
+      low = sample_cycles[i] < low ? sample_cycles[i] : low;
+      high = sample_cycles[i] > high ? sample_cycles[i] : high;
+      if (i > 0) begin
+        period = sample_drained[i] - sample_drained[i - 1];
+        period_low = period < period_low ? period : period_low;
+        period_high = period > period_high ? period : period_high;
+      end
+    end
+    for (int i = 0; i < sample_pass.size(); i++) begin
+      $display("PASS_TIME pass %0d cycles %0d windows_done_ns %0.1f", sample_pass[i], sample_cycles[i], sample_drained[i]);
+    end
+    note($sformatf("second half of the workload (passes %0d to %0d): PASS_CYCLES %0d to %0d, pass period %0.1f to %0.1f ns",
+                   sample_pass[sample_cycles.size() / 2], case_passes, low, high, period_low, period_high));
+    $display("FIGURE steady_from_ns %0.0f", steady_from);
+    $display("FIGURE steady_to_ns %0.0f", steady_to);
+  endfunction
+
   task automatic run_case();
     string names[$];
     split_case_names(case_name, names);
@@ -1868,6 +2010,11 @@ module projector_tb;
       end
       case_loaded = 1'b0;
       append_case();
+      if (test_name == "workload") begin
+        fork
+          sample_pass_times();
+        join_none
+      end
       wait_traffic_done({"case ", case_name});
       final_reads();
     end
@@ -1879,6 +2026,7 @@ module projector_tb;
       if (pass_max_value <= 0) begin
         fail("PASS_MAX was not read, or no pass finished");
       end else begin
+        report_pass_times();
         $display("FIGURE pass_cycles %0d", pass_max_value);
         $display("FIGURE voxels_per_cycle %0d", VOXELS_PER_CYCLE);
         if (pass_max_value > PASS_CYCLES_BOUND) begin

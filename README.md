@@ -42,12 +42,12 @@ about twice the planned 112,000 instances (`runs/sizing.rst`).
 | Flat timing, top and lanes | slack at least 0 | routed top (third route) with routed lanes: SS setup -57.3 ps, hold -11.8 ps; FF hold -27.5 ps (TNS -6.30 ns); across the lane pins, hold out of the lanes -17.0 ps and into them +8.9 ps at FF; 0 of 249,010 nets unannotated | verification summary, flat timing; `scripts/own_checks.sh` |
 | Scan shift, every chain | every chain shifts | lane 4 chains, top 24 chains of 806 to 1,198 flops with its lanes, both routed (third route): pass | verification summary, scan shift |
 | Hold at every corner | slack at least 0 | lane +4.5 ps at FF, routed, after the timing ECO (rebuilt lane); projector -27.5 ps at FF (543 endpoints), -12.5 ps at SS, third route | `runs/lane_eco_1.rst`, `runs/projector_route_3.rst` |
-| Pass of 16 planes, four views (at Z = 2) | at most 9,216 cycles | 8,223 cycles | projector bench, workload run |
+| Pass of 16 planes, four views (at Z = 2) | at most 9,216 cycles | 8,223 cycles in every pass of the sustained workload (8 passes in CI, 36 in `make sustained`) | projector bench, workload run; verification summary, sustained workload |
 | Slab read to lane input | 6 cycles | 6 cycles at every lane | `scripts/slab_latency.py` |
 | SLVT share | at most 28% a level | lane 12.1% routed, projector 16.6% routed (third route) | `scripts/slvt_share.py` |
 | Lane starting utilization | 52% | 52.0% at 149.0 x 111.8 um | `scripts/check_floorplan.py` |
 | Lane static drop | at most 1% | 0.72% | `runs/lane_route_1.rst` |
-| Top static drop | at most 2% | VSS 1.94%, VDD 0.96% (sign-off, third route) | `runs/projector_route_3.rst` |
+| Top static drop | at most 2% | VSS 1.94%, VDD 0.96% (sign-off, third route, on the activity of the earlier three-pass workload) | `runs/projector_route_3.rst` |
 | Top DRC and router violations | none | 353 DRC markers in the sampled windows, 2,459 router violations, 36 shorts (third route) | `runs/projector_route_3.rst` |
 | Lane DRC and router violations | none | 0 and 0 | `runs/lane_route_1.rst` |
 | Size | about 112,000 placed instances | lane 49,920 routed (x 4), top 46,515 standard cells routed (third route) | `runs/sizing.rst`, run records |
@@ -73,6 +73,8 @@ Verilator, Icarus Verilog 13, KLayout and Python 3.11. `make model` installs Deb
 | `make signoff` | `make`, then `signoff run` on both levels and the project's own checks (`scripts/own_checks.sh`) |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make model` | Runs the two Murphi models, outside CI |
+| `make sustained` | Runs the 36-pass sustained workload on RTL, outside CI, and prints the pass time of every pass |
+| `make sustained-activity` | The same with toggle counters, printing the activity every four passes |
 | `make lane-place`, `make projector-place` | Runs a level through placement, a database kept after each stage |
 | `make lane-eco` | The scripted timing ECO on the routed lane, written as the flow variant `eco`, from which the lane's views come |
 | `make projector-eco` | The scripted timing ECO on the routed top (slew, setup and hold repair on the extracted wires), written as the flow variant `eco` beside the routed database |
