@@ -372,11 +372,13 @@ Port                   Dir    Width    Function
 
 The lane registers ``core_rst_n`` once at its pin, so its outputs take their reset values at the second
 ``clk_core`` edge after the port falls, and a transfer in the first cycle after the port rises is kept.
+The port carries the top's synchronized core reset, so it stays low for at least 20 cycles.
 
 Lane registers 0 to 10 form the shadow set, which is copied to the active set on the ``vox_start``
 cycle, together with ``zlim_lo`` and ``zlim_hi``. Writes to other addresses are ignored. A group is
 marked finished by the column x = 31, y = 31 or by its skip marker, and its ``cmt_valid`` follows once
-the last update from it is written. ``drn_idle`` falls on ``vox_start``. After the commit of the
+the last update from it is written. A pass starts (``vox_start``) only while ``drn_idle`` is high, and every
+voxel cycle lies between ``vox_start`` and ``vox_end``. ``drn_idle`` falls on ``vox_start``. After the commit of the
 ``vox_end`` cycle the lane waits for ``drn_start``, then sends one beat for each credit, in order, and
 writes zero to each bank word that it has read. The top sends exactly 512 credits a window, at most one
 a cycle. ``drn_idle`` rises after beat 511 has been sent and its words cleared. ``sts_*`` are valid from

@@ -31,8 +31,8 @@ sustained (the lane's from the same RTL and bench):
 .. csv-table::
    :header: Level, Bench, "Mutants (all, control)", "Coverage (lines, branches)", Figures
 
-   lane, 12 of 12 pass, "29 of 30, 18 of 20", passes, "bench_cycles 8,395"
-   projector, 12 of 12 pass, "30 of 30, 20 of 20", passes, "pass_cycles 8,223 at Z = 2"
+   lane, 12 of 12 pass, "29 of 30, 18 of 20", "99.5%, 98.7%", "bench_cycles 8,395"
+   projector, 12 of 12 pass, "30 of 30, 20 of 20", "99.3%, 98.3%", "pass_cycles 8,223 at Z = 2"
 
 With two jobs, the projector's function checks took 17 min 17 s, against 16 min 42 s with the three-pass
 workload. The bench's twelve runs take 32.9 s of simulation together, of which the workload takes 3.5 s.
@@ -116,15 +116,38 @@ change, so the power and drop figures in the README still come from the earlier 
 Mutants that survive
 --------------------
 
-The lane's draw leaves these survivors. Each was examined, and none can change an output under inputs
-that the specification allows, so no test can catch it. This rests on reasoning, not on a proof.
+The lane's draw leaves three survivors. For each, a lane-level test within the lane's port rules
+(interface specification, section Lane partition) was looked for, and none exists. Every difference that
+the mutant makes needs an input that those rules exclude, so each stays listed. This rests on the RTL
+and the rules, not on a proof.
 
-* A lost reset of one bank's overflow flag. The flag is recomputed every cycle from a signal that is
-  itself reset, so it is 0 two cycles into any reset, and a reset lasts at least 20 cycles.
-* A plane-limit compare bit of the second voxel, which is always 1 because groups start on even planes.
-* A lost reset of one bank's read enable, which adds a read during reset whose data nothing uses.
-* The drain term of one bank's read enable, which matters only if an update meets a drain, and a drain
-  starts only after the pass's last commit.
+====  =======  =================================================  =========================================
+No.   Draw     Mutant                                             Input that it needs
+====  =======  =================================================  =========================================
+21    all      reset of bank 6's ``overflow`` lost                a ``core_rst_n`` pulse of one cycle
+                                                                  during a saturating write
+91    control  reset of bank 6's ``read_drain`` lost              none changes an output
+100   control  ``~drain`` stuck at 1 in bank 5's ``read_update``  a pass that starts before ``drn_idle``
+====  =======  =================================================  =========================================
+
+* Mutant 21. The flag is loaded every cycle with ``write_update & carry``, and ``write_update`` is reset,
+  so without its own reset the flag is 0 from the second cycle of a reset. ``sts_overflow`` is held at 0
+  through the whole reset, so it would show the flag only after a reset of one cycle. The lane's
+  ``core_rst_n`` is the top's synchronized core reset and stays low for at least 20 cycles.
+* Mutant 91. ``read_drain`` is loaded every cycle with ``drain & ~clear``, and a reset puts the drain
+  sequencer into its clear, which raises ``clear`` from the second reset cycle. Without its reset,
+  ``read_drain`` can be 1 only in the first reset cycle. That adds one bank read, whose data nothing
+  takes because ``drn_data`` loads only on a drain beat, and after a one-cycle reset also one zero
+  write, which the 128-cycle clear after every reset repeats.
+* Mutant 100. ``read_update`` differs only in a cycle with both a window update and a drain access to
+  bank 5. Updates come from the columns of a pass, and drain accesses only after ``drn_start``, which
+  follows the commit of the ``vox_end`` cycle. A pass may start only while ``drn_idle`` is high, and a
+  voxel cycle comes only between ``vox_start`` and ``vox_end``, so an update never meets a drain. The
+  reference model rejects both inputs.
+
+An earlier draw also left a plane-limit compare bit of the second voxel, which is always 1 because
+``vox_plane`` is the first plane of a group, a multiple of Z. The current draw does not hold it, and no
+lane test could reach it either.
 
 Own checks
 ----------
