@@ -92,7 +92,8 @@ $(1)-early:
 	cd $(flow_root) && signoff run signoff/$(1).toml -j $(FLOW_THREADS) --early $$(WORK_$(1))/placed.odb --out $$(WORK_$(1))/signoff-early
 
 # Hand-off views: Liberty one corner a session (with several loaded, the fast view gets the slow
-# clock-to-output), the abstract, and the netlist, parasitics, constraints and layout when routed.
+# clock-to-output), the abstract, the constraints of each mode, and the netlist, parasitics, the
+# flow's constraints and layout when routed.
 # VIEW_VARIANT=eco takes them from the ECO'd database.
 $(1)-handoff:
 	rm -rf $$(WORK_$(1))/views.new
@@ -108,6 +109,9 @@ $(1)-handoff:
 	    cp $$(WORK_$(1))/results/asap7/$(1)/$(VIEW_VARIANT)/6_final.$$$$kind $$(WORK_$(1))/views.new/$(1).$$$$kind || exit 1; \
 	  done; \
 	fi
+	for mode in func shift; do \
+	  cp $(flow_root)/flow/$(1)/$$$$mode.sdc $$(WORK_$(1))/views.new/$(1)_$$$$mode.sdc || exit 1; \
+	done
 	rm -rf $$(WORK_$(1))/views.old
 	if [ -d $$(WORK_$(1))/views ]; then mv $$(WORK_$(1))/views $$(WORK_$(1))/views.old; fi
 	mv $$(WORK_$(1))/views.new $$(WORK_$(1))/views

@@ -68,9 +68,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement. The channel caps (floorplan.tcl) keep the top's logic out of the bus channel and the
-# lane column gap, but with them global placement diverges once its overflow falls to about 0.25
-# (runs/projector_place_3.rst). It therefore stops at 0.3, and legalization places the rest. The
-# timing- and routability-driven modes are off: the flow's run with both diverged on this netlist.
+# lane column gap. With them, global placement diverges once its overflow falls to about 0.2 and
+# goes back to its best round (0.247), and without them it converges to 0.1 but global routing then
+# overflows on 7,632 edges (runs/projector_census_1.rst). It therefore stops at 0.3, and legalization
+# places the rest. The timing- and routability-driven modes are off: the flow's run with both
+# diverged on this netlist, and routability-driven placement without the caps overflowed on 6,354.
 export PLACE_DENSITY = 0.60
 # Cells that global placement leaves on a macro can lie beyond the legalizer's default search of 500
 # sites and 100 rows (DPL-0036)
@@ -99,11 +101,11 @@ export TNS_END_PERCENT = 20
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/pre_final_report.tcl
 
 # Global routing, with the layer margins of fastroute.tcl. The bus channel is the top's only
-# horizontal way across the lanes. Global routing may end with some overflow there
-# (runs/projector_route_2.rst), which detailed routing resolves; timing is repaired on the routed wires.
+# horizontal way across the lanes. Detailed routing starts only from a global route without
+# overflow, so global routing stops on any that is left.
 export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
 export SKIP_INCREMENTAL_REPAIR = 0
 # Antenna repair after global routing: the kit has no antenna diode (GRT-0246), so it can change
 # nothing, and with overflow left it discards the global route (EST-0005 follows). For the same
@@ -111,10 +113,3 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # routing still reports, and so does sign-off.
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-
-# Detailed routing. With the global route's overflow left in the bus channel, detailed routing
-# gained under a tenth of its violations a round after the fourth round (first route: 2,870 to 2,064
-# over rounds 4 to 8; second flow: 3,881, 3,530 and 3,240 after rounds 4 to 6), while rounds 10 and
-# 11 of the first route took 40 and 58 minutes (runs/projector_route_1.rst). It stops after round 8
-# and the database goes on with the violations that are left, which sign-off reports.
-export DETAILED_ROUTE_END_ITERATION = 8

@@ -23,18 +23,42 @@ foreach {pattern lane} {u_drain_arbiter/west_data* u_lane0 u_drain_arbiter/arriv
 }
 puts "pre_global_place: $anchored drain merge registers held at the lane pins"
 
-# Hold the shadow set's read word at the west end of the bus channel. The register file that reads
-# it sits in the east strip, and global placement otherwise pulls some of its bits, with their
-# selects from all 1,024 shadow bits, into the channel.
-set west_gap_middle [expr {($slab_east + [lindex $lane_x 0]) / 2.0}]
-set held 0
+# Hold the register file, with the shadow read word that it reads, in the column between the slab
+# array and the west lanes, level with the bus channel. Global placement otherwise put 1,304 of its
+# cells in the east strip, beside the reply's consumer, and about 100 of its inputs from the decoder,
+# the shadow set, the slot table and the pass control ran the length of the bus channel
+# (runs/projector_census_1.rst). From the column only its reply and a few status bits cross. The
+# cells are laid out row by row at a density of 45%, because the placer's own region support kept
+# its overflow at 1.04 for 2,000 rounds, and held cells that overlap would overfill their bins.
+set held_members {}
+set held_area 0
 foreach inst [$block getInsts] {
-  if {![string match "u_pass_engine.u_geometry_shadow/read_word*" [$inst getName]] || ![regexp {read_word\\?\[(\d+)\\?\]} [$inst getName] -> bit]} {
-    continue
+  set name [$inst getName]
+  if {[string match "u_register_file*" $name] || [string match "u_pass_engine.u_geometry_shadow/read_word*" $name]} {
+    lappend held_members $inst
+    set held_area [expr {$held_area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight]) / ($dbu * $dbu)}]
   }
-  set row_offset [expr {(($bit % 16) - 8) * 0.54}]
-  $inst setLocation [expr {round($west_gap_middle * $dbu)}] [expr {round(($channel_middle + $row_offset) * $dbu)}]
-  $inst setPlacementStatus FIRM
-  incr held
 }
-puts "pre_global_place: $held shadow read word registers held at the west end of the bus channel"
+if {[llength $held_members] < 100} {
+  utl::error FLW 212 "Only [llength $held_members] register file cells found"
+}
+set held_density 0.45
+set column_x1 [snap_up [expr {$slab_east + 1.3}] 0.054]
+set column_x2 [snap_down [expr {[lindex $lane_x 0] - 0.5}] 0.054]
+set row_height 0.27
+set column_rows [expr {int(ceil($held_area / $held_density / ($column_x2 - $column_x1) / $row_height))}]
+set row_first [expr {int(floor(($channel_middle - $column_rows * $row_height / 2) / $row_height))}]
+set row $row_first
+set cursor [expr {round($column_x1 * $dbu)}]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $held_members] {
+  set width [[$inst getMaster] getWidth]
+  if {$cursor + $width > round($column_x2 * $dbu)} {
+    incr row
+    set cursor [expr {round($column_x1 * $dbu)}]
+  }
+  $inst setLocation $cursor [expr {round($row * $row_height * $dbu)}]
+  $inst setPlacementStatus FIRM
+  set cursor [expr {$cursor + round($width / $held_density / 54.0) * 54}]
+}
+puts [format "pre_global_place: %d register file cells (%.1f um2) held in x %.3f to %.3f um, y %.3f to %.3f um" \
+  [llength $held_members] $held_area $column_x1 $column_x2 [expr {$row_first * $row_height}] [expr {($row + 1) * $row_height}]]

@@ -17,9 +17,8 @@ puts "pre_global_route: non-default rules taken off $cleared nets"
 source $::env(FASTROUTE_TCL)
 
 # With power recovery off and no repair after global routing, the flow still wraps "nothing" in a
-# global_route -start_incremental / -end_incremental pair, and the end call stops on any overflow
-# (GRT-0116) even when the main route was let to end with it. Skip that pair when nothing can
-# change between its two calls; otherwise let its end call keep the congestion too.
+# global_route -start_incremental / -end_incremental pair. Skip that pair when nothing can change
+# between its two calls.
 set ::grt_incremental_noop [expr {$::env(RECOVER_POWER) == 0 && $::env(SKIP_INCREMENTAL_REPAIR)}]
 if {[info commands ::grt_global_route] eq ""} {
   rename ::global_route ::grt_global_route
@@ -28,9 +27,6 @@ if {[info commands ::grt_global_route] eq ""} {
     if {$incremental && $::grt_incremental_noop} {
       puts "pre_global_route: global_route $args skipped, nothing changed since the route"
       return
-    }
-    if {[lsearch -exact $args -end_incremental] >= 0 && [lsearch -exact $args -allow_congestion] < 0} {
-      lappend args -allow_congestion
     }
     ::grt_global_route {*}$args
   }
