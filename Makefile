@@ -17,6 +17,15 @@ all:
 	$(MAKE) projector-final
 	$(MAKE) projector-handoff
 
+# Stamps for a build folder kept from before stage stamps existed, with the variables of make all.
+# Run it once, and only on a build made from exactly this checkout's inputs, because it records
+# them as the inputs of every stage whose outputs it finds.
+.PHONY: stamps-record
+stamps-record:
+	$(MAKE) kit-stamps-record
+	$(MAKE) lane-stamps-record VIEW_VARIANT=eco
+	$(MAKE) projector-stamps-record
+
 # Sign-off of both levels, then the project's own checks of what sign-off does not measure
 .PHONY: signoff own-checks
 signoff: all

@@ -2,7 +2,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 flow_root := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 KIT_DIR := $(flow_root)/build/kit/asap7
-kit_stamp := $(flow_root)/build/kit/.asap7.done
 FLOW_THREADS ?= 8
 FLOW_LEVELS ?= lane projector
 VIEW_SOURCE ?= 6_final
@@ -19,15 +18,36 @@ IMAGE_MACROS_lane := fakeregfile_128x64
 IMAGE_MACROS_projector := fakeram_256x64
 IMAGE_LEFS_projector = $(LANE_VIEWS)/lane.lef
 
+# Stage stamps. A stage runs only when the content of its inputs differs from the stamp of its last
+# run in build/LEVEL/stamps, or its outputs differ from that stamp. File dates play no part, so a
+# fresh checkout over a kept build folder redoes nothing.
+stamp_script := python3 $(flow_root)/scripts/stage_stamp.py
+
+# Check a stage and run its own target when it is out of date: stamp command, stage, target
+staged = $(1) check $(2); case $$? in \
+	  0) ;; \
+	  1) $(1) clean $(2) && $(MAKE) --no-print-directory -C $(flow_root) $(3) && $(1) write $(2) ;; \
+	  *) exit 2 ;; \
+	esac
+
 # Run-time kit without the withdrawn macros
-.PHONY: kit
-kit: $(kit_stamp)
+stamp_kit = $(stamp_script) --root $(flow_root) --level kit --work $(flow_root)/build/kit \
+	--file $(flow_root)/flow/kit_setup.sh --file $(flow_root)/flow/scripts/kit_prune.py \
+	--tree $(FLOW_HOME)/platforms/asap7 --output-tree $(KIT_DIR)
 
-$(kit_stamp): $(flow_root)/flow/kit_setup.sh $(flow_root)/flow/scripts/kit_prune.py
+.PHONY: kit kit-run
+kit:
+	@$(call staged,$(stamp_kit),kit,kit-run)
+
+kit-run:
 	bash $(flow_root)/flow/kit_setup.sh $(KIT_DIR)
-	touch $@
 
-# Stages of one level through OpenROAD-flow-scripts, with a database kept after each
+.PHONY: kit-stamps-record
+kit-stamps-record:
+	$(stamp_kit) record kit
+
+# Stages of one level through OpenROAD-flow-scripts, with a database kept after each. A stage's
+# -run target calls the flow's do- steps, which read the results in place without looking at dates.
 define flow_level
 WORK_$(1) ?= $(flow_root)/build/$(1)
 results_$(1) = $$(WORK_$(1))/results/asap7/$(1)/base
@@ -37,34 +57,55 @@ orfs_$(1) = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	PLATFORM_DIR=$(KIT_DIR) \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+stamp_$(1) = $(stamp_script) --root $(flow_root) --level $(1) --work $$(WORK_$(1)) --kit $(KIT_DIR) \
+	--config $(flow_root)/flow/$(1)/config.mk --eco-variant $$(ECO_VARIANT) --orfs "$$(orfs_$(1))"
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final
-.PHONY: $(1)-timing $(1)-image $(1)-check $(1)-withdrawn $(1)-early $(1)-handoff $(1)-clean
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-stamps-record
+.PHONY: $(1)-synth-run $(1)-floorplan-run $(1)-place-run $(1)-cts-run $(1)-route-run $(1)-final-run
+.PHONY: $(1)-timing $(1)-image $(1)-check $(1)-withdrawn $(1)-early $(1)-handoff $(1)-handoff-run $(1)-clean
 
-$(1)-synth: $(kit_stamp)
+$(1)-synth: kit
+	@$$(call staged,$$(stamp_$(1)),synth,$(1)-synth-run)
+
+$(1)-synth-run:
 	$$(orfs_$(1)) synth
 	cp $$(results_$(1))/1_2_yosys.v $$(WORK_$(1))/synth.v
 	cp $$(results_$(1))/1_synth.odb $$(WORK_$(1))/synth.odb
 
 $(1)-floorplan: $(1)-synth
-	$$(orfs_$(1)) floorplan
+	@$$(call staged,$$(stamp_$(1)),floorplan,$(1)-floorplan-run)
+
+$(1)-floorplan-run:
+	$$(orfs_$(1)) do-floorplan
 	cp $$(results_$(1))/2_floorplan.odb $$(WORK_$(1))/floorplan.odb
 
 $(1)-place: $(1)-floorplan
-	$$(orfs_$(1)) place
+	@$$(call staged,$$(stamp_$(1)),place,$(1)-place-run)
+
+$(1)-place-run:
+	$$(orfs_$(1)) do-place
 	cp $$(results_$(1))/3_place.odb $$(WORK_$(1))/placed.odb
 	cp $$(results_$(1))/3_place.sdc $$(WORK_$(1))/placed.sdc
 
 $(1)-cts: $(1)-place
-	$$(orfs_$(1)) cts
+	@$$(call staged,$$(stamp_$(1)),cts,$(1)-cts-run)
+
+$(1)-cts-run:
+	$$(orfs_$(1)) do-cts
 	cp $$(results_$(1))/4_cts.odb $$(WORK_$(1))/cts.odb
 
 $(1)-route: $(1)-cts
-	$$(orfs_$(1)) route
+	@$$(call staged,$$(stamp_$(1)),route,$(1)-route-run)
+
+$(1)-route-run:
+	$$(orfs_$(1)) do-route
 	cp $$(results_$(1))/5_route.odb $$(WORK_$(1))/routed.odb
 
 $(1)-final: $(1)-route
-	$$(orfs_$(1)) finish
+	@$$(call staged,$$(stamp_$(1)),final,$(1)-final-run)
+
+$(1)-final-run:
+	$$(orfs_$(1)) do-finish do-gds
 	cp $$(results_$(1))/6_final.odb $$(WORK_$(1))/final.odb
 
 # Report placed timing at both corners
@@ -94,7 +135,15 @@ $(1)-early:
 # Hand-off views: Liberty one corner a session (with several loaded, the fast view gets the slow
 # clock-to-output), the abstract, and the netlist, parasitics, constraints and layout when routed.
 # VIEW_VARIANT=eco takes them from the ECO'd database.
+handoff_stamp_$(1) = $$(stamp_$(1)) --file $(flow_root)/flow/scripts/write_views.tcl \
+	--setting VIEW_SOURCE=$$(VIEW_SOURCE) --setting VIEW_VARIANT=$$(VIEW_VARIANT) \
+	$$(foreach kind,.lef _slow.lib _fast.lib _typical.lib,--output $$(WORK_$(1))/views/$(1)$$(kind)) \
+	$$(if $$(filter 6_final,$$(VIEW_SOURCE)),$$(foreach kind,v spef sdc gds,--output $$(WORK_$(1))/views/$(1).$$(kind)))
+
 $(1)-handoff:
+	@$$(call staged,$$(handoff_stamp_$(1)),handoff,$(1)-handoff-run)
+
+$(1)-handoff-run:
 	rm -rf $$(WORK_$(1))/views.new
 	mkdir -p $$(WORK_$(1))/views.new
 	for corner in slow fast typical; do \
@@ -112,6 +161,16 @@ $(1)-handoff:
 	if [ -d $$(WORK_$(1))/views ]; then mv $$(WORK_$(1))/views $$(WORK_$(1))/views.old; fi
 	mv $$(WORK_$(1))/views.new $$(WORK_$(1))/views
 
+# Stamp the stages of a kept build folder from this checkout's inputs, up to the first stage without
+# its outputs (make stamps-record)
+$(1)-stamps-record:
+	for stage in synth floorplan place cts route final; do \
+	  $$(stamp_$(1)) record $$$$stage; status=$$$$?; \
+	  [ $$$$status -eq 0 ] || break; \
+	done; [ $$$$status -le 1 ]
+	$$(eco_stamp_$(1)) record eco; [ $$$$? -le 1 ]
+	$$(handoff_stamp_$(1)) record handoff; [ $$$$? -le 1 ]
+
 $(1)-clean:
 	rm -rf $$(WORK_$(1))
 endef
@@ -127,8 +186,15 @@ ECO_HOLD_MARGIN ?= 4
 eco_results = $(WORK_lane)/results/asap7/lane/$(ECO_VARIANT)
 orfs_eco = $(orfs_lane) FLOW_VARIANT=$(ECO_VARIANT)
 
-.PHONY: lane-eco
+eco_stamp_lane = $(stamp_lane) --file $(flow_root)/flow/scripts/eco.tcl --file $(flow_root)/flow/scripts/eco_timing.tcl \
+	--setting ECO_VARIANT=$(ECO_VARIANT) --setting ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	$(foreach name,6_1_fill.odb 6_final.sdc 6_final.gds,--output $(eco_results)/$(name))
+
+.PHONY: lane-eco lane-eco-run
 lane-eco:
+	@$(call staged,$(eco_stamp_lane),eco,lane-eco-run)
+
+lane-eco-run:
 	test -s $(results_lane)/6_final.odb
 	rm -f $(eco_results)/6_*
 	$(orfs_eco) run RUN_SCRIPT=$(flow_root)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco_before \
@@ -150,8 +216,16 @@ PROJECTOR_ECO_ROUTE_END_ITERATION ?= 2
 projector_eco_results = $(WORK_projector)/results/asap7/projector/$(ECO_VARIANT)
 orfs_projector_eco = $(orfs_projector) FLOW_VARIANT=$(ECO_VARIANT)
 
-.PHONY: projector-eco
+eco_stamp_projector = $(stamp_projector) --file $(flow_root)/flow/projector/eco.tcl \
+	--setting ECO_VARIANT=$(ECO_VARIANT) --setting ECO_HOLD_MARGIN=$(PROJECTOR_ECO_HOLD_MARGIN) \
+	--setting ECO_ROUTE_END_ITERATION=$(PROJECTOR_ECO_ROUTE_END_ITERATION) \
+	$(foreach name,6_1_fill.odb 6_final.sdc 6_final.gds,--output $(projector_eco_results)/$(name))
+
+.PHONY: projector-eco projector-eco-run
 projector-eco:
+	@$(call staged,$(eco_stamp_projector),eco,projector-eco-run)
+
+projector-eco-run:
 	test -s $(results_projector)/6_final.odb
 	rm -f $(projector_eco_results)/6_*
 	$(orfs_projector_eco) run RUN_SCRIPT=$(flow_root)/flow/projector/eco.tcl RUN_LOG_NAME_STEM=6_eco \
