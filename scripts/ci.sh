@@ -37,6 +37,10 @@ declare -A pids
 make --no-print-directory kit > build/ci/kit.log 2>&1
 record kit $?
 
+# Check the stage stamps' decisions on a small made-up project
+bash tests/stage_stamp_test.sh > build/ci/stage-stamps.log 2>&1
+record stage-stamps $?
+
 # Start the function checks and the flow side by side
 start lane-function signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/signoff-lane
 start projector-function signoff run signoff/projector.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-projector
