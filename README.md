@@ -78,6 +78,7 @@ Verilator, Icarus Verilog 13, KLayout and Python 3.11. `make model` installs Deb
 | `make projector-eco` | The scripted timing ECO on the routed top (slew, setup and hold repair on the extracted wires), written as the flow variant `eco` beside the routed database |
 | `make lane-check`, `make lane-early` | Floorplan and scan check, and `signoff run --early`, on the placed lane |
 | `make projector-sources` | Rewrites the top's supply feed points under the assumed bumps |
+| `make stamps-record` | Stamps the stages of a build folder kept from before stage stamps, once (see below) |
 
 The project's own checks cover what `signoff` does not measure: flat timing across the hierarchy
 (`scripts/flat_timing.sh`), scan shift through every chain (`scripts/scan_shift.sh`), the clock trees
@@ -87,14 +88,27 @@ latency. Each fails when it cannot run.
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the lane flow
 through global and detailed placement, `signoff run --early` on the placed lane and on the synthesized
-projector, and the floorplan, scan and withdrawn-shape checks. Make `build/` a link to a folder outside
+projector, the floorplan, scan and withdrawn-shape checks, and a test of the stage stamps
+(`tests/stage_stamp_test.sh`). Make `build/` a link to a folder outside
 the checkout before a long run.
+
+Every stage (the kit copy, synthesis to final, the ECOs and the views) is redone only when the content of
+its inputs has changed, whatever the file dates. `scripts/stage_stamp.py` keeps a stamp for each stage
+in `build/LEVEL/stamps`, which lists the digests of the stage's inputs and outputs. The inputs are the
+RTL, the SDC, `config.mk` and the settings passed to the flow (without the thread count), the kit copy
+and, for the top, the lane views, all counted at synthesis, then the hook scripts of each stage with the
+Tcl that they source, and the stamp of the stage before. A stage whose stamp matches and whose outputs
+are unchanged prints `up to date` and calls no flow step. Otherwise its results and logs, and those of
+every later stage, are removed, the flow's own step runs, and the stamp is written after it succeeds.
+A change therefore redoes its stage and every stage after it. A build folder made before stamps existed
+has none, so you run `make stamps-record` once on it, from a checkout of the inputs it was built from.
 
 ## Known weaknesses
 
-- OpenROAD-flow-scripts redoes a stage when its inputs are newer, not when their content changes. After
-  a change to a level's settings, remove that level's results from the changed stage on (or the level's
-  build folder) before running it again.
+- Stage stamps see the project's files and the settings on make's command line, not the installed
+  tools, the flow's own scripts or variables set in the environment. After a tool update, remove the
+  level's `stamps` folder (or its build folder). A change to `config.mk` or a flow setting redoes the
+  level from synthesis, even when only a later stage reads it.
 - The top's global placement diverges on this floorplan once its overflow falls to about 0.25 whenever
   the lane channels are capped or blocked; the flow stops it at 0.3 and legalizes the rest, and fences
   did not work (`runs/projector_place_3.rst`).
