@@ -89,8 +89,7 @@ latency. Each fails when it cannot run.
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the lane flow
 through global and detailed placement, `signoff run --early` on the placed lane and on the synthesized
 projector, the floorplan, scan and withdrawn-shape checks, and a test of the stage stamps
-(`tests/stage_stamp_test.sh`). Make `build/` a link to a folder outside
-the checkout before a long run.
+(`tests/stage_stamp_test.sh`). Make `build/` a link to a folder outside the checkout before a long run.
 
 Every stage (the kit copy, synthesis to final, the ECOs and the views) is redone only when the content of
 its inputs has changed, whatever the file dates. `scripts/stage_stamp.py` keeps a stamp for each stage
