@@ -100,7 +100,7 @@ class Stage:
 
     def label(self, path):
         path = Path(path).absolute()
-        for base in (self.work.absolute(), self.root):
+        for base in (self.work.absolute(), Path(self.options.root).absolute(), self.root):
             if base == path or base in path.parents:
                 return str(path.relative_to(base))
         return str(path)
@@ -175,13 +175,13 @@ class Stage:
         # Hook scripts and the files they source
         files = set()
         for values in self.flow_variables(HOOKS.get(self.name, [])).values():
-            files.update(Path(value).resolve() for value in values if Path(value).is_file())
-        files.update(Path(path).resolve() for path in self.options.file)
+            files.update(Path(value).absolute() for value in values if Path(value).is_file())
+        files.update(Path(path).absolute() for path in self.options.file)
         hooks = set()
         for path in files:
-            self.sourced(path, hooks)
+            self.sourced(path.resolve(), hooks)
         for path in sorted(files | hooks):
-            if self.kit and self.kit in path.parents:
+            if self.kit and self.kit in path.resolve().parents:
                 continue
             entries[self.label(path)] = file_digest(path)
         for folder in self.options.tree:
