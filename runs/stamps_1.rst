@@ -100,7 +100,7 @@ then written with ``stage_stamp.py record place``, the command behind ``make sta
 placed database again had the digest ``9141f13a...``. A last ``make lane-place`` at commit "Stage
 stamps: input files keep their unresolved paths" printed four ``up to date`` lines in 5.4 s.
 
-``tests/stage_stamp_test.sh`` covers the same decisions on a small made-up project in under two
+``tests/stage_stamp_test.sh`` covers the same decisions on a small made-up project in about 9
 seconds, including a stamp line that cannot be read, an altered output and a flow that cannot answer
 its variable query (an error, exit 2, which fails the make target). With ``check`` changed to report
 every stale stage as up to date, the test failed 8 of its 16 cases.
