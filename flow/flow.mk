@@ -39,7 +39,7 @@ orfs_$(1) = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final
-.PHONY: $(1)-timing $(1)-image $(1)-check $(1)-withdrawn $(1)-early $(1)-handoff $(1)-clean
+.PHONY: $(1)-timing $(1)-image $(1)-check $(1)-pin-order $(1)-withdrawn $(1)-early $(1)-handoff $(1)-clean
 
 $(1)-synth: $(kit_stamp)
 	$$(orfs_$(1)) synth
@@ -85,6 +85,12 @@ $(1)-check:
 	python3 $(flow_root)/scripts/check_floorplan.py --level $(1) $$(WORK_$(1))/floorplan.odb
 	python3 $(flow_root)/scripts/check_floorplan.py --level $(1) $$(WORK_$(1))/placed.odb
 
+# Check the pins against the level's rules and write its pin order page. Pins are placed at
+# floorplan, so the floorplan database serves.
+PIN_ORDER_DB_$(1) ?= $$(WORK_$(1))/floorplan.odb
+$(1)-pin-order:
+	openroad -python -no_splash -exit $(flow_root)/scripts/pin_order.py --level $(1) $$(PIN_ORDER_DB_$(1))
+
 $(1)-withdrawn:
 	python3 $(flow_root)/scripts/check_withdrawn.py $$(WORK_$(1))/synth.v $$(WORK_$(1))/placed.odb
 
@@ -117,6 +123,10 @@ $(1)-clean:
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# Pin order pages of every level
+.PHONY: pin-orders
+pin-orders: $(foreach level,$(FLOW_LEVELS),$(level)-pin-order)
 
 # Timing ECO on the routed lane: useful skew at the capture register of the one setup miss at SS.
 # The ECO'd database is a flow variant of its own, and the base result stays as routed. It becomes
