@@ -10,8 +10,9 @@ proc stop {message} {
   exit 1
 }
 
-# Run a read step, keep its messages in the report and stop on an error
-proc read_step {description command} {
+# Run a read step, keep its messages in the report and stop on an error or on a message that the
+# caller does not expect (pattern), because an unread warning can drop constraints or parasitics
+proc read_step {description command {expected {}}} {
   sta::redirect_string_begin
   set failed [catch {uplevel #0 $command} message]
   set output [sta::redirect_string_end]
@@ -26,7 +27,19 @@ proc read_step {description command} {
   if {[regexp -line {^Error.*$} $output line]} {
     stop "$description: $line"
   }
+  foreach line $kept {
+    if {[string trim $line] ne "" && ($expected eq "" || ![regexp $expected $line])} {
+      stop "$description: unexpected message: $line"
+    }
+  }
   return $output
+}
+
+# Start a section of the report
+proc report_section {title} {
+  set handle [open $::report a]
+  puts $handle "## $title"
+  close $handle
 }
 
 close [open $report w]
@@ -52,9 +65,10 @@ puts "$label: [llength $libraries] Liberty files at $corner"
 # Read both netlists and link the lane as a module of the top
 read_step "read_verilog top" [list read_verilog $::env(FLAT_TOP_NETLIST)]
 read_step "read_verilog lane" [list read_verilog $::env(FLAT_LANE_NETLIST)]
-set linked [read_step "link_design" {link_design projector}]
+set linked [read_step "link_design" {link_design projector} {^Warning 198: .* not found\. Creating black box for .*\.$}]
 
-# Accept only black boxes without pins, which are the physical-only cells
+# Accept only black boxes without pins, which are the physical-only cells. The link names an
+# instance without its hierarchical path, so the boxes are found by their module at any level.
 set boxes {}
 foreach {line module instance} [regexp -all -inline -line {module (\S+) not found\. Creating black box for (.*)\.$} $linked] {
   if {![dict exists $boxes $module]} {
@@ -62,10 +76,15 @@ foreach {line module instance} [regexp -all -inline -line {module (\S+) not foun
   }
 }
 dict for {module instance} $boxes {
-  if {[llength [get_pins -quiet -of_objects [get_cells $instance]]] > 0} {
-    stop "no model for $module (instance $instance)"
+  set cells [get_cells -quiet -hierarchical -filter "ref_name == $module" *]
+  if {[llength $cells] == 0} {
+    stop "black box $module (instance $instance) not found after the link"
+  }
+  if {[llength [get_pins -quiet -of_objects [lindex $cells 0]]] > 0} {
+    stop "no model for $module (instance [get_full_name [lindex $cells 0]])"
   }
 }
+puts "$label: [dict size $boxes] physical-only modules without a model, none with pins"
 set lanes [get_cells -quiet -filter "ref_name == lane" *]
 if {[llength $lanes] == 0} {
   stop "the top instantiates no lane"
@@ -107,20 +126,22 @@ if {$::env(FLAT_NO_PARASITICS)} {
   puts "$label: NO PARASITICS: wires have no delay, so the figures only test the mechanics"
   set coverage "no parasitics"
 } else {
-  set messages [read_step "read_spef top" [list read_spef $::env(FLAT_TOP_SPEF)]]
+  set messages [read_step "read_spef top" [list read_spef $::env(FLAT_TOP_SPEF)] {^Warning}]
   foreach lane $lane_names {
-    append messages [read_step "read_spef $lane" [list read_spef -path $lane $::env(FLAT_LANE_SPEF)]]
+    append messages [read_step "read_spef $lane" [list read_spef -path $lane $::env(FLAT_LANE_SPEF)] {^Warning}]
   }
   set warnings [regexp -all -inline -line {^Warning.*$} $messages]
   puts "$label: read_spef gave [llength $warnings] warnings[expr {[llength $warnings] ? ", first: [lindex $warnings 0]" : ""}]"
   if {[llength $warnings] > $::env(FLAT_UNANNOTATED_MAX)} {
     stop "[llength $warnings] warnings from read_spef, more than $::env(FLAT_UNANNOTATED_MAX)"
   }
-  set annotation [read_step "report_parasitic_annotation" {report_parasitic_annotation -report_unannotated}]
+  set annotation [read_step "report_parasitic_annotation" {report_parasitic_annotation -report_unannotated} {^(Found \d+ (partially )?unannotated drivers\.| \S+)$}]
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> found]} {
     stop "report_parasitic_annotation gave no count of unannotated drivers"
   }
-  regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+  if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    stop "report_parasitic_annotation gave no count of partially unannotated drivers"
+  }
 
   # Count apart the unannotated drivers that are on no net. The clock trees' dummy loads (clkload*)
   # leave their outputs open, so no extractor writes a net for them.
@@ -157,8 +178,10 @@ if {$::env(FLAT_NO_PARASITICS)} {
 # Time the whole design
 set setup_worst [worst_slack -max]
 set setup_total [total_negative_slack -max]
+set setup_count [sta::endpoint_violation_count max]
 set hold_worst [worst_slack -min]
 set hold_total [total_negative_slack -min]
+set hold_count [sta::endpoint_violation_count min]
 if {abs($setup_worst) > 1e20 || abs($hold_worst) > 1e20} {
   stop "no constrained path"
 }
@@ -176,23 +199,25 @@ foreach direction {input output} {
   }
 }
 
-# Report the worst crossing paths in full
+# Report the worst crossing paths in full, then the worst path of each group
 set count $::env(FLAT_PATHS)
-set handle [open $report a]
-puts $handle "## Worst paths across a lane boundary ($corner, $mode)"
-close $handle
 foreach direction {input output} {
-  foreach delay {max min} {
+  foreach {check delay} {setup max hold min} {
+    report_section "$check through lane ${direction}s ($corner, $mode)"
     report_checks -through $pins($direction) -path_delay $delay -group_path_count $count -endpoint_path_count 1 \
       -fields {slew capacitance fanout} -digits 1 >> $report
   }
 }
+report_section "setup ($corner, $mode)"
 report_checks -path_delay max -group_path_count 1 -digits 1 >> $report
+report_section "hold ($corner, $mode)"
 report_checks -path_delay min -group_path_count 1 -digits 1 >> $report
 
-# Print the summary line
+# Print the summary, then one line for each check with the figures that the caller judges
 puts [format "%s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps, across lanes setup in %.1f out %.1f ps, hold in %.1f out %.1f ps, %s" \
   $label $setup_worst $setup_total $hold_worst $hold_total \
   [dict get $crossing input setup] [dict get $crossing output setup] \
   [dict get $crossing input hold] [dict get $crossing output hold] $coverage]
+puts [format "%s: check setup worst %.3f ps total %.3f ps endpoints %d" $label $setup_worst $setup_total $setup_count]
+puts [format "%s: check hold worst %.3f ps total %.3f ps endpoints %d" $label $hold_worst $hold_total $hold_count]
 puts "$label: done in [expr {[clock seconds] - $started}] s"

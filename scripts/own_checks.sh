@@ -7,6 +7,7 @@ mkdir -p build/own_checks
 passed=0
 failed=0
 failures=()
+passes=()
 
 # Run one check with its own log, and fail it when it cannot run
 check() {
@@ -16,6 +17,7 @@ check() {
   if "$@" > "build/own_checks/$name.log" 2>&1; then
     echo "own_checks: pass $name"
     passed=$((passed + 1))
+    passes+=("$name")
   else
     echo "own_checks: FAIL $name (log build/own_checks/$name.log)"
     tail -n 15 "build/own_checks/$name.log" | sed "s/^/own_checks:   /"
@@ -60,6 +62,23 @@ check projector-crossings make --no-print-directory projector-crossings FLOW_THR
 # Flat timing across the hierarchy at SS and FF in both modes
 check flat-timing bash scripts/flat_timing.sh --top-spef $top_final.spef --lane-spef $lane_final.spef \
   $top_final.odb $lane_final.odb
+
+# Hold the results to the pending list. A listed miss is still a failure, and a row under a check
+# that passes must be removed.
+for name in "${failures[@]}"; do
+  if grep -q "^$name[[:space:]]" signoff/pending; then
+    echo "own_checks: $name is listed in signoff/pending"
+  else
+    echo "own_checks: $name is not listed in signoff/pending"
+  fi
+done
+for name in "${passes[@]}"; do
+  if grep -q "^$name[[:space:]]" signoff/pending; then
+    echo "own_checks: FAIL $name passes, so its row in signoff/pending must be removed"
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+done
 
 echo "own_checks: failed: ${failures[*]:-none}"
 echo "own_checks: $passed passed, $failed failed"
