@@ -135,7 +135,7 @@ if {$::env(FLAT_NO_PARASITICS)} {
   if {[llength $warnings] > $::env(FLAT_UNANNOTATED_MAX)} {
     stop "[llength $warnings] warnings from read_spef, more than $::env(FLAT_UNANNOTATED_MAX)"
   }
-  set annotation [read_step "report_parasitic_annotation" {report_parasitic_annotation -report_unannotated} {^(Found \d+ (partially )?unannotated drivers\.| \S+)$}]
+  set annotation [read_step "report_parasitic_annotation" {report_parasitic_annotation -report_unannotated} {^(Found \d+ (partially )?unannotated drivers\.|\s+\S+)$}]
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> found]} {
     stop "report_parasitic_annotation gave no count of unannotated drivers"
   }

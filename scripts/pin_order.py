@@ -140,6 +140,16 @@ def bus_summary(members):
     return groups
 
 
+def bit_range(members):
+    bits = [port_key(pin["name"])[1] for pin in members]
+    if bits == [-1]:
+        return ""
+    step = 1 if bits[-1] >= bits[0] else -1
+    if bits == list(range(bits[0], bits[-1] + step, step)):
+        return f"{bits[0]} to {bits[-1]}" if len(bits) > 1 else f"{bits[0]}"
+    return '"' + " ".join(str(bit) for bit in bits) + '"'
+
+
 def write_page(path, level, database, block, ordered, supplies, rules_path):
     dbu = block.getDbUnitsPerMicron()
     die = block.getDieArea()
@@ -172,7 +182,7 @@ def write_page(path, level, database, block, ordered, supplies, rules_path):
             directions = "/".join(sorted({pin["direction"] for pin in members}))
             layers = "/".join(sorted({pin["layer"] for pin in members}))
             orders = f"{members[0]['order']} to {members[-1]['order']}" if len(members) > 1 else f"{members[0]['order']}"
-            lines.append(f"   {edge}, ``{base}``, {directions}, {len(members)}, {layers}, {min(along):.3f}, {max(along):.3f}, {orders}")
+            lines.append(f"   {edge}, ``{base}``, {directions}, {bit_range(members)}, {layers}, {min(along):.3f}, {max(along):.3f}, {orders}")
     lines.append("")
     if supplies:
         lines += ["Supply pins are not listed in the tables. They are "
