@@ -137,12 +137,21 @@ of its own, by default SS and FF in ``func`` and ``shift``::
 
 Each session prints one line with the worst setup and hold slack, their totals, the worst slack of the paths
 through the lanes' inputs and through their outputs, and the annotation count. Its report holds the read
-messages and the worst paths across a lane boundary in full. The script does not judge slack, which
-sign-off does. It fails when a session cannot run: a missing file, an error in a read step, a cell without
-a model, a lane not linked, any net without parasitics or any warning from ``read_spef``
-(``--unannotated-max``, 0 by default), or no constrained path. Driver pins on no net are counted apart:
+messages, the worst paths through the lanes' inputs and outputs and the worst path of each group, each
+under a heading of its own.
+
+The script judges the slack. It passes only when every endpoint meets setup and hold (slack at least
+0 ps) at SS and FF in ``func`` and ``shift``, with the clocks propagated and parasitics on every net. It
+fails with a miss, and it fails when a session cannot be judged: a missing file, an error or an
+unexpected message in a read step, a cell without a model, a lane not linked, any net without
+parasitics or any warning from ``read_spef`` (``--unannotated-max``, 0 by default), no constrained path,
+a session that runs past ``--timeout`` (3,600 s), a line in a session's log that the script does not
+read, or a report heading without a path. A run that meets every check but leaves out a corner, a mode,
+the parasitics or the trees ends INCOMPLETE (exit 3), which is not a pass. ``--judge-only`` judges the
+logs and reports of an earlier run again. Driver pins on no net are counted apart:
 the clock trees' dummy loads (``clkload*``) leave their outputs open, so no extractor writes a net for
-them, and each lane holds 245 of them. They are printed on the session's line.
+them, and each lane holds 245 of them. They are printed on the session's line. The first run that
+judged slack, and the bad inputs that it failed on, are recorded in Flat timing, first judged run.
 
 Routed databases do not exist yet, so the mechanics were tested on the placed netlists. ``--no-parasitics``
 times without wires and ``--ideal-clocks`` keeps the clocks ideal for a netlist without a tree. Both are
@@ -201,3 +210,32 @@ only on the way out of the lanes.
    SS, shift, +782.1, 0, -11.8, -0.012, "94.3, -11.8"
    FF, func, +319.0, 0, -27.5, -6.304, "8.9, -17.0"
    FF, shift, +857.5, 0, -26.0, -0.171, "8.9, -13.6"
+
+Every one of those four sessions has a hold miss, so the present script would fail that run. It has
+not been run on it, because that database is not built on this branch.
+
+Pin orders
+----------
+
+``scripts/pin_order.py`` reads a level's database and holds every signal pin to the ``[[pins]]`` rules
+and keep-outs of the level's ``floorplan.toml``: one shape each, on exactly one die edge, on a listed
+layer, inside the rule's span, and clear of every keep-out along its edge. At the top these rules put
+``s_axis_*`` on the west edge, ``m_axis_*`` on the east edge between 40 and 150 um, south of the
+keep-out, and clocks, resets and scan on the south edge. When every pin passes, the script writes the
+level's pin order page (Lane pin order, Projector pin order), else it writes nothing and fails::
+
+   make pin-orders
+   make lane-pin-order PIN_ORDER_DB_lane=build/lane/final.odb
+
+It was seen to fail on three bad inputs.
+
+.. csv-table::
+   :header: Input, What the script printed
+
+   "lane floorplan checked against a rule that puts every pin on the south edge (``tests/cases/pin_order_lane_south.toml``)", "266 of 266 signal pins break the rules"
+   "lane floorplan with ``vox_valid`` moved to the east edge", "``vox_valid is on the east edge, not the north edge``"
+   "top floorplan with ``m_axis_tdata[127]`` moved to y = 220 um", "``lies outside 40.0 to 150.0 um`` and ``lies beside the keep-out at 419.6, 198.7 to 469.6, 238.7 um``"
+
+The lane page was written from the lane's floorplan database of a build at commit 1d90b41, and the
+projector page from the top's floorplan database of a build at commit 6ea4c41, with lane views from
+that lane's placed database. The two commits have the same RTL and flow scripts.

@@ -39,7 +39,8 @@ about twice the planned 112,000 instances (`runs/sizing.rst`).
 | Target | Specified | Measured | Run |
 |---|---|---|---|
 | `clk_core` at SS, setup | slack at least 0 | lane +3.6 ps, routed, after the timing ECO; projector -57.3 ps routed (third route, 51 endpoints; the first route had -149.1 ps) | `runs/lane_eco_1.rst`, `runs/projector_route_3.rst` |
-| Flat timing, top and lanes | slack at least 0 | routed top (third route) with routed lanes: SS setup -57.3 ps, hold -11.8 ps; FF hold -27.5 ps (TNS -6.30 ns); across the lane pins, hold out of the lanes -17.0 ps and into them +8.9 ps at FF; 0 of 249,010 nets unannotated | verification summary, flat timing; `scripts/own_checks.sh` |
+| Flat timing, top and lanes | slack at least 0 | routed top (third route) with routed lanes: SS setup -57.3 ps, hold -11.8 ps; FF hold -27.5 ps (TNS -6.30 ns); across the lane pins, hold out of the lanes -17.0 ps and into them +8.9 ps at FF; 0 of 249,010 nets unannotated. The script now judges slack itself and fails this case; not yet run with parasitics on this build | verification summary, flat timing; `runs/flat_timing_1.rst`; `scripts/own_checks.sh` |
+| Pin sides and order | `s_axis` west, `m_axis` east south of the keep-out, clocks, resets and scan south | 315 top pins and 266 lane pins on their edges, from the floorplan databases | `doc/pin_order_projector.rst`, `doc/pin_order_lane.rst` (`make pin-orders`) |
 | Scan shift, every chain | every chain shifts | lane 4 chains, top 24 chains of 806 to 1,198 flops with its lanes, both routed (third route): pass | verification summary, scan shift |
 | Hold at every corner | slack at least 0 | lane +4.5 ps at FF, routed, after the timing ECO (rebuilt lane); projector -27.5 ps at FF (543 endpoints), -12.5 ps at SS, third route | `runs/lane_eco_1.rst`, `runs/projector_route_3.rst` |
 | Pass of 16 planes, four views (at Z = 2) | at most 9,216 cycles | 8,223 cycles | projector bench, workload run |
@@ -78,6 +79,7 @@ Verilator, Icarus Verilog 13, KLayout and Python 3.11. `make model` installs Deb
 | `make projector-eco` | The scripted timing ECO on the routed top (slew, setup and hold repair on the extracted wires), written as the flow variant `eco` beside the routed database |
 | `make lane-check`, `make lane-early` | Floorplan and scan check, and `signoff run --early`, on the placed lane |
 | `make projector-sources` | Rewrites the top's supply feed points under the assumed bumps |
+| `make pin-orders` | Checks each level's pins against its floorplan rules and writes its pin order page in `doc/` |
 
 The project's own checks cover what `signoff` does not measure: flat timing across the hierarchy
 (`scripts/flat_timing.sh`), scan shift through every chain (`scripts/scan_shift.sh`), the clock trees
@@ -117,7 +119,8 @@ the checkout before a long run.
   up to 64 repeaters and passes all 24 chains of the third route's routed database; the first route's
   database is no longer at hand, so the change has not been shown to mend that case.
 - Flat timing counts driver pins on no net apart (1,505 on the third route, the clock trees' dummy
-  loads) and allows no unannotated net.
+  loads) and allows no unannotated net. It needs a database for the top, because the synthesis netlist
+  is hierarchical and the crossing constraints then match nothing (`runs/flat_timing_1.rst`).
 - The top's static drop (1.94% on VSS against 2%) rests on feed points at assumed bump positions
   (integration notes) and on the lanes' abstract, which loads each M6 pin at its midpoint.
 - Macro timing views are typical only, so every path through a bank or slab macro is an estimate.
