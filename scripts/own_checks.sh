@@ -75,6 +75,7 @@ done
 for name in "${passes[@]}"; do
   if grep -q "^$name[[:space:]]" signoff/pending; then
     echo "own_checks: FAIL $name passes, so its row in signoff/pending must be removed"
+    passed=$((passed - 1))
     failed=$((failed + 1))
     failures+=("$name")
   fi
