@@ -62,7 +62,7 @@ stamp_$(1) = $(stamp_script) --root $(flow_root) --level $(1) --work $$(WORK_$(1
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-stamps-record
 .PHONY: $(1)-synth-run $(1)-floorplan-run $(1)-place-run $(1)-cts-run $(1)-route-run $(1)-final-run
-.PHONY: $(1)-timing $(1)-image $(1)-check $(1)-withdrawn $(1)-early $(1)-handoff $(1)-handoff-run $(1)-clean
+.PHONY: $(1)-timing $(1)-image $(1)-check $(1)-pin-order $(1)-withdrawn $(1)-early $(1)-handoff $(1)-handoff-run $(1)-clean
 
 $(1)-synth: kit
 	@$$(call staged,$$(stamp_$(1)),synth,$(1)-synth-run)
@@ -126,6 +126,12 @@ $(1)-check:
 	python3 $(flow_root)/scripts/check_floorplan.py --level $(1) $$(WORK_$(1))/floorplan.odb
 	python3 $(flow_root)/scripts/check_floorplan.py --level $(1) $$(WORK_$(1))/placed.odb
 
+# Check the pins against the level's rules and write its pin order page. Pins are placed at
+# floorplan, so the floorplan database serves.
+PIN_ORDER_DB_$(1) ?= $$(WORK_$(1))/floorplan.odb
+$(1)-pin-order:
+	openroad -python -no_splash -exit $(flow_root)/scripts/pin_order.py --level $(1) $$(PIN_ORDER_DB_$(1))
+
 $(1)-withdrawn:
 	python3 $(flow_root)/scripts/check_withdrawn.py $$(WORK_$(1))/synth.v $$(WORK_$(1))/placed.odb
 
@@ -180,6 +186,10 @@ $(1)-clean:
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# Pin order pages of every level
+.PHONY: pin-orders
+pin-orders: $(foreach level,$(FLOW_LEVELS),$(level)-pin-order)
 
 # Timing ECO on the routed lane: useful skew at the capture register of the one setup miss at SS.
 # The ECO'd database is a flow variant of its own, and the base result stays as routed. It becomes
