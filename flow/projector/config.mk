@@ -84,13 +84,22 @@ export SCAN_CHAIN_MAX = 1500
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_global_place.tcl
 
-# Clock tree, then the SDC again with the tree's arrivals and repair
-export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
-export CTS_DETACH_MASTERS = fakeram_256x64
-export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
+# Clock tree: a trunk up the lane column gap with a tap for each register region, the slab macros
+# and each lane (pre_cts.tcl), a tree below each tap, then the taps and leaves balanced by delay
+# buffers and the scan chains ordered along the tree (post_cts.tcl), the SDC again with the tree's
+# arrivals, and repair
+export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
+export CTS_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_TRUNK_PITCH = 40
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 30
+export CTS_PAD_BUFFER = BUFx2_ASAP7_75t_L
+export CTS_PAD_STEP = 15
+export CTS_PAD_PERCENTILE = 90
+export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # Repair the worst fifth of the failing endpoints in each round. Repairing all of them after global

@@ -8,7 +8,8 @@ set_wire_rc -clock -layer M5
 # their own, clocked well before the registers that drive their inputs, and hold repair would then
 # need several buffers on every macro input. They join the register tree after it is built.
 set ::cts_detached {}
-foreach master $::env(CTS_DETACH_MASTERS) {
+set detach [expr {[info exists ::env(CTS_DETACH_MASTERS)] ? $::env(CTS_DETACH_MASTERS) : ""}]
+foreach master $detach {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $master} {
       continue
