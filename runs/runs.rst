@@ -19,3 +19,4 @@ table.
    projector, route 1, "detailed route, fill, GDS", -149.1 (flow report), -7.74, -53.8 (flow report), "5,049 edges", "1,344 router violations", "36,014 cells", projector_route_1.rst
    projector, route 2, "placement, tree, global route, detailed route unfinished", -384.0 (after repair on the global route), -2.38, "not repaired on the global route", "101 placed, 831 after the tree", "3,909 after router round 4 (unfinished)", "84,406 at 76%", projector_route_2.rst
    projector, route 3, "synthesis to GDS, sign-off (P6)", -57.3 (sign-off), -0.864, -27.5 (sign-off), "854 after the tree", "2,420 router violations, 353 DRC markers", "46,515 cells at 77%", projector_route_3.rst
+   projector, clock 1, "clock tree on one placement, stock against own structure", "-0.9 stock (own: not measured)", not measured, "+4.9 stock at FF, 8,926 hold buffers (own: not measured)", not run, not run, "clk_core spread 212.0 to 60.2 ps", projector_clock_1.rst
