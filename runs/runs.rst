@@ -21,3 +21,4 @@ table.
    projector, route 3, "synthesis to GDS, sign-off (P6)", -57.3 (sign-off), -0.864, -27.5 (sign-off), "854 after the tree", "2,420 router violations, 353 DRC markers", "46,515 cells at 77%", projector_route_3.rst
    lane, stamps 1, "placement, stages rerun by content", not measured, not measured, not measured, not run, not run, not measured, stamps_1.rst
    projector, flat timing 1, "synthesis and floorplan, flat timing only (no wires, ideal clocks)", +17.4 (flat), 0.0, -32.3 (flat), not run, not run, not measured, flat_timing_1.rst
+   projector, clock 1, "clock tree on one placement, stock against own structure", "-0.9 stock (own: not measured)", not measured, "+4.9 stock at FF, 8,926 hold buffers (own: not measured)", not run, not run, "clk_core spread 212.0 to 60.2 ps", projector_clock_1.rst
