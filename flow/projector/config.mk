@@ -111,7 +111,6 @@ endif
 export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # Repair the worst fifth of the failing endpoints in each round. Repairing all of them after global
