@@ -49,9 +49,9 @@ shift paths within one leaf       not counted                     7,046 of 8,166
 delay buffers in the clock tree   none                            83 at taps, 1,290 at leaves
 clock slew at TT                  128.7 ps worst, 10 of 8,186     not measured
                                   pins over 60 ps
-hold buffers from repair          8,926 (15.9% of 56,228)         not measured
-setup WNS at SS after repair      +2.5 ps (repair log), -0.9 ps   not measured
-                                  in a timing session
+hold buffers from repair          8,926 (15.9% of 56,228)         4,632 (repair log)
+setup WNS at SS after repair      +2.5 ps (repair log), -0.9 ps   -11.8 ps at scan_out[6]
+                                  in a timing session             (repair log)
 ================================  ==============================  ==============================
 
 Tap balance before the leaves, from the flow's lines::

@@ -34,6 +34,16 @@ database (`make projector-eco`) meets hold at every corner in sign-off's timing,
 -56.8 ps and adds router violations, so sign-off still reads the routed database before it. The whole design is
 about twice the planned 112,000 instances (`runs/sizing.rst`).
 
+Since the third route, the flow holds the register file and the shadow read word in the column west of
+the lanes through global placement. On lane views from the lane's clock-tree database, global
+routing after the tree then ends with no overflow (841 edges before) and setup +0.6 ps at SS after
+repair (`runs/projector_census_1.rst`), and global routing now stops on any overflow. That flow has
+not yet been routed in detail, so every figure of the top above comes from the third route, and
+`make signoff` has not been run from a clean checkout. No release has been made. Stages are now redone
+by the content of their inputs (`runs/stamps_1.rst`), flat timing judges slack
+(`runs/flat_timing_1.rst`), and a trunk clock structure (`TOP_CLOCK_TREE=trunk`,
+`runs/projector_clock_1.rst`) halved the hold buffers on one placement but is not the default.
+
 ## Targets and results
 
 | Target | Specified | Measured | Run |
