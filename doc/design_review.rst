@@ -24,6 +24,14 @@ A second review of the plan worked five more cases through it (S1 to S5). S1 to 
 by the design and now have the tests named here. S4 was a fault and was fixed. S5 narrows the sizing
 parameter to the values that can meet the pass bound.
 
+A third review took one proposed floorplan change: the slab rows moved 8.64 um apart, each away from
+the bus channel, to widen the gap between them from 28.32 to 45.60 um, because the gap's west end was
+91% full after the clock tree stage. The reviewer found the rows, halos and channels still inside the
+outline and the slab read pipeline still at six stages, and reported the two faults G1 and G2. The
+change was then judged at the tree stage. The placer filled the wider gap to the same density (56%
+placed, 65% after the tree), so the change was not adopted and the rows stay where they were (run
+record "Projector, hold buffers and density in the slab gap").
+
 ====  ========  ==========================================  ==========================================  ==========================================  ===========
 ID    Severity  Failing case                                Fix                                         Test or run                                 State
 ====  ========  ==========================================  ==========================================  ==========================================  ===========
@@ -128,4 +136,15 @@ P6    high      Found in the top's second global route:     Each clk_noc reset s
                 to the input FIFO's read-pointer            same second stage, so every user leaves
                 synchronizer at the west edge, about 360    reset on the same edge as before. The
                 um in one 1.25 ns cycle.                    copies are kept apart in synthesis.
+G1    medium    The plan gives the stream inputs 500 ps of  None to the design. The specification now   Tree stage of the hold and density run:     passes
+                input delay but no minimum. With sign-      gives the 0 ps minimum and the hold delay   the stream input chains of eight BUFx2
+                off's 0 ps minimum, 25 ps of hold           that it costs, which the tree stage pays    become about three delay cells.
+                uncertainty and the late clock of the       with delay cells.
+                input registers, every s_axis input needs
+                about 75 ps of hold delay, which the plan
+                does not show.
+G2    low       The plan puts the slab macros on a 4.32 um  The specification states the rule as        Floorplan check of the placed top (macro    passes
+                grid, but the upper macro of each stack     built: each stack's base on 4.32 um, the    count, orientation and channels).
+                stands 42.0 um above the lower one, which   upper macro one macro height above it.
+                is not a multiple of 4.32 um.
 ====  ========  ==========================================  ==========================================  ==========================================  ===========

@@ -92,22 +92,25 @@ port, the trunk starts below that buffer. The loads are grouped by where they st
 =================  ===============================================  ================================
 Group              Loads                                            Tap
 =================  ===============================================  ================================
-west region        registers and clock gates west of the lanes      beside the trunk buffer at the
-                   (x below 105.41 um)                              bus channel
-bus channel, west  registers and clock gates between x 105.41 and    as above
-and east halves    413.86 um that are in neither gap group, split
+west region        registers and clock gates west of the lanes      at the bus channel's west end,
+                   (x below 105.41 um)                              3 um west of the lanes
+bus channel, west  registers and clock gates between x 105.41 and    beside the trunk buffer at the
+and east halves    413.86 um that are in neither gap group, split    bus channel
                    at the gap's centre line (x 259.63 um)
-east strip         registers and clock gates east of the lanes      as above
-                   (x from 413.86 um)
+east strip         registers and clock gates east of the lanes      at the bus channel's east end,
+                   (x from 413.86 um)                               3 um east of the lanes
 gap, south and     registers and clock gates in the gap, more       beside the trunk buffer nearest
 north              than 2 um south or north of the bus channel      the loads' mean height
-slab macros        the clock pins of the 16 slab macros             beside the trunk buffer at the
-                                                                    bus channel
+slab macros        the clock pins of the 16 slab macros             as the west region
 lane 0 to lane 3   the lane's ``clk_core`` pin                      in the bus channel beside the
                                                                     lane's clock pin
 =================  ===============================================  ================================
 
-A group without loads gets no tap. The lanes and the slab macros are clocked by ``clk_core`` only, so
+The taps of the west region, the slab macros and the east strip stand at the ends of the bus channel
+and are fed along it, at the channel's middle height, from the trunk buffer at the channel. From a tap
+on the trunk, the tree builder drew its first branches straight across a lane, where the top has no
+horizontal routing layer, and global routing overflowed on them (run record "Projector, hold buffers
+and density in the slab gap"). A group without loads gets no tap. The lanes and the slab macros are clocked by ``clk_core`` only, so
 ``clk_noc`` has region taps alone.
 
 Before the tree is built, every clock gate is moved to the mean position of the registers and gates
@@ -305,8 +308,12 @@ Timing plan
 
 The lane boundary is register to register. Each lane input and output has a budget of about half a cycle
 outside the lane. The top's clock trunk drives each lane's clock pin early by the lane's insertion delay
-at SS, as the lane's slow Liberty view gives it (Clock distribution). The stream ports have 500 ps of input delay and 625 ps of output delay on ``clk_noc``, counted
-from the mean clock arrival at the port registers, and every stream port is registered next to its pin.
+at SS, as the lane's slow Liberty view gives it (Clock distribution). The stream ports have 0 to 500 ps of input delay and 0 to 625 ps of output delay on ``clk_noc``,
+counted from the mean clock arrival at the port registers, and every stream port is registered next to
+its pin. The 0 ps minimum costs hold delay at every stream input. The reference register's early clock,
+the input register's late clock and the 25 ps hold uncertainty of ``clk_noc`` together ask for about
+75 ps at FF between the pin and its register, which the tree stage inserts as about three
+``HB4xp67_ASAP7_75t_L`` delay cells on each input.
 
 The critical paths are the bank read-modify-write loop and the reciprocal multiply. The loop runs from the
 bank's ``rdata_out`` (218 ps, 240 ps derated) through the forwarding select, a 32-bit adder and the
@@ -415,7 +422,8 @@ register-read and reset changes"). The core is inset 0.864 um at the sides and 1
 bottom, which gives 467.856 x 236.52 um (110,657 um2).
 
 The slab rows are placed about the bus channel's centre (y 119.88 um): two rows below a gap of at
-least 24 um and two above it, each snapped to 4.32 um, so the macros stand at y 21.60, 63.60, 133.92 and
+least 24 um and two above it. The base of each stack of two is snapped to 4.32 um and its upper macro
+stands one macro height (42.0 um) above it, so the macros stand at y 21.60, 63.60, 133.92 and
 175.92 um and the gap runs from 105.60 to 133.92 um. The gap holds the input FIFO, the decoder and the E2
 select, beside the ``s_axis`` pins. The keep-out's south edge (198.68 um) lies inside the northeast
 lane's height, so that lane must end west of it, which sets the die's width. The floorplan stops with an
@@ -426,7 +434,11 @@ if a channel beside the lanes is wider than 12 um.
 and 150 um, and clocks, resets and scan on the south edge (integration notes, Floorplan and keep-out).
 The lanes carry all their pins on their north edge (in their own frame), towards the bus channel.
 During global placement the bus channel and the lane column gap are held to 10% cell density, so that
-the top's logic does not fill them.
+the top's logic does not fill them. The west end of the slab gap (x 0.864 to 40 um), where the input
+stream enters, is held to 60% of the placement density, because the tree stage adds a delay cell to
+each of its ``clk_noc`` scan flops and about three to each stream input. The placer counts a cap
+against its target density of 0.6, so the cap leaves about 36% after placement, and the tree stage
+brings the end to about 49% (run record "Projector, hold buffers and density in the slab gap").
 
 Lanes route on M1 to M6 and carry their supply pins on M6. The top routes signals on M1 to M7, and over
 the lanes only on M7. M8 and M9 carry power only.

@@ -26,3 +26,4 @@ table.
    projector, clock 2, "placement to global route, trunk tree against stock (census 1)", "+0.1 trunk / +0.6 stock (after repair)", 0.0, "+1.4 trunk (4,291 hold buffers) / -35.1 stock (8,929)", "0 / 0 edges", not run, "52,361 / 56,109 instances", projector_clock_2.rst
    projector, drop 1, "placed database, static drop only (OpenROAD solver), feed points aligned to the lanes", not measured, not measured, not measured, not run, not run, "drop VDD 0.96 to 1.50%, VSS 1.79 to 1.35%", projector_drop_1.rst
    projector, route 4, "synthesis to detailed route (unfinished), trunk tree, final lane views", "+0.7 (after repair on the global route)", 0.0, "-3.3 (global route, 6 endpoints; 4,577 hold buffers)", "0 edges", "6,576 router violations after round 4 (stopped)", "53,052 cells", projector_route_4.rst
+   projector, hold 1, "tree stage and global route of eight trials on the slab gap's hotspot (delay cells, wider gap, lower density, capped west end)", "-0.5 (G, after repair on the global route)", -0.001, "-4.9 (G, 7 endpoints; 2,532 hold cells)", "0 (G); 516 to 2,027 in the lower-density trials", not run, "51,004 cells (G)", projector_hold_1.rst

@@ -78,6 +78,9 @@ export PLACE_DENSITY = 0.60
 # sites and 100 rows (DPL-0036)
 export DETAIL_PLACEMENT_ARGS = -max_displacement {5000 1000}
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.3
+# Density cap at the slab gap's west end during global placement (pre_global_place.tcl)
+export PLACE_STREAM_END_WIDTH = 40
+export PLACE_STREAM_END_DENSITY = 60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export SCAN_CHAINS = clk_noc {0 1} clk_core {2 3 4 5 6 7}

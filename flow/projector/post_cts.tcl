@@ -429,5 +429,33 @@ foreach clock_port {clk_core clk_noc} {
     [expr {[tcl::mathfunc::min {*}$times] * 1e12}] [expr {[tcl::mathfunc::max {*}$times] * 1e12}] [expr {$mean * 1e12}]]
 }
 
+# Repair setup first, then hold with the kit's delay cell. Every clk_noc scan flop needs one hold
+# buffer on its scan input (the clock's 25 ps hold uncertainty against about 18 ps from clock to
+# output on a shared leaf), and each stream input about 75 ps, which took eight BUFx2 apiece and
+# filled the slab gap's west end to 91%. The platform's *xp* pattern bars the delay cells; the one
+# named here is freed for the hold pass alone, where the repair picks the buffer with the most delay
+# for its area.
+set ::hold_delay_cell HB4xp67_ASAP7_75t_L
+if {[info commands ::flow_repair_timing_helper] eq ""} {
+  rename ::repair_timing_helper ::flow_repair_timing_helper
+  proc ::repair_timing_helper {args} {
+    ::flow_repair_timing_helper -setup {*}$args
+    set delay_cells [get_lib_cells */$::hold_delay_cell]
+    if {[llength $delay_cells] == 0} {
+      utl::error FLW 315 "No hold delay cell $::hold_delay_cell in the libraries"
+    }
+    unset_dont_use $delay_cells
+    ::flow_repair_timing_helper -hold {*}$args
+    set_dont_use $delay_cells
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] eq $::hold_delay_cell} {
+        incr count
+      }
+    }
+    puts "post_cts: $count hold delay cells $::hold_delay_cell"
+  }
+}
+
 # Hang the macros, read the constraints again and repair
 source [file join [file dirname [info script]] .. scripts post_cts.tcl]

@@ -184,6 +184,7 @@ foreach clock_port {clk_core clk_noc} {
   }
 
   # Taps: one buffer a group, fed from the trunk stop nearest its anchor
+  set tap_offset 3.0
   dict for {group pins} $groups {
     set anchor [dict get $anchors $group]
     set nearest [lindex [lsort -real -index 0 [lmap stop $trunk {list [expr {abs([lindex $stop 0] - $anchor)}] [lindex $stop 1]}]] 0 1]
@@ -194,6 +195,17 @@ foreach clock_port {clk_core clk_noc} {
       lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
       set x [to_um $pin_x]
       set y [expr {[to_um $pin_y] + ([to_um $pin_y] < $bus_middle ? 1.0 : -2.0)}]
+    }
+
+    # Put the taps of the west region, the slab macros and the east strip at the ends of the bus
+    # channel, fed along it. From a tap on the trunk the tree builder ran its first branches straight
+    # across a lane, where the top has no horizontal layer, and global routing overflowed on them.
+    if {$group in {west slab}} {
+      set x [expr {[lindex $lane_x 0] - $tap_offset}]
+      set y $bus_middle
+    } elseif {$group eq "east"} {
+      set x [expr {$lane_east + $tap_offset}]
+      set y $bus_middle
     }
     set net [clock_buffer $trunk_master $name $x $y $nearest]
     foreach iterm $pins {

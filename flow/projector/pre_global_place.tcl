@@ -62,3 +62,12 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 puts [format "pre_global_place: %d register file cells (%.1f um2) held in x %.3f to %.3f um, y %.3f to %.3f um" \
   [llength $held_members] $held_area $column_x1 $column_x2 [expr {$row_first * $row_height}] [expr {($row + 1) * $row_height}]]
+
+# Cap cell density at the west end of the slab gap, where the input stream enters. The tree stage
+# adds a delay cell to every clk_noc scan flop there and about three to every stream input, which
+# took the end from 55% after placement to 75% and 10 um bins to 91% after the tree.
+set stream_end [expr {$::env(PLACE_STREAM_END_WIDTH) + 0.0}]
+set stream_density $::env(PLACE_STREAM_END_DENSITY)
+create_blockage -region [list 0.864 [lindex $slab_gap 0] $stream_end [lindex $slab_gap 1]] -max_density $stream_density
+puts [format "pre_global_place: slab gap x 0.864 to %.3f um, y %.3f to %.3f um capped at %d%%" \
+  $stream_end {*}$slab_gap $stream_density]
