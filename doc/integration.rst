@@ -150,15 +150,16 @@ columns with a tap for each register region (specification, Clock distribution).
 budgets count from the mean arrival of ``clk_noc`` at the port registers, so the chip delivers each
 clock to its pin and the projector's own insertion delay is part of the port timing. The figures below
 are from ``scripts/clock_tree.sh`` at SS, without derates, with wires estimated from placement. The
-top's figures come from the global-route database of the fourth route, which has not been routed in
-detail or signed off, so they are estimates of the delay that the chip must match.
+top's figures come from the global-route database of the committed flow (run record "Projector, hold
+buffers and density in the slab gap", trial G, commit 7206145), which has not been routed in detail or
+signed off, so they are estimates of the delay that the chip must match.
 
 =============  ==============================================  ===========================================
 Clock          Registers at SS                                 Run
 =============  ==============================================  ===========================================
-``clk_core``   504.8 to 608.4 ps, mean 558.9 ps, 22 levels     run record "Projector, fourth route: trunk
-                                                               tree on the final lane views", global route
-``clk_noc``    471.4 to 526.1 ps, mean 487.6 ps                the same
+``clk_core``   555.3 to 694.1 ps, mean 609.6 ps, 28 levels;    run record "Projector, hold buffers and
+               lane clock pins 277.7 to 292.3 ps               density in the slab gap", global route
+``clk_noc``    478.6 to 539.1 ps, mean 502.4 ps                the same
 lane clock     291.6 to 402.1 ps from the lane's clock pin,    run record "Lane, first route to GDS"
                skew 110.6 ps; 256.5 ps in its slow view
 =============  ==============================================  ===========================================

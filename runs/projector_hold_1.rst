@@ -104,9 +104,42 @@ G is the committed flow. Its global route after repair (6 threads)::
    setup WNS -0.5 ps (1 endpoint), hold WNS -4.9 ps (7 endpoints), 8 slew violations
    51,004 standard cells, 2,478 of the 2,532 hold cells HB4xp67_ASAP7_75t_L, wire length 607,564 um
 
+``scripts/clock_tree.sh`` on G's global-route database (SS, placement parasitics, no derates)::
+
+   clock_tree: clk_core: 6417 register and 20 macro sinks, 2776 buffers and inverters (340 inverters), 102 clock gates, 28 levels
+   clock_tree: clk_core: registers min 555.3 mean 609.6 max 694.1 ps
+   clock_tree: clk_noc: registers min 478.6 mean 502.4 max 539.1 ps
+
+The ``clk_core`` registers spread over 138.8 ps in 28 levels, against 103.6 ps in 22 levels on the fourth
+route, and the slab macros' clock pins lie 108.1 ps before to 85.6 ps after the register mean. The
+tree below the west tap, which now starts 160 um further from the trunk, is deeper, and its spread was
+not traced further.
+
 In H, the stricter cap pushed more logic out of the end and global routing overflowed on 520 edges,
 all on two nets of long-wire repeaters that run from the lane column gap (x 262 um) to the east strip
 (x 415 um) at y 61 to 70 um, across lane 2. Their source was not traced.
+
+Global placement to an overflow of 0.1
+--------------------------------------
+
+With G's settings, global placement alone was run to ``-overflow 0.1`` on G's database before global
+placement (1 thread each, nothing committed), to find why it does not converge with the channels
+capped. It diverged in every probe: the overflow reached its lowest value and the wire length then
+grew by 20 to 100% every ten rounds.
+
+====================================================  ================  ===========
+Probe                                                 Lowest overflow   At round
+====================================================  ================  ===========
+G's settings                                          0.219             350
+bins of 1.8 x 0.9 um (``-bin_grid_count 256``)        0.139             360
+drain merge registers left free (not held at pins)    0.233             360
+register file left free (not held in its column)      0.190             370
+====================================================  ================  ===========
+
+Neither the held drain merge registers nor the held register file is the cause, and coarser bins only
+delay the divergence. The census run found convergence to 0.1 without the channel caps
+(``runs/projector_census_1.rst``), so the caps remain the suspect, but that was not run again here and
+the cause is not known. The flow still stops at 0.3.
 
 Not done
 --------

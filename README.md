@@ -34,14 +34,19 @@ against 2%), and so do the RTL comparison, equivalence, crossings and the gate-l
 The fourth route (`runs/projector_route_4.rst`, commit 2fcce9b) runs the flow that answers the third
 route's overflow and clock faults: the register file held west of the lanes, the top's own trunk clock
 tree and global routing that stops on any overflow. Global routing after the tree ended with no
-overflow, setup +0.7 ps and hold -3.3 ps after repair, and 4,577 hold buffers against 8,360. The
-`clk_core` registers spread over 103.6 ps at SS against 150 to 216 ps. The detailed router did not
-finish. It was stopped after round 4 with 6,576 violations, about twice the third route's count at that
-round, mostly on M2 and M3 at the west edge, where the input FIFO's storage and 2,271 hold buffers on
-its scan shift paths fill up to 91% of the rows. A smaller hold margin in the tree stage took 1,410
-hold buffers out but left the corner at 87%. So the fourth route has no GDS and no sign-off yet,
-`make signoff` has not been run from a clean checkout, and the hotspot's fix is the next step. The
-feed points of the drop analysis now follow a bump array aligned to the lanes (`runs/projector_drop_1.rst`), which sign-off has not yet read. The whole design
+overflow, setup +0.7 ps and hold -3.3 ps after repair. The detailed router was stopped after round 4
+with 6,576 violations. The slab gap's west end, where the input stream enters, was then 91% full in
+10 um bins after the tree, and eight trials on it (`runs/projector_hold_1.rst`) led to the committed
+flow: hold repair with the kit's HB4 delay cell, the west, slab and east clock taps at the ends of the
+bus channel, and a density cap on the gap's west end during placement. A wider slab gap was reviewed
+(design review, G1 and G2) and judged, and it was not adopted. At global route the corner now peaks at
+78%, with 0 overflow, setup -0.5 ps, hold -4.9 ps and 2,532 hold cells against 4,577. The fifth route
+(`runs/projector_route_5.rst`, commit 7206145) took that flow into the detailed router, which followed
+the fourth route's course (7,789 violations after round 3 against 7,141) and had not ended when this
+README was written. The corner was therefore not the main source of the router's violations, and
+their positions are the next thing to measure. No route of this flow has reached GDS or sign-off, and
+`make signoff` has not been run from a clean checkout. The feed points of the drop analysis now follow
+a bump array aligned to the lanes (`runs/projector_drop_1.rst`), which sign-off has not yet read. The whole design
 is about twice the planned 112,000 instances (`runs/sizing.rst`).
 
 ## Targets and results
@@ -50,8 +55,8 @@ is about twice the planned 112,000 instances (`runs/sizing.rst`).
 |---|---|---|---|
 | `clk_core` at SS, setup | slack at least 0 | lane +3.6 ps, routed, after the timing ECO; projector -57.3 ps routed (third route, 51 endpoints; the first route had -149.1 ps) | `runs/lane_eco_1.rst`, `runs/projector_route_3.rst` |
 | Flat timing, top and lanes | slack at least 0 | routed top (third route) with routed lanes: SS setup -57.3 ps, hold -11.8 ps; FF hold -27.5 ps (TNS -6.30 ns); across the lane pins, hold out of the lanes -17.0 ps and into them +8.9 ps at FF; 0 of 249,010 nets unannotated. The script now judges slack itself and fails this case; not yet run with parasitics on this build | verification summary, flat timing; `runs/flat_timing_1.rst`; `scripts/own_checks.sh` |
-| Pin sides and order | `s_axis` west, `m_axis` east south of the keep-out, clocks, resets and scan south | 315 top pins and 266 lane pins on their edges; the lane's page from its routed database, the top's from its floorplan database (commit 6ea4c41), since the fourth route has no final database yet | `doc/pin_order_projector.rst`, `doc/pin_order_lane.rst` (`make pin-orders`) |
-| Clock slew at TT, port register skew | at most 60 ps, at most 50 ps | third route: 104.3 ps on 31 of 8,166 clock pins, `clk_core` 65.0 ps; the fourth route's trunk tree not yet measured by sign-off (`clk_core` registers spread 103.6 ps at SS on its global route) | `runs/projector_route_3.rst`, `runs/projector_route_4.rst` |
+| Pin sides and order | `s_axis` west, `m_axis` east south of the keep-out, clocks, resets and scan south | 315 top pins and 266 lane pins on their edges; the lane's page from its routed database, the top's from its floorplan database (commit 6ea4c41), since neither the fourth nor the fifth route has a final database yet | `doc/pin_order_projector.rst`, `doc/pin_order_lane.rst` (`make pin-orders`) |
+| Clock slew at TT, port register skew | at most 60 ps, at most 50 ps | third route: 104.3 ps on 31 of 8,166 clock pins, `clk_core` 65.0 ps; the trunk tree not yet measured by sign-off (`clk_core` registers spread 138.8 ps at SS on the committed flow's global route, 103.6 ps on the fourth route's) | `runs/projector_route_3.rst`, `runs/projector_hold_1.rst` |
 | Scan shift, every chain | every chain shifts | lane 4 chains, top 24 chains of 806 to 1,198 flops with its lanes, both routed (third route): pass | verification summary, scan shift |
 | Hold at every corner | slack at least 0 | lane +4.5 ps at FF, routed, after the timing ECO (rebuilt lane); projector -27.5 ps at FF (543 endpoints), -12.5 ps at SS, third route | `runs/lane_eco_1.rst`, `runs/projector_route_3.rst` |
 | Pass of 16 planes, four views (at Z = 2) | at most 9,216 cycles | 8,223 cycles in every pass of the sustained workload (8 passes in CI, 36 in `make sustained`) | projector bench, workload run; verification summary, sustained workload |
@@ -139,17 +144,23 @@ database, and fails on a file that it cannot read. The integration notes give th
   level from synthesis, even when only a later stage reads it.
 - The top's global placement diverges on this floorplan once its overflow falls to about 0.25 whenever
   the lane channels are capped or blocked; the flow stops it at 0.3 and legalizes the rest, and fences
-  did not work (`runs/projector_place_3.rst`).
+  did not work (`runs/projector_place_3.rst`). Probes to an overflow of 0.1 diverged with the drain
+  registers or the register file left free and with coarser bins, so neither is the cause, which is
+  still not known (`runs/projector_hold_1.rst`).
 - The clock tree builder balances gated branches coarsely: the lane's skew is 110.6 ps. The top's own
   trunk tree brought its `clk_core` registers to a spread of 103.6 ps at SS (504.8 to 608.4 ps, 22
   levels, on the fourth route's global-route database), against 216 ps for the stock tree. Clock slew
   at TT and port register skew of the trunk tree have not been measured by sign-off.
 - The top's route is not clean. The third route's global routing ended with 854 edges of overflow,
   and its router left 2,420 violations in the bus channel and the west region
-  (`runs/projector_route_3.rst`). The fourth route's global routing ends without overflow, but its
-  router had 6,576 violations after round 4, when it was stopped, on M2 and M3 at the west edge
-  where the input FIFO's storage and 2,271 hold buffers on its scan shift paths fill up to 91% of the rows
-  (`runs/projector_route_4.rst`).
+  (`runs/projector_route_3.rst`). The fourth and fifth routes route globally without overflow, but
+  their routers stood at 7,141 and 7,789 violations after round 3, mostly M2 to M4 end-of-line
+  keep-outs and shorts, at positions that no report has given yet (`runs/projector_route_5.rst`).
+- The committed tree spreads the `clk_core` registers over 138.8 ps in 28 levels at SS on the global
+  route, against 103.6 ps in 22 levels on the fourth route, since the west tap now sits at the bus
+  channel's west end (`runs/projector_hold_1.rst`). A tap at the channel can still be fed from a trunk
+  stop below it, and a stricter cap on the stream end gave two clock repeater nets across lane 2
+  whose cause is not known.
 - On the third route one net (`net1771`) ran on M6 across lane 0, where global routing with
   `-allow_congestion` sent it over the lane's M6 obstruction. The flow no longer allows congestion, and
   the lane's final abstract covers M1 to M6 over the whole lane, but no detailed route of the top has
@@ -182,8 +193,8 @@ database, and fails on a file that it cannot read. The integration notes give th
 
 No release has been made and no commit is tagged `v1.0`. The release waits for one `make signoff` run
 from a clean checkout that gives SIGNOFF PASS at both levels, or, failing that after the closure's
-attempts, for a release from the best routed top that names its pending rows. The top's fourth route
-has not reached GDS, so neither has happened.
+attempts, for a release from the best routed top that names its pending rows. Neither the fourth
+nor the fifth route of the top has reached GDS, so neither has happened.
 
 ## Documents
 
