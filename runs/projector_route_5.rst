@@ -34,6 +34,8 @@ Round  Fifth route   Fourth route  Third route
 1      13,034        13,740        9,156
 2      12,024        12,703        7,910
 3      7,789         7,141         3,329
+4      7,366         6,576         2,750
+5      7,150         not reached   not known
 =====  ============  ============  ===========
 
 After round 0 the violations are of the same kinds and layers as on the fourth route (M2
@@ -47,20 +49,37 @@ After round 3 the largest groups were M2 end-of-line keep-outs (1,191), M4 keep-
 and M3 keep-outs (840). Rounds 1 to 3 took 25, 11 and 37 minutes. Clearing the slab gap's west end therefore did not change the
 router's course, which shows that the corner was not the main source of the violations. The fourth
 route's record took the corner as the cause from the cell density census alone, since that run left no
-report of where its violations lay, and that inference was wrong or at least incomplete.
+report of where its violations lay, and the report of round 5 below shows that the inference was wrong.
+
+Where the violations are
+------------------------
+
+The flow writes the router's violations after round 5 (``5_route_drc.rpt-5.rpt``, ``-drc_report_iter_step 5``).
+Sorted by the centre of each marker::
+
+   7150 violations
+   regions [('west column (x 94-105)', 7118), ('slab array (west)', 17), ('slab gap', 15)]
+   layers [('M2', 2291), ('M3', 2081), ('M4', 1408), ('M5', 618), ('V3', 302), ('V4', 152), ('M6', 135), ('V2', 82)]
+   types [('Lef58EolKeepOut', 3095), ('Short', 2176), ('Lef58SpacingEndOfLine', 653), ('Metal Spacing', 628), ...]
+   20 um bins [((80, 100), 3215), ((100, 100), 2064), ((80, 120), 833), ((100, 120), 727), ((80, 140), 207), ...]
+
+All but 32 of the 7,150 lie in the column between the slab array's east edge (x 94.05 um) and lane 0
+(x 105.41 um), between y 100 and 150 um. That is where ``pre_global_place.tcl`` holds the register
+file and the shadow set's read word, 1,330 cells laid out row by row at 45% in x 95.36 to 104.87 um
+and y 97.74 to 142.56 um (``runs/projector_census_1.rst``), beside the pins of slab column 3 and the
+lane's west edge. The slab gap's west end, the fourth route's suspect, holds 15. The fourth route ran
+the same held column, so its violations were most likely there too, but that run left no report.
 
 State at the end of the session
 -------------------------------
 
 The router was still running when this record was written, and it keeps nothing until it ends, so
-the run has no routed database, no DRC report, no GDS and no sign-off. The flow writes the router's
-first report of violation positions after round 5 (``-drc_report_iter_step 5``), which this run did
-not reach in time.
+the run has no routed database, no GDS and no sign-off.
 
 Next
 ----
 
-* Take the positions of the violations from a router report (round 5, or a run that ends at a set
-  round and keeps its database) before any further change, and sort them by region as the cell census
-  did.
-* Then fix what the positions show, judged by the router's first rounds.
+* Find why the held register-file column does not route: the rows' pin density beside slab column 3's
+  pins and the lane's edge, the tracks left there after the straps, and the nets that cross the
+  column, then fix the placement of the register file at that cause, judged by the router's first
+  rounds on that column.

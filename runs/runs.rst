@@ -27,4 +27,4 @@ table.
    projector, drop 1, "placed database, static drop only (OpenROAD solver), feed points aligned to the lanes", not measured, not measured, not measured, not run, not run, "drop VDD 0.96 to 1.50%, VSS 1.79 to 1.35%", projector_drop_1.rst
    projector, route 4, "synthesis to detailed route (unfinished), trunk tree, final lane views", "+0.7 (after repair on the global route)", 0.0, "-3.3 (global route, 6 endpoints; 4,577 hold buffers)", "0 edges", "6,576 router violations after round 4 (stopped)", "53,052 cells", projector_route_4.rst
    projector, hold 1, "tree stage and global route of eight trials on the slab gap's hotspot (delay cells, wider gap, lower density, capped west end)", "-0.5 (G, after repair on the global route)", -0.001, "-4.9 (G, 7 endpoints; 2,532 hold cells)", "0 (G); 516 to 2,027 in the lower-density trials", not run, "51,004 cells (G)", projector_hold_1.rst
-   projector, route 5, "placement to detailed route (unfinished), delay cells, capped stream end (hold 1, G)", "-0.5 (after repair on the global route)", -0.001, "-4.9 (global route, 7 endpoints; 2,532 hold cells)", "0 edges", "7,789 router violations after round 3 (unfinished)", "51,004 cells", projector_route_5.rst
+   projector, route 5, "placement to detailed route (unfinished), delay cells, capped stream end (hold 1, G)", "-0.5 (after repair on the global route)", -0.001, "-4.9 (global route, 7 endpoints; 2,532 hold cells)", "0 edges", "7,150 router violations after round 5 (unfinished), 7,118 in the register-file column", "51,004 cells", projector_route_5.rst

@@ -43,8 +43,10 @@ bus channel, and a density cap on the gap's west end during placement. A wider s
 78%, with 0 overflow, setup -0.5 ps, hold -4.9 ps and 2,532 hold cells against 4,577. The fifth route
 (`runs/projector_route_5.rst`, commit 7206145) took that flow into the detailed router, which followed
 the fourth route's course (7,789 violations after round 3 against 7,141) and had not ended when this
-README was written. The corner was therefore not the main source of the router's violations, and
-their positions are the next thing to measure. No route of this flow has reached GDS or sign-off, and
+README was written. Its report after round 5 puts 7,118 of its 7,150 violations in the column
+between the slab array and lane 0 (x 94 to 105 um, y 100 to 150 um), where the register file is held
+at 45%, and only 15 in the gap's west end, so the corner was not the router's problem and the held
+column is the next thing to fix. No route of this flow has reached GDS or sign-off, and
 `make signoff` has not been run from a clean checkout. The feed points of the drop analysis now follow
 a bump array aligned to the lanes (`runs/projector_drop_1.rst`), which sign-off has not yet read. The whole design
 is about twice the planned 112,000 instances (`runs/sizing.rst`).
@@ -155,7 +157,8 @@ database, and fails on a file that it cannot read. The integration notes give th
   and its router left 2,420 violations in the bus channel and the west region
   (`runs/projector_route_3.rst`). The fourth and fifth routes route globally without overflow, but
   their routers stood at 7,141 and 7,789 violations after round 3, mostly M2 to M4 end-of-line
-  keep-outs and shorts, at positions that no report has given yet (`runs/projector_route_5.rst`).
+  keep-outs and shorts. After round 5 of the fifth route, 7,118 of 7,150 lay in the held
+  register-file column between the slab array and lane 0 (`runs/projector_route_5.rst`).
 - The committed tree spreads the `clk_core` registers over 138.8 ps in 28 levels at SS on the global
   route, against 103.6 ps in 22 levels on the fourth route, since the west tap now sits at the bus
   channel's west end (`runs/projector_hold_1.rst`). A tap at the channel can still be fed from a trunk
