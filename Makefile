@@ -15,8 +15,8 @@ all:
 	$(MAKE) lane-final lane-eco FLOW_THREADS=8
 	$(MAKE) lane-handoff VIEW_VARIANT=eco FLOW_THREADS=8
 	$(MAKE) projector-place FLOW_THREADS=4
-	$(MAKE) projector-cts FLOW_THREADS=6
-	$(MAKE) projector-final FLOW_THREADS=12
+	$(MAKE) projector-cts FLOW_THREADS=4
+	$(MAKE) projector-final FLOW_THREADS=12 GRT_THREADS=4
 	$(MAKE) projector-handoff FLOW_THREADS=8
 
 # Stamps for a build folder kept from before stage stamps existed, with the variables of make all.

@@ -102,7 +102,8 @@ $(1)-route: $(1)-cts
 	@$$(call staged,$$(stamp_$(1)),route,$(1)-route-run)
 
 $(1)-route-run:
-	$$(orfs_$(1)) do-route
+	$$(orfs_$(1)) NUM_CORES=$$(or $$(GRT_THREADS),$$(FLOW_THREADS)) do-5_1_grt
+	$$(orfs_$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $$(results_$(1))/5_route.odb $$(WORK_$(1))/routed.odb
 
 $(1)-final: $(1)-route

@@ -81,6 +81,10 @@ export GLOBAL_PLACEMENT_ARGS = -overflow 0.3
 # Density cap at the slab gap's west end during global placement (pre_global_place.tcl)
 export PLACE_STREAM_END_WIDTH = 40
 export PLACE_STREAM_END_DENSITY = 60
+# Density of the held register-file column's own layout, and the cap on the column's total density
+# during global placement, in percent (pre_global_place.tcl)
+export PLACE_COLUMN_DENSITY = 35
+export PLACE_COLUMN_CAP = 45
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export SCAN_CHAINS = clk_noc {0 1} clk_core {2 3 4 5 6 7}

@@ -30,6 +30,10 @@ puts "pre_global_place: $anchored drain merge registers held at the lane pins"
 # (runs/projector_census_1.rst). From the column only its reply and a few status bits cross. The
 # cells are laid out row by row at a density of 45%, because the placer's own region support kept
 # its overflow at 1.04 for 2,000 rounds, and held cells that overlap would overfill their bins.
+# Global placement then filled the column's free sites with the cone limiter and the pass control,
+# which read the registers, to 73% and 18.8 signal pins a um2, and the fifth route's detailed router
+# left 7,118 of its 7,150 violations there (runs/projector_route_5.rst). The column's total density
+# is therefore capped as well, at PLACE_COLUMN_CAP percent.
 set held_members {}
 set held_area 0
 foreach inst [$block getInsts] {
@@ -42,7 +46,7 @@ foreach inst [$block getInsts] {
 if {[llength $held_members] < 100} {
   utl::error FLW 212 "Only [llength $held_members] register file cells found"
 }
-set held_density 0.45
+set held_density [expr {$::env(PLACE_COLUMN_DENSITY) / 100.0}]
 set column_x1 [snap_up [expr {$slab_east + 1.3}] 0.054]
 set column_x2 [snap_down [expr {[lindex $lane_x 0] - 0.5}] 0.054]
 set row_height 0.27
@@ -62,6 +66,13 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 puts [format "pre_global_place: %d register file cells (%.1f um2) held in x %.3f to %.3f um, y %.3f to %.3f um" \
   [llength $held_members] $held_area $column_x1 $column_x2 [expr {$row_first * $row_height}] [expr {($row + 1) * $row_height}]]
+set column_cap $::env(PLACE_COLUMN_CAP)
+set column_y1 [expr {$row_first * $row_height - 5.0}]
+set column_y2 [expr {($row + 1) * $row_height + 5.0}]
+create_blockage -region [list [expr {$slab_east + 0.2}] $column_y1 [expr {[lindex $lane_x 0] - 0.2}] $column_y2] \
+  -max_density $column_cap
+puts [format "pre_global_place: column x %.3f to %.3f um, y %.3f to %.3f um capped at %d%%" \
+  [expr {$slab_east + 0.2}] [expr {[lindex $lane_x 0] - 0.2}] $column_y1 $column_y2 $column_cap]
 
 # Cap cell density at the west end of the slab gap, where the input stream enters. The tree stage
 # adds a delay cell to every clk_noc scan flop there and about three to every stream input, which

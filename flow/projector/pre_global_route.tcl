@@ -56,3 +56,111 @@ if {[info commands ::grt_repair_timing] eq ""} {
     ::grt_repair_timing {*}$args
   }
 }
+
+# Move repeaters whose net would have to cross a lane sideways. Over a lane only M7 is free for the
+# top, and M7 runs vertically, so a net whose pins lie west and east of a lane, both level with it,
+# has no path but a detour through the bus channel, which global routing does not search that far:
+# two reset repeater nets across lane 2 left 516 edges of overflow on M2 in one trial. The resizer
+# places repeaters along a straight line and the detailed placer sets them on the lane's edges. Such
+# a repeater goes into the bus channel at its own x, so that each of its two nets can turn there.
+source [file join [file dirname [info script]] geometry.tcl]
+set lane_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "lane"} {
+    set box [$inst getBBox]
+    lappend lane_boxes [list [$inst getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+if {[llength $lane_boxes] != 4} {
+  utl::error FLW 221 "Found [llength $lane_boxes] lanes, not 4"
+}
+
+# The lane that a net's pins straddle sideways with no pin outside the lane's height, or ""
+proc straddled_lane {net lane_boxes dbu} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend points [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  }
+  foreach lane $lane_boxes {
+    lassign $lane name x1 y1 x2 y2
+    set west 0
+    set east 0
+    set level 1
+    foreach point $points {
+      lassign $point x y
+      if {$y < $y1 + 1.0 || $y > $y2 - 1.0} {
+        set level 0
+        break
+      }
+      if {$x < $x1} {
+        incr west
+      } elseif {$x > $x2} {
+        incr east
+      }
+    }
+    if {$level && $west && $east} {
+      return $name
+    }
+  }
+  return ""
+}
+
+proc is_power_net {net} {
+  return [expr {[$net getSigType] eq "POWER" || [$net getSigType] eq "GROUND"}]
+}
+
+set moved {}
+set unmoved {}
+foreach net [$block getNets] {
+  if {[is_power_net $net]} {
+    continue
+  }
+  set lane [straddled_lane $net $lane_boxes $dbu]
+  if {$lane eq ""} {
+    continue
+  }
+  # Move a buffer or inverter of the net with one input and one output
+  set repeater ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] eq "FIRM" || [lsearch -exact $moved [$inst getName]] >= 0} {
+      continue
+    }
+    if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+      set repeater $inst
+      break
+    }
+  }
+  if {$repeater eq ""} {
+    lappend unmoved "[$net getName] ($lane)"
+    continue
+  }
+  lassign [$repeater getLocation] x y
+  $repeater setLocation $x [expr {round($bus_centre * $dbu)}]
+  lappend moved [$repeater getName]
+  puts [format "pre_global_route: %s of %s across %s moved from y %.2f to the bus channel at x %.2f um" \
+    [$repeater getName] [$net getName] $lane [expr {$y / double($dbu)}] [expr {$x / double($dbu)}]]
+}
+if {[llength $moved] > 0} {
+  detailed_placement
+}
+# Check again after legalization, and name what is left
+set left {}
+foreach net [$block getNets] {
+  if {![is_power_net $net] && [set lane [straddled_lane $net $lane_boxes $dbu]] ne ""} {
+    lappend left "[$net getName] ($lane)"
+  }
+}
+puts "pre_global_route: [llength $moved] repeaters moved into the bus channel, [llength $left] nets still straddle a lane: [join $left {, }]"
