@@ -440,6 +440,18 @@ each of its ``clk_noc`` scan flops and about three to each stream input. The pla
 against its target density of 0.6, so the cap leaves about 36% after placement, and the tree stage
 brings the end to about 49% (run record "Projector, hold buffers and density in the slab gap").
 
+The register file and the shadow set's read word are held through global placement in the column
+between the slab array and lane 0 (x 95.36 to 104.87 um), laid out at 35%, and the column's total is
+capped at 45%, since the placer otherwise filled it with the register file's readers to 73% and 18.8
+signal pins a um2, where the router could not finish. After the tree the column holds about 55% and
+14 signal pins a um2. That column is also the mouth through which every wire between the west region
+and the bus channel passes, and the router's remaining violations lie there (run record "Projector,
+sixth route: the register-file column capped").
+
+Over a lane only M7, which runs vertically, is free for the top, so no top net can cross a lane
+sideways. Before global routing, a repeater whose net has pins west and east of a lane, both level
+with it, is moved into the bus channel at its own x, where its wires can turn.
+
 Lanes route on M1 to M6 and carry their supply pins on M6. The top routes signals on M1 to M7, and over
 the lanes only on M7. M8 and M9 carry power only.
 
