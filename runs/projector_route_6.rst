@@ -96,9 +96,16 @@ Round  Sixth route   Fifth route   Fourth route  Third route
 9      1,753
 10     1,310
 11     1,020
+12     873
+13     542
+14     459
+15     335
+16     230
+17     241
+18     139
 =====  ============  ============  ============  ===========
 
-Rounds 0 to 11 took 25, 22, 12, 18, 12, 12, 14, 14, 13, 14, 15 and 14 minutes, and from round 4 on the
+Rounds 0 to 18 took 25, 22, 12, 18, 12, 12, 14, 14, 13, 14, 15, 14, 21, 19, 17, 13, 22, 17 and 20 minutes, and from round 4 on the
 router used under three of its twelve threads, working on a few windows. The router was still
 running when this record was written; it keeps no database until it ends.
 
@@ -127,6 +134,15 @@ After round 10 (``5_route_drc.rpt-10.rpt``)::
 The picture (``make projector-image`` on the global-route database, with the report after round 10)
 shows the cells in blue, the lanes and slab macros in orange, the straps in green and the router's
 violations in magenta, most of them at the column's mouth west of the bus channel.
+
+After round 15 (``5_route_drc.rpt-15.rpt``)::
+
+   335 violations
+   regions [('west column (x 94-105)', 320), ('slab array (west)', 11), ('slab gap', 3), ('over a lane', 1)]
+   layers [('M2', 114), ('M3', 92), ('M4', 52), ('M5', 32), ('M6', 15), ('V3', 13), ('V4', 8), ('V2', 4)]
+   10 um bins [((90, 110), 156), ((100, 110), 154), ((90, 100), 4), ((100, 120), 4), ((90, 120), 3), ...]
+
+310 of the 335 lie at the mouth. One marker lies over a lane; it has not been traced.
 
 The cap took the column's violations from 7,118 to 2,271, but they stay in the same column, and now
 two places hold most of them. 1,512 lie in x 90 to 110, y 110 to 120 um, the column's mouth, where the

@@ -50,7 +50,7 @@ route (`runs/projector_route_6.rst`, commit 6fc1592) caps that column at 45% dur
 which takes it from 70.5% to 55.0% after the tree, and moves repeaters whose net would cross a lane
 sideways into the bus channel before global routing (over a lane only the vertical M7 is free). Its
 global route has 0 overflow and setup -4.5 ps after repair, and its router fell to 1,310 violations
-after round 10 and 1,020 after round 11 (7,150 after round 5 on the fifth route), still running when this README was written.
+after round 10 and 139 after round 18 (7,150 after round 5 on the fifth route), still running when this README was written.
 1,297 of them are in the same column, 1,147 at its mouth onto the slab gap and the bus channel
 (x 90 to 110 um, y 110 to 120 um), through which every wire between the west region and the lanes
 passes. Two trials that cleared the mouth failed the gate for a detailed route (519 edges of overflow,
@@ -168,7 +168,7 @@ database, and fails on a file that it cannot read. The integration notes give th
   keep-outs and shorts. After round 5 of the fifth route, 7,118 of 7,150 lay in the held
   register-file column between the slab array and lane 0 (`runs/projector_route_5.rst`). The sixth
   route caps that column and stood at 1,310 after round 10, 1,147 of them at the column's mouth onto
-  the bus channel (`runs/projector_route_6.rst`).
+  the bus channel, and at 139 after round 18 (310 of 335 at the mouth after round 15) (`runs/projector_route_6.rst`).
 - The move of repeaters off the lanes before global routing (`flow/projector/pre_global_route.tcl`)
   counts a net as crossing only when every pin is level with the lane, and moves the first repeater
   it finds. A second form, which moves the net's driver first, left one trial at 56 edges of overflow
