@@ -142,6 +142,21 @@ The lane's ``clk_core`` pin lies 59.868 um from the lane's west edge (Lane pin o
 for lanes 0 and 1 and x 324.684 um for lanes 2 and 3. The wire from the ``clk_core`` trunk to the lane
 taps is therefore about 97.5 um long to the west lanes and 61.9 um to the east lanes.
 
+Split of slow clock nets
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off holds every register clock pin to 60 ps of slew at TT, and the slab macro's view holds its
+clock pin to 227 ps. Before the balance, every clock net with a register, clock gate or macro clock
+pin over 45 ps of slew at SS (placement parasitics) is split (``flow/projector/clock_split.tcl``): each
+macro gets a ``BUFx8_ASAP7_75t_L`` of its own beside its clock pin, the other sinks are grouped in
+boxes of at most 20 x 20 um with a ``BUFx4f_ASAP7_75t_L`` each (``BUFx8_ASAP7_75t_L`` above 12
+sinks), and a group more than 50 um from the net's driver is reached through ``BUFx8_ASAP7_75t_L``
+repeaters, one every 50 um. A net whose sinks form one group near its driver has that driver made a
+``BUFx12f_ASAP7_75t_L`` instead. On the seventh route's first build, the tree builder had hung the 16
+slab macros on two ``BUFx8`` leaves of eight macros each (75 x 90 um, 25 fF a pin), and the E2 payload
+registers on gated leaves of 68 to 134 um: 51 clock pins were over 60 ps at TT (241 to 393 ps at the
+macros). With the split, one clock gate pin was left at 60.1 ps (run record "Projector, seventh route").
+
 Balance and the early drive of the lanes
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -175,7 +190,10 @@ from each clock port, with the branches of a net taken west to east, and the fli
 are sorted by the rank of their leaf, then west to east. A flip-flop stays in its chain, so each chain
 stays in one clock domain, and a synchronizer's first stage keeps its successor, so that no chain ends
 on one. Neighbours in a chain then share a leaf wherever the chain allows, and most shift paths launch
-and capture on one leaf. Repeaters that are left driving nothing on the old scan nets are removed. The
+and capture on one leaf. The first and last flip-flops of a chain are the registers of its scan ports,
+whose budgets count from the domain's mean register arrival, and sign-off holds port registers to 50
+ps (5% of the period) of that mean; so each chain opens and closes on the two single flip-flops whose
+arrival is nearest its domain's mean, and the rest keep the tree order between them. Repeaters that are left driving nothing on the old scan nets are removed. The
 chains that pass through the lanes (8 to 23) are not changed. The flow's timing repair follows, with
 hold buffers allowed up to 40% of the cells.
 
@@ -422,9 +440,13 @@ register-read and reset changes"). The core is inset 0.864 um at the sides and 1
 bottom, which gives 467.856 x 236.52 um (110,657 um2).
 
 The slab rows are placed about the bus channel's centre (y 119.88 um): two rows below a gap of at
-least 24 um and two above it. The base of each stack of two is snapped to 4.32 um and its upper macro
-stands one macro height (42.0 um) above it, so the macros stand at y 21.60, 63.60, 133.92 and
-175.92 um and the gap runs from 105.60 to 133.92 um. The gap holds the input FIFO, the decoder and the E2
+least 24 um and two above it. The inner macro of each stack of two is snapped to 4.32 um beside the
+gap, and the outer one stands one macro height (42.0 um) and 4.32 um further out, so the macros stand at
+y 17.28, 63.60, 133.92 and 180.24 um and the gap runs from 105.60 to 133.92 um. The two macros of a
+stack are not abutted: the macro's lowest pin (``rd_out[0]``) lies on M4 0.048 um above its outline,
+so an abutted neighbour's M4 obstruction stands within spacing of its wire. The sixth route's router
+kept one such violation at each of the eight pairs through every round (run record "Projector, seventh
+route"); 4.32 um is the common step of the M4 tracks, which the pins sit on, and of the row pairs. The gap holds the input FIFO, the decoder and the E2
 select, beside the ``s_axis`` pins. The keep-out's south edge (198.68 um) lies inside the northeast
 lane's height, so that lane must end west of it, which sets the die's width. The floorplan stops with an
 error if the grid does not fit the outline, if the northeast lane comes within 2 um of the keep-out, or
@@ -449,8 +471,10 @@ and the bus channel passes, and the router's remaining violations lie there (run
 sixth route: the register-file column capped").
 
 Over a lane only M7, which runs vertically, is free for the top, so no top net can cross a lane
-sideways. Before global routing, a repeater whose net has pins west and east of a lane, both level
-with it, is moved into the bus channel at its own x, where its wires can turn.
+sideways. Before global routing, for each net with pins west and east of a lane, both level with it,
+the net's driver, or else a repeater among its loads, if it is a buffer, inverter or delay cell, is
+moved into the bus channel at its own x, where its wires can turn; a moved cell's other net is checked
+again, for up to three rounds.
 
 Lanes route on M1 to M6 and carry their supply pins on M6. The top routes signals on M1 to M7, and over
 the lanes only on M7. M8 and M9 carry power only.

@@ -270,7 +270,13 @@ def check_macros(block, database, rules, report):
                 b = insts[second].getBBox()
                 if a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax():
                     problems.append(f"{insts[first].getName()} overlaps {insts[second].getName()}")
+                # Clearance between outlines, where the rule asks for one
+                gap = max(b.xMin() - a.xMax(), a.xMin() - b.xMax(), b.yMin() - a.yMax(), a.yMin() - b.yMax())
+                if "min_gap_um" in rule and 0 <= gap < round(rule["min_gap_um"] * block.getDbUnitsPerMicron()):
+                    problems.append(f"{insts[first].getName()} and {insts[second].getName()} stand "
+                                    f"{gap / block.getDbUnitsPerMicron():.3f} um apart")
         report.result(not problems, f"macro placement {master}", "fixed, on grid, in the core, no overlap"
+                      + (f", at least {rule['min_gap_um']} um apart" if "min_gap_um" in rule else "")
                       if not problems else "; ".join(problems[:5]))
 
         # Columns in pairs whose pin edges face each other

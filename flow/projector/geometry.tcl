@@ -48,7 +48,14 @@ set keepout [list [expr {$die_width - 50.0}] [expr {$die_height - 40.0}] $die_wi
 set bus_centre [expr {([lindex $bus_channel 0] + [lindex $bus_channel 1]) / 2.0}]
 set slab_lower [snap_down [expr {$bus_centre - 12.0 - 2 * $slab_height}] 4.32]
 set slab_upper [snap_up [expr {$bus_centre + 12.0}] 4.32]
-set slab_rows [list $slab_lower [expr {$slab_lower + $slab_height}] $slab_upper [expr {$slab_upper + $slab_height}]]
+# The two macros of a pair stand 4.32 um apart (the common step of M4 tracks and row pairs), not abutted: the
+# macro's lowest pin, rd_out[0], lies on M4 0.048 um above its outline, so the M4 obstruction of an
+# abutted neighbour stood too close to its wire, a spacing violation that the router could never
+# clear (eight, one at each pair, in every round of the sixth route). The inner macros keep their
+# place beside the gap; the outer ones move out.
+set slab_pair_gap 4.32
+set slab_rows [list [expr {$slab_lower - $slab_pair_gap}] [expr {$slab_lower + $slab_height}] \
+  $slab_upper [expr {$slab_upper + $slab_height + $slab_pair_gap}]]
 set slab_gap [list [expr {$slab_lower + 2 * $slab_height}] $slab_upper]
 
 # Stop on an outline that the grid does not fit

@@ -151,6 +151,9 @@ proc lane_insertion {} {
 set lane_delay [lane_insertion]
 puts [format "clock_balance: lane insertion delay %.1f ps at the slow corner" [expr {$lane_delay * 1e12}]]
 
+# Split the clock nets whose register, gate or macro pins see too slow an edge
+source [file join [file dirname [info script]] clock_split.tcl]
+
 # Balance the taps of each clock: every register region to the latest region's mean, the slab
 # macros to that mean too, and each lane clock pin early by the lane's own insertion delay
 set arrivals [clock_arrivals]
@@ -341,6 +344,18 @@ proc sweep_repeaters {net} {
 # Order each scan chain along the clock tree: its flops keep their chain and are sorted by leaf
 # rank, then west to east, so that neighbours share a leaf wherever the chain allows. A
 # synchronizer's first stage keeps its successor, so that no chain ends on one.
+#
+# The end flops of each chain are the registers of its scan ports, whose budgets count from the
+# domain's mean clock arrival, and sign-off holds port registers to 50 ps (5% of the period) of
+# that mean. The first route's balanced tree put one chain head 207.8 ps late (SS, placement
+# parasitics, scratch probe). So each chain opens and closes on the single flops whose arrival is
+# nearest its domain's mean, and the rest keep the tree order between them.
+set arrivals [clock_arrivals]
+set domain_mean {}
+foreach clock_port {clk_core clk_noc} {
+  dict set domain_mean $clock_port [register_mean [clock_sinks [[$block findBTerm $clock_port] getNet]] $arrivals]
+}
+set ends_chosen 0
 set reordered 0
 set same_leaf 0
 set links 0
@@ -381,8 +396,42 @@ foreach port [$block getBTerms] {
   if {[llength $unit]} {
     lappend units [list -1 0 $unit]
   }
+  set sorted [lsort -integer -index 0 [lsort -integer -index 1 $units]]
+
+  # Put the two single flops nearest the domain's mean at the ends
+  set clock_port [clock_port_of [[[lindex $flops 0] findITerm CLK] getNet]]
+  if {[dict exists $domain_mean $clock_port] && [dict get $domain_mean $clock_port] ne ""} {
+    set mean [dict get $domain_mean $clock_port]
+    set ranked {}
+    set k 0
+    foreach entry $sorted {
+      set unit [lindex $entry 2]
+      set name [[lindex $unit 0] getName]
+      if {[llength $unit] == 1 && [dict exists $arrivals $name]} {
+        lappend ranked [list [expr {abs([dict get $arrivals $name] - $mean)}] $k]
+      }
+      incr k
+    }
+    if {[llength $ranked] >= 2} {
+      set ranked [lsort -real -index 0 $ranked]
+      set head [lindex $ranked 0 1]
+      set tail [lindex $ranked 1 1]
+      set middle {}
+      set k 0
+      foreach entry $sorted {
+        if {$k != $head && $k != $tail} {
+          lappend middle $entry
+        }
+        incr k
+      }
+      set sorted [concat [list [lindex $sorted $head]] $middle [list [lindex $sorted $tail]]]
+      puts [format "scan_order: chain %s (%s) ends on flops %.1f and %.1f ps from the mean" $index $clock_port \
+        [expr {[lindex $ranked 0 0] * 1e12}] [expr {[lindex $ranked 1 0] * 1e12}]]
+      incr ends_chosen
+    }
+  }
   set order {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $units]] {
+  foreach entry $sorted {
     lappend order {*}[lindex $entry 2]
   }
 
@@ -412,7 +461,7 @@ foreach port [$block getBTerms] {
   }
   incr reordered
 }
-puts "scan_order: $reordered chains ordered along the clock tree, $same_leaf of $links shift paths within one leaf"
+puts "scan_order: $reordered chains ordered along the clock tree, $same_leaf of $links shift paths within one leaf, ends chosen in $ends_chosen"
 
 # Report the registers' spread in each domain
 set arrivals [clock_arrivals]

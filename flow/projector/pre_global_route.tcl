@@ -58,11 +58,12 @@ if {[info commands ::grt_repair_timing] eq ""} {
 }
 
 # Move repeaters whose net would have to cross a lane sideways. Over a lane only M7 is free for the
-# top, and M7 runs vertically, so a net whose pins lie west and east of a lane, both level with it,
-# has no path but a detour through the bus channel, which global routing does not search that far:
-# two reset repeater nets across lane 2 left 516 edges of overflow on M2 in one trial. The resizer
-# places repeaters along a straight line and the detailed placer sets them on the lane's edges. Such
-# a repeater goes into the bus channel at its own x, so that each of its two nets can turn there.
+# top, and M7 runs vertically, so a net with pins west and east of a lane, both level with it, has
+# no path but a detour through the bus channel, which global routing does not search that far: two
+# reset repeater nets across lane 2 left 516 edges of overflow on M2 in one trial. The resizer places
+# repeaters along a straight line and the detailed placer sets them on the lane's edges. The net's
+# driver, or else a repeater among its loads, goes into the bus channel at its own x, so that its
+# wires can turn there; a moved cell's other net is checked in the next round.
 source [file join [file dirname [info script]] geometry.tcl]
 set lane_boxes {}
 foreach inst [$block getInsts] {
@@ -76,7 +77,7 @@ if {[llength $lane_boxes] != 4} {
   utl::error FLW 221 "Found [llength $lane_boxes] lanes, not 4"
 }
 
-# The lane that a net's pins straddle sideways with no pin outside the lane's height, or ""
+# The lane that a net has pins on both sides of, level with it, or ""
 proc straddled_lane {net lane_boxes dbu} {
   set points {}
   foreach iterm [$net getITerms] {
@@ -96,12 +97,10 @@ proc straddled_lane {net lane_boxes dbu} {
     lassign $lane name x1 y1 x2 y2
     set west 0
     set east 0
-    set level 1
     foreach point $points {
       lassign $point x y
       if {$y < $y1 + 1.0 || $y > $y2 - 1.0} {
-        set level 0
-        break
+        continue
       }
       if {$x < $x1} {
         incr west
@@ -109,7 +108,7 @@ proc straddled_lane {net lane_boxes dbu} {
         incr east
       }
     }
-    if {$level && $west && $east} {
+    if {$west && $east} {
       return $name
     }
   }
@@ -120,47 +119,55 @@ proc is_power_net {net} {
   return [expr {[$net getSigType] eq "POWER" || [$net getSigType] eq "GROUND"}]
 }
 
-set moved {}
-set unmoved {}
-foreach net [$block getNets] {
-  if {[is_power_net $net]} {
-    continue
-  }
-  set lane [straddled_lane $net $lane_boxes $dbu]
-  if {$lane eq ""} {
-    continue
-  }
-  # Move a buffer or inverter of the net with one input and one output
-  set repeater ""
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$inst getPlacementStatus] eq "FIRM" || [lsearch -exact $moved [$inst getName]] >= 0} {
+proc is_movable_repeater {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [$inst getPlacementStatus] ne "FIRM" && [regexp {^(BUF|INV|HB)} [$master getName]]}]
+}
+
+set moved 0
+for {set round 1} {$round <= 3} {incr round} {
+  set moved_now 0
+  foreach net [$block getNets] {
+    if {[is_power_net $net] || [set lane [straddled_lane $net $lane_boxes $dbu]] eq ""} {
       continue
     }
-    if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
-      set repeater $inst
-      break
+    set repeater ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [is_movable_repeater [$iterm getInst]]} {
+        set repeater [$iterm getInst]
+      }
     }
+    if {$repeater eq ""} {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [is_movable_repeater [$iterm getInst]]} {
+          set repeater [$iterm getInst]
+          break
+        }
+      }
+    }
+    if {$repeater eq ""} {
+      continue
+    }
+    lassign [$repeater getLocation] x y
+    if {abs($y - $bus_centre * $dbu) < 1.0 * $dbu} {
+      continue
+    }
+    $repeater setLocation $x [expr {round($bus_centre * $dbu)}]
+    incr moved_now
+    puts [format "pre_global_route: round %d, %s of %s across %s moved from y %.2f to the bus channel at x %.2f um" \
+      $round [$repeater getName] [$net getName] $lane [expr {$y / double($dbu)}] [expr {$x / double($dbu)}]]
   }
-  if {$repeater eq ""} {
-    lappend unmoved "[$net getName] ($lane)"
-    continue
+  if {$moved_now == 0} {
+    break
   }
-  lassign [$repeater getLocation] x y
-  $repeater setLocation $x [expr {round($bus_centre * $dbu)}]
-  lappend moved [$repeater getName]
-  puts [format "pre_global_route: %s of %s across %s moved from y %.2f to the bus channel at x %.2f um" \
-    [$repeater getName] [$net getName] $lane [expr {$y / double($dbu)}] [expr {$x / double($dbu)}]]
-}
-if {[llength $moved] > 0} {
+  incr moved $moved_now
   detailed_placement
 }
-# Check again after legalization, and name what is left
+# Name what is left after legalization
 set left {}
 foreach net [$block getNets] {
   if {![is_power_net $net] && [set lane [straddled_lane $net $lane_boxes $dbu]] ne ""} {
     lappend left "[$net getName] ($lane)"
   }
 }
-puts "pre_global_route: [llength $moved] repeaters moved into the bus channel, [llength $left] nets still straddle a lane: [join $left {, }]"
+puts "pre_global_route: $moved repeaters moved into the bus channel, [llength $left] nets still straddle a lane: [join $left {, }]"
