@@ -49,12 +49,15 @@ at 45%, and only 15 in the gap's west end, so the corner was not the router's pr
 route (`runs/projector_route_6.rst`, commit 6fc1592) caps that column at 45% during global placement,
 which takes it from 70.5% to 55.0% after the tree, and moves repeaters whose net would cross a lane
 sideways into the bus channel before global routing (over a lane only the vertical M7 is free). Its
-global route has 0 overflow and setup -4.5 ps after repair, and its router fell to 1,310 violations
-after round 10 and 139 after round 18 (7,150 after round 5 on the fifth route), still running when this README was written.
-1,297 of them are in the same column, 1,147 at its mouth onto the slab gap and the bus channel
-(x 90 to 110 um, y 110 to 120 um), through which every wire between the west region and the lanes
-passes. Two trials that cleared the mouth failed the gate for a detailed route (519 edges of overflow,
-and setup at -493 ps before repair). No route of this flow has reached GDS or sign-off, and
+router fell to 82 violations after round 20, but eight of them, one at each pair of slab macros, sat
+in every report: the two macros of each stack were abutted, and the macro's lowest pin lies within M4
+spacing of its outline, so that route could never have finished. The seventh route
+(`runs/projector_route_7.rst`, commit 20bcbed) stands the macros of each pair 4.32 um apart, splits
+the clock nets that a probe found over 60 ps of slew at TT (51 pins, the slab macros at up to 393 ps)
+and opens and closes each scan chain at its domain's mean clock arrival. Its global route has 0
+overflow, setup +0.5 ps after repair and hold -16.6 ps at FF, and its router stood at 9,920 violations
+after round 1 and 2,394 after round 4 (10,990 and 2,658 on the sixth route); it was still running
+when this README was written. No route of this flow has reached GDS or sign-off, and
 `make signoff` has not been run from a clean checkout. The feed points of the drop analysis now follow
 a bump array aligned to the lanes (`runs/projector_drop_1.rst`), which sign-off has not yet read. The whole design
 is about twice the planned 112,000 instances (`runs/sizing.rst`).
@@ -66,7 +69,7 @@ is about twice the planned 112,000 instances (`runs/sizing.rst`).
 | `clk_core` at SS, setup | slack at least 0 | lane +3.6 ps, routed, after the timing ECO; projector -57.3 ps routed (third route, 51 endpoints; the first route had -149.1 ps) | `runs/lane_eco_1.rst`, `runs/projector_route_3.rst` |
 | Flat timing, top and lanes | slack at least 0 | routed top (third route) with routed lanes: SS setup -57.3 ps, hold -11.8 ps; FF hold -27.5 ps (TNS -6.30 ns); across the lane pins, hold out of the lanes -17.0 ps and into them +8.9 ps at FF; 0 of 249,010 nets unannotated. The script now judges slack itself and fails this case; not yet run with parasitics on this build | verification summary, flat timing; `runs/flat_timing_1.rst`; `scripts/own_checks.sh` |
 | Pin sides and order | `s_axis` west, `m_axis` east south of the keep-out, clocks, resets and scan south | 315 top pins and 266 lane pins on their edges; the lane's page from its routed database, the top's from its floorplan database (commit 6ea4c41), since neither the fourth nor the fifth route has a final database yet | `doc/pin_order_projector.rst`, `doc/pin_order_lane.rst` (`make pin-orders`) |
-| Clock slew at TT, port register skew | at most 60 ps, at most 50 ps | third route: 104.3 ps on 31 of 8,166 clock pins, `clk_core` 65.0 ps; the trunk tree not yet measured by sign-off (`clk_core` registers spread 246.8 ps at SS on the committed flow's global route, 138.8 ps on the fifth route's and 103.6 ps on the fourth route's; 49 clock pins over 60 ps of slew at SS on placement parasitics, an estimate) | `runs/projector_route_3.rst`, `runs/projector_hold_1.rst`, `runs/projector_route_6.rst` |
+| Clock slew at TT, port register skew | at most 60 ps, at most 50 ps | third route: 104.3 ps on 31 of 8,166 clock pins, `clk_core` 65.0 ps (sign-off). Seventh route's global route, estimates on placement parasitics: 1 of 8,295 register, gate and macro clock pins over 60 ps at TT (60.1 ps, a clock gate) after the split, 51 before it; scan port registers -40.9 to +32.6 ps from the mean at SS. The trunk tree has not been measured by sign-off | `runs/projector_route_3.rst`, `runs/projector_route_7.rst` |
 | Scan shift, every chain | every chain shifts | lane 4 chains, top 24 chains of 806 to 1,198 flops with its lanes, both routed (third route): pass | verification summary, scan shift |
 | Hold at every corner | slack at least 0 | lane +4.5 ps at FF, routed, after the timing ECO (rebuilt lane); projector -27.5 ps at FF (543 endpoints), -12.5 ps at SS, third route | `runs/lane_eco_1.rst`, `runs/projector_route_3.rst` |
 | Pass of 16 planes, four views (at Z = 2) | at most 9,216 cycles | 8,223 cycles in every pass of the sustained workload (8 passes in CI, 36 in `make sustained`) | projector bench, workload run; verification summary, sustained workload |
@@ -122,7 +125,7 @@ latency. Each fails when it cannot run.
 to its floorplan, the lane's views from that floorplan, the top's flow through global placement
 against them, `signoff run --early` on the lane's floorplan and on the globally placed top, the
 lane's floorplan and scan check, the withdrawn-shape check of both levels and a test of the stage
-stamps (`tests/stage_stamp_test.sh`). It took 18 to 22 minutes on this machine (18 min 22 s on commit 6fc1592). The lane's placement (half an
+stamps (`tests/stage_stamp_test.sh`). It took 15 to 22 minutes on this machine (15 min 0 s on commit 20bcbed). The lane's placement (half an
 hour) is left to `make`. Make `build/` a link to a folder outside the checkout before a long run.
 
 Every stage (the kit copy, synthesis to final, the ECOs and the views) is redone only when the content of
@@ -163,26 +166,26 @@ database, and fails on a file that it cannot read. The integration notes give th
   at TT and port register skew of the trunk tree have not been measured by sign-off.
 - The top's route is not clean. The third route's global routing ended with 854 edges of overflow,
   and its router left 2,420 violations in the bus channel and the west region
-  (`runs/projector_route_3.rst`). The fourth and fifth routes route globally without overflow, but
-  their routers stood at 7,141 and 7,789 violations after round 3, mostly M2 to M4 end-of-line
-  keep-outs and shorts. After round 5 of the fifth route, 7,118 of 7,150 lay in the held
-  register-file column between the slab array and lane 0 (`runs/projector_route_5.rst`). The sixth
-  route caps that column and stood at 1,310 after round 10, 1,147 of them at the column's mouth onto
-  the bus channel, and at 139 after round 18 (310 of 335 at the mouth after round 15) (`runs/projector_route_6.rst`).
+  (`runs/projector_route_3.rst`). The fourth to sixth routes route globally without overflow, but
+  their routers left thousands of M2 to M4 end-of-line keep-outs and shorts in the held register-file
+  column (`runs/projector_route_5.rst`), and after the column was capped, at its mouth onto the bus
+  channel (`runs/projector_route_6.rst`). Eight of the sixth route's violations came from abutted slab
+  macros and could not clear; the seventh route separates them (`runs/projector_route_7.rst`). The
+  detailed router of the top takes 10 to 25 minutes a round and keeps no database until it ends, so
+  a route that is stopped leaves nothing behind.
 - The move of repeaters off the lanes before global routing (`flow/projector/pre_global_route.tcl`)
-  counts a net as crossing only when every pin is level with the lane, and moves the first repeater
-  it finds. A second form, which moves the net's driver first, left one trial at 56 edges of overflow
-  against 312; it is not committed, since no route has run it. Nets without a repeater, such as a
-  scan link from the input FIFO to the output FIFO, are left to global routing's detours.
-- The committed tree spreads the `clk_core` registers over 246.8 ps (528.3 to 775.1 ps, 27 levels) at
-  SS on the sixth route's global route, against 138.8 ps on the fifth route's and 103.6 ps in 22
-  levels on the fourth route's, since the west tap now sits at the bus channel's west end
-  (`runs/projector_hold_1.rst`) and the tree follows the placement. On placement parasitics, 49 clock
-  pins exceed 60 ps of slew at SS, worst at slab 4's voxel clock gate (208 ps) and the E2 payload
-  registers (up to 145 ps); the platform's clock wire resistance makes these estimates, but sign-off's
-  clock slew check may fail on them (`runs/projector_route_6.rst`). A tap at the channel can still be fed from a trunk
-  stop below it, and a stricter cap on the stream end gave two clock repeater nets across lane 2
-  whose cause is not known.
+  moves the net's driver, or else a repeater among its loads, into the bus channel, for up to three
+  rounds. Nets without a repeater, such as a scan link from the input FIFO to the output FIFO, are
+  left to global routing's detours.
+- The committed tree spreads the `clk_core` registers over 227.8 ps at SS in the tree stage's own
+  report (509.1 to 736.9 ps, seventh route), since the west tap sits at the bus channel's west end
+  (`runs/projector_hold_1.rst`) and the tree follows the placement. The split of slow clock nets
+  (`flow/projector/clock_split.tcl`) reaches a far group through repeaters, so one E2 payload
+  register is now clocked through six buffers below its gate, and its hold path is the worst at
+  global route (-16.6 ps at FF). Clock slew and the port registers are estimates on placement
+  parasitics until sign-off reads the routed top (`runs/projector_route_7.rst`). A tap at the channel
+  can still be fed from a trunk stop below it, and a stricter cap on the stream end gave two clock
+  repeater nets across lane 2 whose cause is not known.
 - On the third route one net (`net1771`) ran on M6 across lane 0, where global routing with
   `-allow_congestion` sent it over the lane's M6 obstruction. The flow no longer allows congestion, and
   the lane's final abstract covers M1 to M6 over the whole lane, but no detailed route of the top has
@@ -194,6 +197,9 @@ database, and fails on a file that it cannot read. The integration notes give th
   `flow/scripts/pre_cts.tcl` that changed nothing for the lane (a setting the top leaves unset became
   optional) redid the lane from its tree to its views in about two hours, and the lane came out with
   the same sign-off figures.
+- In one CI run on commit 20bcbed, `signoff`'s mutant check on the lane failed because a bench
+  script could not be started ("Text file busy"); the next run on the same commit passed. The cause
+  lies in how the command starts its benches, and it has not been seen again.
 - CI takes the lane only to its floorplan, so the placed lane's floorplan, scan and early sign-off checks
   run in `make signoff` and not on every landing.
 - The floorplan check's chain trace stopped on chain 1 of the first route's database. It now follows
