@@ -468,7 +468,12 @@ capped at 45%, since the placer otherwise filled it with the register file's rea
 signal pins a um2, where the router could not finish. After the tree the column holds about 55% and
 14 signal pins a um2. That column is also the mouth through which every wire between the west region
 and the bus channel passes, and the router's remaining violations lie there (run record "Projector,
-sixth route: the register-file column capped").
+sixth route: the register-file column capped"), most of them on the register file's own nets. The held
+cells are laid out row by row in the order of their connections: starting from name order, each cell
+takes the mean rank of the cells that share a net with it (nets joining 2 to 32 held cells), for 40
+rounds, and the cells are ranked again after each round. Name order put the registers of one word
+together, so that each bit's read multiplexers ran the column's whole height; the ordering cuts the
+summed rank span of those nets from 418,874 to 117,805 (run record "Projector, seventh route").
 
 Over a lane only M7, which runs vertically, is free for the top, so no top net can cross a lane
 sideways. Before global routing, for each net with pins west and east of a lane, both level with it,

@@ -137,3 +137,31 @@ shows the cells in blue, the lanes and slab macros in orange, the straps in gree
 violations in magenta: at the column's mouth west of the bus channel, at its north end, and a few in
 the pin channel between slab columns 2 and 3.
 
+Trial Q: the held register file ordered by its connections
+----------------------------------------------------------
+
+The register file is held in the column at 35%, laid out row by row. Until now the rows took its
+cells in name order, which puts the registers of one word side by side, so that each bit's read
+multiplexers reach across the column's whole height, through the mouth. Trial Q (scratch worktree and
+build folder, from this run's floorplan, placement, tree and global route at 4 threads) orders the held
+cells by their connections first: from name order, each cell takes the mean rank of the cells that
+share a net with it (1,319 nets joining 2 to 32 held cells), for 40 rounds, ranked again after each.
+The summed rank span of those nets fell from 418,874 to 117,805. At global route:
+
+==========================  ===================  ===================
+Figure                      This run             Trial Q
+==========================  ===================  ===================
+Overflow                    0                    0
+Wire length                 621,373 um           615,862 um
+Setup after repair (SS)     +0.5 ps              +0.4 ps
+Hold in the flow's report   -16.6 ps (clk_core,  -5.3 ps (clk_noc,
+                            FF)                  FF); clk_core -0.8
+Hold delay cells            2,469                2,536
+Clock split                 84 buffers, 19 nets  96 buffers, 22 nets
+Mouth after the tree        811 cells, 56.8%,    728 cells, 60.6%,
+(x 94.1-105.4, y 110-124)   17.36 pins a um2     15.44 pins a um2
+==========================  ===================  ===================
+
+The ordering is committed with this record; its detailed router was started beside this run's, to
+round 5, and had not reached it when this record was written.
+

@@ -54,7 +54,85 @@ set column_rows [expr {int(ceil($held_area / $held_density / ($column_x2 - $colu
 set row_first [expr {int(floor(($channel_middle - $column_rows * $row_height / 2) / $row_height))}]
 set row $row_first
 set cursor [expr {round($column_x1 * $dbu)}]
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $held_members] {
+# Order the held cells by their connections before laying them out: start from name order, then for
+# 40 rounds move each cell to the mean rank of the cells that share a net with it (nets joining 2 to
+# 32 held cells) and rank again. Name order put the registers of one word together, so the read
+# multiplexers of each bit ran the column's whole height.
+set members [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $held_members]
+set count [llength $members]
+set index {}
+for {set i 0} {$i < $count} {incr i} {
+  dict set index [[lindex $members $i] getName] $i
+}
+set groups {}
+set seen {}
+foreach inst $members {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set list {}
+    foreach other [$net getITerms] {
+      set other_name [[$other getInst] getName]
+      if {[dict exists $index $other_name]} {
+        lappend list [dict get $index $other_name]
+      }
+    }
+    set list [lsort -unique -integer $list]
+    if {[llength $list] >= 2 && [llength $list] <= 32} {
+      lappend groups $list
+    }
+  }
+}
+proc held_spread {groups pos} {
+  set total 0
+  foreach list $groups {
+    set ranks {}
+    foreach m $list {
+      lappend ranks [lindex $pos $m]
+    }
+    set total [expr {$total + [tcl::mathfunc::max {*}$ranks] - [tcl::mathfunc::min {*}$ranks]}]
+  }
+  return $total
+}
+set pos {}
+for {set i 0} {$i < $count} {incr i} {
+  lappend pos $i
+}
+set spread_before [held_spread $groups $pos]
+for {set round 0} {$round < 40} {incr round} {
+  set sum $pos
+  set weight [lrepeat $count 1.0]
+  foreach list $groups {
+    set total 0.0
+    foreach m $list {
+      set total [expr {$total + [lindex $pos $m]}]
+    }
+    set k [llength $list]
+    foreach m $list {
+      lset sum $m [expr {[lindex $sum $m] + ($total - [lindex $pos $m]) / ($k - 1)}]
+      lset weight $m [expr {[lindex $weight $m] + 1.0}]
+    }
+  }
+  set keyed {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend keyed [list [expr {[lindex $sum $i] / [lindex $weight $i]}] $i]
+  }
+  set rank 0
+  foreach entry [lsort -real -index 0 $keyed] {
+    lset pos [lindex $entry 1] $rank
+    incr rank
+  }
+}
+set ordered [lrepeat $count ""]
+for {set i 0} {$i < $count} {incr i} {
+  lset ordered [lindex $pos $i] [lindex $members $i]
+}
+puts [format "pre_global_place: held cells ordered by connection, %d nets, rank spread %d in name order, %d after" \
+  [llength $groups] $spread_before [held_spread $groups $pos]]
+foreach inst $ordered {
   set width [[$inst getMaster] getWidth]
   if {$cursor + $width > round($column_x2 * $dbu)} {
     incr row
