@@ -105,6 +105,14 @@ Round  This run      Sixth route
 2      8,741         9,261
 3      3,372         3,758
 4      2,394         2,658
+5      2,048         2,391
+6      1,997         2,254
+7      1,775         2,062
+8      1,756         1,929
+9      1,588         1,753
+10     1,134         1,310
+11     853           1,020
+12     671           873
 =====  ============  ============
 
 Rounds 0 to 4 took 15, 15, 10, 17 and 15 minutes by the router's own clock. The router was still
@@ -162,6 +170,17 @@ Mouth after the tree        811 cells, 56.8%,    728 cells, 60.6%,
 (x 94.1-105.4, y 110-124)   17.36 pins a um2     15.44 pins a um2
 ==========================  ===================  ===================
 
-The ordering is committed with this record; its detailed router was started beside this run's, to
-round 5, and had not reached it when this record was written.
+The ordering is committed with this record (commit 0a15daa). Its detailed router was started beside
+this run's at 10 threads, to stop after round 5 and keep its database. Violations after each round:
+
+=====  ============  ============
+Round  Trial Q       This run
+=====  ============  ============
+0      28,239        29,868
+1      8,403         9,920
+2      7,256         8,741
+3      1,831         3,372
+=====  ============  ============
+
+It had not reached round 5 when this record was written.
 

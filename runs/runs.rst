@@ -29,4 +29,4 @@ table.
    projector, hold 1, "tree stage and global route of eight trials on the slab gap's hotspot (delay cells, wider gap, lower density, capped west end)", "-0.5 (G, after repair on the global route)", -0.001, "-4.9 (G, 7 endpoints; 2,532 hold cells)", "0 (G); 516 to 2,027 in the lower-density trials", not run, "51,004 cells (G)", projector_hold_1.rst
    projector, route 5, "placement to detailed route (unfinished), delay cells, capped stream end (hold 1, G)", "-0.5 (after repair on the global route)", -0.001, "-4.9 (global route, 7 endpoints; 2,532 hold cells)", "0 edges", "7,150 router violations after round 5 (unfinished), 7,118 in the register-file column", "51,004 cells", projector_route_5.rst
    projector, route 6, "placement to detailed route (unfinished), register-file column capped, repeaters moved off the lanes; trials on the column and its mouth", "-4.5 (after repair on the global route)", -0.004, "-33.5 (global route, before routing; 2,932 hold delay cells)", "0 edges (trials: 6 to 12,006)", "139 router violations after round 18 (unfinished); 1,297 of 1,310 in the register-file column after round 10", "51,880 standard cells and taps", projector_route_6.rst
-   projector, route 7, "floorplan to detailed route (unfinished), slab macro pairs apart, slow clock nets split, scan chain ends at the mean", "+0.5 (after repair on the global route)", 0.0, "-16.6 (global route, before routing; 2,469 hold delay cells)", "0 edges", "2,394 router violations after round 4 (unfinished; sixth route 2,658)", "84,705 at 77%", projector_route_7.rst
+   projector, route 7, "floorplan to detailed route (unfinished), slab macro pairs apart, slow clock nets split, scan chain ends at the mean", "+0.5 (after repair on the global route)", 0.0, "-16.6 (global route, before routing; 2,469 hold delay cells)", "0 edges", "671 router violations after round 12 (unfinished; sixth route 873); 1,313 of 2,048 at the column's mouth after round 5; trial Q (connection order) 1,831 after round 3 against 3,372", "84,705 at 77%", projector_route_7.rst

@@ -55,9 +55,13 @@ spacing of its outline, so that route could never have finished. The seventh rou
 (`runs/projector_route_7.rst`, commit 20bcbed) stands the macros of each pair 4.32 um apart, splits
 the clock nets that a probe found over 60 ps of slew at TT (51 pins, the slab macros at up to 393 ps)
 and opens and closes each scan chain at its domain's mean clock arrival. Its global route has 0
-overflow, setup +0.5 ps after repair and hold -16.6 ps at FF, and its router stood at 9,920 violations
-after round 1 and 2,394 after round 4 (10,990 and 2,658 on the sixth route); it was still running
-when this README was written. No route of this flow has reached GDS or sign-off, and
+overflow, setup +0.5 ps after repair and hold -16.6 ps at FF, and its router stood at 2,048 violations
+after round 5 and 671 after round 12 (2,391 and 873 on the sixth route), 1,313 of the 2,048 at
+the column's mouth and most of them on the register file's own nets; it was still running when this
+README was written. The held register file is now laid out in the order of its connections rather
+than of its names (commit 0a15daa), which in a trial at global route cut hold from -16.6 to -5.3 ps
+and the mouth from 17.4 to 15.4 signal pins a um2, and whose router stood at 1,831 violations after
+round 3 against 3,372; no detailed route of it has ended. No route of this flow has reached GDS or sign-off, and
 `make signoff` has not been run from a clean checkout. The feed points of the drop analysis now follow
 a bump array aligned to the lanes (`runs/projector_drop_1.rst`), which sign-off has not yet read. The whole design
 is about twice the planned 112,000 instances (`runs/sizing.rst`).
@@ -170,7 +174,9 @@ database, and fails on a file that it cannot read. The integration notes give th
   their routers left thousands of M2 to M4 end-of-line keep-outs and shorts in the held register-file
   column (`runs/projector_route_5.rst`), and after the column was capped, at its mouth onto the bus
   channel (`runs/projector_route_6.rst`). Eight of the sixth route's violations came from abutted slab
-  macros and could not clear; the seventh route separates them (`runs/projector_route_7.rst`). The
+  macros and could not clear; the seventh route separates them, and its router's violations lie at
+  the mouth again, mostly on the register file's own nets, which the connection order of the held
+  layout (commit 0a15daa) is meant to shorten (`runs/projector_route_7.rst`). The
   detailed router of the top takes 10 to 25 minutes a round and keeps no database until it ends, so
   a route that is stopped leaves nothing behind.
 - The move of repeaters off the lanes before global routing (`flow/projector/pre_global_route.tcl`)
