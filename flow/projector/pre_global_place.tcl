@@ -152,6 +152,20 @@ create_blockage -region [list [expr {$slab_east + 0.2}] $column_y1 [expr {[linde
 puts [format "pre_global_place: column x %.3f to %.3f um, y %.3f to %.3f um capped at %d%%" \
   [expr {$slab_east + 0.2}] [expr {[lindex $lane_x 0] - 0.2}] $column_y1 $column_y2 $column_cap]
 
+# Cap cell density in the east slab pin channel north of the slab gap, between slab columns 2 and 3.
+# Its cells reach their neighbours in the register-file column only over slab column 3, on M5 and
+# above. Trial Q's placement put 388 slot-table cells in one 10 um bin there (x 70 to 80 um, y 150 to
+# 160 um): 69% of the channel's area and 20.5 signal pins a um2 after the tree. 1,196 of the 1,203
+# violations left after the detailed router's round 5 lay in that bin, while the lower half of the
+# channel, at 17 pins a um2 but with no wires over the macro, had none.
+set pin_channel_cap 40
+set pin_channel_x1 [expr {[lindex $slab_columns 2 0] + $slab_width + 0.2}]
+set pin_channel_x2 [expr {[lindex $slab_columns 3 0] - 0.2}]
+create_blockage -region [list $pin_channel_x1 [lindex $slab_gap 1] $pin_channel_x2 [expr {$die_height - 1.0}]] \
+  -max_density $pin_channel_cap
+puts [format "pre_global_place: east pin channel x %.3f to %.3f um, y %.3f to %.3f um capped at %d%%" \
+  $pin_channel_x1 $pin_channel_x2 [lindex $slab_gap 1] [expr {$die_height - 1.0}] $pin_channel_cap]
+
 # Cap cell density at the west end of the slab gap, where the input stream enters. The tree stage
 # adds a delay cell to every clk_noc scan flop there and about three to every stream input, which
 # took the end from 55% after placement to 75% and 10 um bins to 91% after the tree.
