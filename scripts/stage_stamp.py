@@ -53,9 +53,11 @@ COPIES = {
     'final': ['final.odb'],
 }
 
-# Make variables of flow.mk itself, which the flow never reads. The thread count is left out
-# because make all pins it for each stage.
-OWN_SETTING = re.compile(r'(FLOW_THREADS|NUM_CORES|FLOW_LEVELS|VIEW_\w+|IMAGE_\w+|CROSSINGS_\w+'
+# Make variables of flow.mk itself, which the flow never reads. The thread counts (FLOW_THREADS and
+# the global router's GRT_THREADS) are left out because make all pins them for each stage: with
+# GRT_THREADS counted, make all's final stage found synthesis's settings changed and removed every
+# stage's results, the routed database too.
+OWN_SETTING = re.compile(r'(FLOW_THREADS|GRT_THREADS|NUM_CORES|FLOW_LEVELS|VIEW_\w+|IMAGE_\w+|CROSSINGS_\w+'
                          r'|(PROJECTOR_)?ECO_\w+|PYTHON)$')
 
 

@@ -83,6 +83,10 @@ expect 0 "floorplan is up to date" check floorplan
 touch "$root/rtl/lane.sv" "$root/flow/lane/floorplan.tcl"
 expect 0 "newer dates leave synth up to date" check synth
 
+# Thread counts on make's command line change nothing, since make all pins them for each stage
+MAKEFLAGS="-- FLOW_THREADS=12 GRT_THREADS=4" expect 0 "thread counts leave synth up to date" check synth
+MAKEFLAGS="-- PLACE_DENSITY=0.5" expect 1 "a flow setting on make's command line reruns synth" check synth
+
 # A sourced script changes the floorplan but not synthesis
 echo "# pin order" >> "$root/flow/scripts/pins.tcl"
 expect 0 "a floorplan script leaves synth up to date" check synth
