@@ -8,11 +8,12 @@ The design is one top level (`projector`) with a 16-macro slab buffer, rebanked 
 after the 256x256 and 256x128 shapes were withdrawn, and four copies of one hardened partition (`lane`)
 with eight `fakeregfile_128x64` window banks each: 48 macros in all.
 
-![routed top, third route](runs/projector_routed_3.png)
+![routed top, eighth route](runs/projector_routed_8.png)
 
-The picture is the top as last routed to GDS (third route, `runs/projector_route_3.rst`): the slab
-array west, the four lanes in two columns with the bus channel between their rows, the east strip, the empty keep-out in the northeast corner and the router's
-violations in magenta. The routed lane is in `runs/lane_routed_1.png`.
+The picture is the top as routed on the eighth route (`runs/projector_route_8.rst`): the slab array
+west, the four lanes in two columns with the bus channel between their rows, the east strip and the
+empty keep-out in the northeast corner; the cells are blue, the lanes and slab macros orange, and the
+top's wiring and straps green. The routed lane is in `runs/lane_routed_1.png`.
 
 ## Status
 
@@ -21,69 +22,41 @@ The design is **not signed off**, and no release has been made. The RTL was froz
 the design review (P1 to P6).
 
 The lane is signed off. A scripted timing ECO (`make lane-eco`) on its routed database gives SIGNOFF
-PASS in the full `signoff run` (`runs/lane_eco_1.rst`). It was rebuilt on this commit's flow from its
-clock-tree stage and passed again with 28 checks, setup +3.6 ps at SS and hold +4.5 ps at FF, with
-figures equal to the earlier run's (`runs/signoff.csv`).
+PASS in the full `signoff run` (`runs/lane_eco_1.rst`), with setup +3.6 ps at SS and hold +4.5 ps at
+FF (`runs/signoff.csv`).
 
-The top is not signed off. Its last run through sign-off is the third route
-(`runs/projector_route_3.rst`), which ends in SIGNOFF OPEN with setup -57.3 ps at SS (51 endpoints),
-hold -27.5 ps at FF (543 endpoints), 2,459 router violations, 353 DRC markers in the sampled windows
-and 36 shorts, all listed in `signoff/pending`. Its static drop passes (1.94% on VSS, 0.96% on VDD,
-against 2%), and so do the RTL comparison, equivalence, crossings and the gate-level benches.
-
-The fourth route (`runs/projector_route_4.rst`, commit 2fcce9b) runs the flow that answers the third
-route's overflow and clock faults: the register file held west of the lanes, the top's own trunk clock
-tree and global routing that stops on any overflow. Global routing after the tree ended with no
-overflow, setup +0.7 ps and hold -3.3 ps after repair. The detailed router was stopped after round 4
-with 6,576 violations. The slab gap's west end, where the input stream enters, was then 91% full in
-10 um bins after the tree, and eight trials on it (`runs/projector_hold_1.rst`) led to the committed
-flow: hold repair with the kit's HB4 delay cell, the west, slab and east clock taps at the ends of the
-bus channel, and a density cap on the gap's west end during placement. A wider slab gap was reviewed
-(design review, G1 and G2) and judged, and it was not adopted. At global route the corner now peaks at
-78%, with 0 overflow, setup -0.5 ps, hold -4.9 ps and 2,532 hold cells against 4,577. The fifth route
-(`runs/projector_route_5.rst`, commit 7206145) took that flow into the detailed router, which followed
-the fourth route's course (7,789 violations after round 3 against 7,141) and had not ended when this
-README was written. Its report after round 5 puts 7,118 of its 7,150 violations in the column
-between the slab array and lane 0 (x 94 to 105 um, y 100 to 150 um), where the register file is held
-at 45%, and only 15 in the gap's west end, so the corner was not the router's problem. The sixth
-route (`runs/projector_route_6.rst`, commit 6fc1592) caps that column at 45% during global placement,
-which takes it from 70.5% to 55.0% after the tree, and moves repeaters whose net would cross a lane
-sideways into the bus channel before global routing (over a lane only the vertical M7 is free). Its
-router fell to 82 violations after round 20, but eight of them, one at each pair of slab macros, sat
-in every report: the two macros of each stack were abutted, and the macro's lowest pin lies within M4
-spacing of its outline, so that route could never have finished. The seventh route
-(`runs/projector_route_7.rst`, commit 20bcbed) stands the macros of each pair 4.32 um apart, splits
-the clock nets that a probe found over 60 ps of slew at TT (51 pins, the slab macros at up to 393 ps)
-and opens and closes each scan chain at its domain's mean clock arrival. Its global route has 0
-overflow, setup +0.5 ps after repair and hold -16.6 ps at FF, and its router stood at 2,048 violations
-after round 5 and 671 after round 12 (2,391 and 873 on the sixth route), 1,313 of the 2,048 at
-the column's mouth and most of them on the register file's own nets; it was still running when this
-README was written. The held register file is now laid out in the order of its connections rather
-than of its names (commit 0a15daa), which in a trial at global route cut hold from -16.6 to -5.3 ps
-and the mouth from 17.4 to 15.4 signal pins a um2, and whose router stood at 1,831 violations after
-round 3 against 3,372; no detailed route of it has ended. No route of this flow has reached GDS or sign-off, and
-`make signoff` has not been run from a clean checkout. The feed points of the drop analysis now follow
-a bump array aligned to the lanes (`runs/projector_drop_1.rst`), which sign-off has not yet read. The whole design
-is about twice the planned 112,000 instances (`runs/sizing.rst`).
+The top is not signed off. Its eighth route (`runs/projector_route_8.rst`, flow of commit ea94a66) is
+the first of the top's routes since the third to reach GDS, and the first whose detailed router ended
+with 0 violations (after round 27, in 1 h 42 min at 12 threads). The east slab pin channel is now
+capped at 40% during placement, which kept the slot table from splitting across a slab column, the
+cause of the last hotspot. `signoff run` on its routed database (before the timing ECO) passes the
+routing, LVS, clock, power, drop, crossing, equivalence and gate-level checks, and fails on setup
+(-49.5 ps at SS, 174 endpoints, at the drain merge), hold (-8.2 ps at FF, 13 endpoints; -1.4 ps at SS,
+-3.6 ps at TT) and slew (173 pins over 0.32 ns at SS); its DRC check had not ended when this README was written. The scripted timing ECO
+(`make projector-eco`) repairs those on the extracted wires (setup +0.2 ps, hold met with 53 delay
+cells, 52 slew nets), and its router ended clean after round 6; sign-off had not read the ECO's
+database at this commit. The earlier routes and their faults are in `runs/runs.rst`. `make signoff` has not
+been run from a clean checkout. The whole design is about twice the planned 112,000 instances
+(`runs/sizing.rst`).
 
 ## Targets and results
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| `clk_core` at SS, setup | slack at least 0 | lane +3.6 ps, routed, after the timing ECO; projector -57.3 ps routed (third route, 51 endpoints; the first route had -149.1 ps) | `runs/lane_eco_1.rst`, `runs/projector_route_3.rst` |
+| `clk_core` at SS, setup | slack at least 0 | lane +3.6 ps, routed, after the timing ECO; projector -49.5 ps routed, before the timing ECO (eighth route, 174 endpoints at the drain merge) | `runs/lane_eco_1.rst`, `runs/projector_route_8.rst` |
 | Flat timing, top and lanes | slack at least 0 | routed top (third route) with routed lanes: SS setup -57.3 ps, hold -11.8 ps; FF hold -27.5 ps (TNS -6.30 ns); across the lane pins, hold out of the lanes -17.0 ps and into them +8.9 ps at FF; 0 of 249,010 nets unannotated. The script now judges slack itself and fails this case; not yet run with parasitics on this build | verification summary, flat timing; `runs/flat_timing_1.rst`; `scripts/own_checks.sh` |
 | Pin sides and order | `s_axis` west, `m_axis` east south of the keep-out, clocks, resets and scan south | 315 top pins and 266 lane pins on their edges; the lane's page from its routed database, the top's from its floorplan database (commit 6ea4c41), since neither the fourth nor the fifth route has a final database yet | `doc/pin_order_projector.rst`, `doc/pin_order_lane.rst` (`make pin-orders`) |
-| Clock slew at TT, port register skew | at most 60 ps, at most 50 ps | third route: 104.3 ps on 31 of 8,166 clock pins, `clk_core` 65.0 ps (sign-off). Seventh route's global route, estimates on placement parasitics: 1 of 8,295 register, gate and macro clock pins over 60 ps at TT (60.1 ps, a clock gate) after the split, 51 before it; scan port registers -40.9 to +32.6 ps from the mean at SS. The trunk tree has not been measured by sign-off | `runs/projector_route_3.rst`, `runs/projector_route_7.rst` |
+| Clock slew at TT, port register skew | at most 60 ps, at most 50 ps | sign-off's clock check passes on the eighth route's routed database (it failed the third route with 104.3 ps and 65.0 ps) | `runs/projector_route_8.rst` |
 | Scan shift, every chain | every chain shifts | lane 4 chains, top 24 chains of 806 to 1,198 flops with its lanes, both routed (third route): pass | verification summary, scan shift |
-| Hold at every corner | slack at least 0 | lane +4.5 ps at FF, routed, after the timing ECO (rebuilt lane); projector -27.5 ps at FF (543 endpoints), -12.5 ps at SS, third route | `runs/lane_eco_1.rst`, `runs/projector_route_3.rst` |
+| Hold at every corner | slack at least 0 | lane +4.5 ps at FF, routed, after the timing ECO (rebuilt lane); projector -8.2 ps at FF (13 endpoints), -3.6 ps at TT, -1.4 ps at SS, routed, before the timing ECO (eighth route) | `runs/lane_eco_1.rst`, `runs/projector_route_8.rst` |
 | Pass of 16 planes, four views (at Z = 2) | at most 9,216 cycles | 8,223 cycles in every pass of the sustained workload (8 passes in CI, 36 in `make sustained`) | projector bench, workload run; verification summary, sustained workload |
 | Slab read to lane input | 6 cycles | 6 cycles at every lane (commit 6ea4c41) | `scripts/slab_latency.py` |
 | Power | none set; 4 mW a slab macro and 5 mW a bank assumed | 522.2 mW on the third route, 512.1 mW of it in the macros; an estimate, since every macro view is typical only | `runs/projector_route_3.rst` |
 | SLVT share | at most 28% a level | lane 12.1% routed, projector 16.6% routed (third route) | `scripts/slvt_share.py` |
 | Lane starting utilization | 52% | 52.0% at 149.0 x 111.8 um | `scripts/check_floorplan.py` |
 | Lane static drop | at most 1% | 0.72% | `runs/lane_route_1.rst` |
-| Top static drop | at most 2% | VSS 1.94%, VDD 0.96% (sign-off, third route, on the activity of the earlier three-pass workload) | `runs/projector_route_3.rst` |
-| Top DRC and router violations | none | 353 DRC markers in the sampled windows, 2,459 router violations, 36 shorts (third route) | `runs/projector_route_3.rst` |
+| Top static drop | at most 2% | VDD 1.56%, VSS 1.41% (sign-off, eighth route, feed points under the assumed bumps, sustained workload's activity) | `runs/projector_route_8.rst` |
+| Top DRC and router violations | none | router 0 after round 27, LVS clean (eighth route); sign-off's DRC on it had not ended at this commit | `runs/projector_route_8.rst` |
 | Lane DRC and router violations | none | 0 and 0 | `runs/lane_route_1.rst` |
 | Size | about 112,000 placed instances | lane 49,920 routed (x 4), top 46,515 standard cells routed (third route) | `runs/sizing.rst`, run records |
 | Withdrawn shapes | none in any netlist or database | none in either level's netlist or routed database (`scripts/own_checks.sh` on the routed top) | `scripts/check_withdrawn.py` |
@@ -168,37 +141,34 @@ database, and fails on a file that it cannot read. The integration notes give th
   trunk tree brought its `clk_core` registers to a spread of 103.6 ps at SS (504.8 to 608.4 ps, 22
   levels, on the fourth route's global-route database), against 216 ps for the stock tree. Clock slew
   at TT and port register skew of the trunk tree have not been measured by sign-off.
-- The top's route is not clean. The third route's global routing ended with 854 edges of overflow,
-  and its router left 2,420 violations in the bus channel and the west region
-  (`runs/projector_route_3.rst`). The fourth to sixth routes route globally without overflow, but
-  their routers left thousands of M2 to M4 end-of-line keep-outs and shorts in the held register-file
-  column (`runs/projector_route_5.rst`), and after the column was capped, at its mouth onto the bus
-  channel (`runs/projector_route_6.rst`). Eight of the sixth route's violations came from abutted slab
-  macros and could not clear; the seventh route separates them, and its router's violations lie at
-  the mouth again, mostly on the register file's own nets, which the connection order of the held
-  layout (commit 0a15daa) is meant to shorten (`runs/projector_route_7.rst`). The
-  detailed router of the top takes 10 to 25 minutes a round and keeps no database until it ends, so
-  a route that is stopped leaves nothing behind.
+- The top's route reached 0 router violations only on the eighth route, after five routes that
+  did not end (`runs/runs.rst`). The detailed router takes 1 h 42 min at 12 threads and keeps no
+  database until it ends, so a stop before then leaves nothing behind. Its last hotspot sits where
+  the slot table now stands, above the register file in the column west of lane 0 (393 of 521
+  violations after round 5), and global routing needed 14 extra rounds to clear 12 edges at the
+  drain merge in the bus channel (`runs/projector_route_8.rst`).
 - The move of repeaters off the lanes before global routing (`flow/projector/pre_global_route.tcl`)
   moves the net's driver, or else a repeater among its loads, into the bus channel, for up to three
   rounds. Nets without a repeater, such as a scan link from the input FIFO to the output FIFO, are
   left to global routing's detours.
-- The committed tree spreads the `clk_core` registers over 227.8 ps at SS in the tree stage's own
-  report (509.1 to 736.9 ps, seventh route), since the west tap sits at the bus channel's west end
-  (`runs/projector_hold_1.rst`) and the tree follows the placement. The split of slow clock nets
-  (`flow/projector/clock_split.tcl`) reaches a far group through repeaters, so one E2 payload
-  register is now clocked through six buffers below its gate, and its hold path is the worst at
-  global route (-16.6 ps at FF). Clock slew and the port registers are estimates on placement
-  parasitics until sign-off reads the routed top (`runs/projector_route_7.rst`). A tap at the channel
-  can still be fed from a trunk stop below it, and a stricter cap on the stream end gave two clock
-  repeater nets across lane 2 whose cause is not known.
+- The committed tree spreads the `clk_core` registers over 184.8 ps at SS in the tree stage's own
+  report (513.8 to 698.6 ps, eighth route), since the west tap sits at the bus channel's west end
+  (`runs/projector_hold_1.rst`) and the tree follows the placement. A probe on the eighth route's
+  global route (placement parasitics, FF) found the west tap's first-level buffer driving ten leaf
+  buffers over wires that put one leaf 163.7 ps behind it, so that paths from the channel's west tap
+  into the geometry shadow and the cone limiter missed hold by up to 100.9 ps there; the routed
+  database missed by 8.2 ps at FF after the flow's repair. Sign-off's clock check passes on the routed
+  eighth route. A tap at the channel can still be fed from a trunk stop below it, and a stricter cap
+  on the stream end gave two clock repeater nets across lane 2 whose cause is not known.
 - On the third route one net (`net1771`) ran on M6 across lane 0, where global routing with
   `-allow_congestion` sent it over the lane's M6 obstruction. The flow no longer allows congestion, and
-  the lane's final abstract covers M1 to M6 over the whole lane, but no detailed route of the top has
-  shown that no top net crosses a lane below M7.
-- The top's timing ECO (`make projector-eco`) now lets the router run up to 64 rounds and stops
-  unless it ends clean. That form has not run yet. The earlier form, with two rounds, ran on the third
-  route, where it met hold and added router violations.
+  sign-off's routing and LVS checks pass on the eighth route, which they would not with a short to a
+  lane's obstruction or straps; no separate census of top wires over the lanes has been made.
+- The top's timing ECO (`make projector-eco`) lets the router run up to 64 rounds and stops unless
+  it ends clean. On the eighth route its repair met setup and hold on the extracted wires, and its
+  router, which re-checks the whole die, went from 3,912 violations after round 0 to 0 after round 6.
+  Sign-off had not read its database at this commit, `make all` does not yet run it, and the
+  sign-off configuration still reads the routed database before it.
 - A stage is redone when any hook it sources changes, comments included. An edit of the shared
   `flow/scripts/pre_cts.tcl` that changed nothing for the lane (a setting the top leaves unset became
   optional) redid the lane from its tree to its views in about two hours, and the lane came out with
@@ -221,14 +191,14 @@ database, and fails on a file that it cannot read. The integration notes give th
   yet read them.
 - Macro timing views are typical only, so every path through a bank or slab macro is an estimate.
 - The slack of each slab read stage on the signed-off top is not known yet. `scripts/stage_slack.sh`
-  gives it and runs among the own checks, but it has run only on a small stand-in so far.
+  gives it and runs among the own checks, on the routed database before the timing ECO.
 
 ## Release
 
 No release has been made and no commit is tagged `v1.0`. The release waits for one `make signoff` run
 from a clean checkout that gives SIGNOFF PASS at both levels, or, failing that after the closure's
-attempts, for a release from the best routed top that names its pending rows. None of the fourth to
-sixth routes of the top has reached GDS, so neither has happened.
+attempts, for a release from the best routed top that names its pending rows. The eighth route is the
+first routed top of the current flow; neither has happened yet.
 
 ## Documents
 
