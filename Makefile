@@ -7,9 +7,9 @@ LEVELS := lane projector
 
 -include flow/flow.mk
 
-# Both levels to GDS, with their hand-off views. The lane's views come from its timing ECO's
-# database, and the top is built against them. Each stage runs at the thread count of its recorded
-# run, so that a rebuild repeats it.
+# Both levels to GDS, with their hand-off views. Each level's views come from its timing ECO's
+# database, which sign-off reads, and the top is built against the lane's. Each stage runs at the
+# thread count of its recorded run, so that a rebuild repeats it.
 .PHONY: all
 all:
 	$(MAKE) lane-final lane-eco FLOW_THREADS=8
@@ -17,7 +17,8 @@ all:
 	$(MAKE) projector-place FLOW_THREADS=4
 	$(MAKE) projector-cts FLOW_THREADS=4
 	$(MAKE) projector-final FLOW_THREADS=12 GRT_THREADS=4
-	$(MAKE) projector-handoff FLOW_THREADS=8
+	$(MAKE) projector-eco FLOW_THREADS=8
+	$(MAKE) projector-handoff VIEW_VARIANT=eco FLOW_THREADS=8
 
 # Stamps for a build folder kept from before stage stamps existed, with the variables of make all.
 # Run it once, and only on a build made from exactly this checkout's inputs, because it records

@@ -27,7 +27,7 @@ check() {
 }
 
 lane_final=build/lane/results/asap7/lane/eco/6_final
-top_final=build/projector/results/asap7/projector/base/6_final
+top_final=build/projector/results/asap7/projector/eco/6_final
 
 # Floorplan, utilization at the start of placement, pins, macros, channels, keep-out and scan
 check lane-floorplan python3 scripts/check_floorplan.py --level lane $lane_final.odb

@@ -5,10 +5,12 @@ design = "designs/projector.json"
 # tool's time-out is tripled
 patience = 3
 
-# Database that the layout checks read: 6_final of the routed flow for sign-off; -D variant=eco reads
-# the timing ECO's database (make projector-eco), and -D stage= an earlier stage for a quick look
+# Database that the layout checks read: 6_final of the timing ECO's flow variant (make projector-eco),
+# which repairs slew, setup and hold on the routed database's extracted wires and is written only when
+# its router ends clean; -D variant=base reads the routed database before it, and -D stage= an earlier
+# stage for a quick look
 [vars]
-variant = "base"
+variant = "eco"
 stage = "6_final"
 
 [files]

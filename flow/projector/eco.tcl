@@ -12,6 +12,17 @@ source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 puts "eco: $::env(ECO_SOURCE)"
 
+# Bar the cells that the flow bars. Without this the eighth route's ECO repaired slew with the
+# delay cell HB1xp67 as a long-wire repeater (wire4900 and wire4901, each driving about 100 um of
+# wire to an E3 payload register of copy 1), and sign-off then read 1.82 ns of slew and -344 ps of
+# setup there. The hold pass frees the flow's own delay cell alone, as the tree stage does
+# (flow/projector/post_cts.tcl).
+set_dont_use $::env(DONT_USE_CELLS)
+set eco_delay_cells [get_lib_cells */HB4xp67_ASAP7_75t_L]
+if {[llength $eco_delay_cells] == 0} {
+  error "eco: no hold delay cell HB4xp67_ASAP7_75t_L in the libraries"
+}
+
 # Annotate both corners with the routed database's own extraction (the flow's final report writes
 # it), then read the constraints, whose port budgets follow the registers' clock arrivals, and
 # annotate again (as flow/scripts/eco_timing.tcl does). No extraction runs in this session: after
@@ -45,7 +56,9 @@ global_route -start_incremental
 # timing takes from hold inside a block ('signoff help closing')
 repair_design -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 50 -verbose
+unset_dont_use $eco_delay_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose
+set_dont_use $eco_delay_cells
 
 # New and changed cells: legalize them alone, with every other cell locked where it is
 set changed {}
