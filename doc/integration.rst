@@ -58,8 +58,8 @@ Views
 -----
 
 ``make`` builds both levels to GDS and writes each level's hand-off views into ``build/LEVEL/views``.
-The lane's views come from its timing ECO's database (flow variant ``eco``) and the top's from its
-routed database (``base``). Each Liberty view is written by ``flow/scripts/write_views.tcl`` in an
+Both levels' views come from their timing ECO's database (flow variant ``eco``), the database
+that sign-off reads. Each Liberty view is written by ``flow/scripts/write_views.tcl`` in an
 OpenROAD session of its own, with only that corner's libraries loaded, from the level's functional SDC
 read without ``set_driving_cell`` (``VIEW_NO_DRIVER``) and with the extracted SPEF, the clocks propagated
 and source latency set to 0. The driving cell would otherwise be counted into every arc of the view, and
@@ -133,13 +133,13 @@ the top's M9 straps (``make projector-sources``). The committed ``signoff/projec
 holds 1,065 feed points on VDD and 975 on VSS. If the chip's bumps differ, rerun it with ``--pitch``
 and ``--pad`` and repeat the drop analysis.
 
-The 3% static drop limit is shared out as 2% for the top and 1% inside each lane. On the third route the
-top read 0.96% on VDD and 1.94% on VSS (run record "Projector, third route: clk_noc reset stages",
-Sign-off), and the lane 0.72% (run record "Lane, first route to GDS").
+The 3% static drop limit is shared out as 2% for the top and 1% inside each lane. On the eighth route
+the top read 1.56% on VDD and 1.41% on VSS, with the feed points under the assumed bumps (run record
+"Projector, eighth route", sign-off of the routed database), and the lane 0.72% (run record "Lane,
+first route to GDS").
 
-Power is estimated, because every macro view is typical only. Sign-off counted 522.2 mW for the top on
-the third route (the same run record), with each lane at its own run's 100.8 mW. The figure of the
-signed-off database will come from the ``power`` check of its ``signoff run``.
+Power is estimated, because every macro view is typical only. Sign-off counted 522.4 mW for the top on
+the eighth route's routed database (the same run record), with each lane at its own run's 100.8 mW.
 
 Clocks and insertion delay
 --------------------------
@@ -149,17 +149,16 @@ edge. Each has its own tree inside the projector, built as a buffered trunk up t
 columns with a tap for each register region (specification, Clock distribution). The stream port
 budgets count from the mean arrival of ``clk_noc`` at the port registers, so the chip delivers each
 clock to its pin and the projector's own insertion delay is part of the port timing. The figures below
-are from ``scripts/clock_tree.sh`` at SS, without derates, with wires estimated from placement. The
-top's figures come from the global-route database of the committed flow (run record "Projector, hold
-buffers and density in the slab gap", trial G, commit 7206145), which has not been routed in detail or
-signed off, so they are estimates of the delay that the chip must match.
+are from ``scripts/clock_tree.sh`` at SS, without derates, on the eighth route's final database with its
+extracted SPEF (run record "Projector, eighth route"), before the timing ECO; the ECO's database has not been measured
+separately.
 
 =============  ==============================================  ===========================================
 Clock          Registers at SS                                 Run
 =============  ==============================================  ===========================================
-``clk_core``   555.3 to 694.1 ps, mean 609.6 ps, 28 levels;    run record "Projector, hold buffers and
-               lane clock pins 277.7 to 292.3 ps               density in the slab gap", global route
-``clk_noc``    478.6 to 539.1 ps, mean 502.4 ps                the same
+``clk_core``   496.4 to 689.5 ps, mean 528.6 ps, 27 levels     run record "Projector, eighth route",
+                                                               final database
+``clk_noc``    394.8 to 456.9 ps, mean 412.5 ps, 18 levels     the same
 lane clock     291.6 to 402.1 ps from the lane's clock pin,    run record "Lane, first route to GDS"
                skew 110.6 ps; 256.5 ps in its slow view
 =============  ==============================================  ===========================================

@@ -356,16 +356,15 @@ test enable.
 Power
 -----
 
-The supply is VDD and VSS at 0.7 V typical. The third route's sign-off run measured 522.2 mW on the
-top's workload, of which 512.1 mW in the macros (run record "Projector, third route: clk_noc reset
-stages", Sign-off). Sign-off counts each lane at its own run's 100.8 mW, of which 84.1 mW in its eight
-banks (run record "Lane, first route to GDS"), and each slab macro at its Liberty view's 2.82 mW plus
-the specified 4 mW. That makes 403.0 mW for the four lanes, 109.1 mW for the 16 slab macros (Slab buffer
-rebank, Area and power) and 10.1 mW for the top's own logic and clock, about 4.7 W/mm2 over the die.
-Every macro view is typical only, so these figures are estimates. The plan's 300 mW counted each bank
-and slab macro at its specified figure alone (5 mW and 4 mW), and sign-off adds those figures to the
-views' own clock and leakage power. The figure of the signed-off database will come from the power
-check of its ``signoff run``.
+The supply is VDD and VSS at 0.7 V typical. The eighth route's sign-off run on its routed database
+measured 522.4 mW on the sustained workload (run record "Projector, eighth route"); the third route's
+measured 522.2 mW, of which 512.1 mW in the macros. Sign-off counts each lane at its own run's 100.8 mW,
+of which 84.1 mW in its eight banks (run record "Lane, first route to GDS"), and each slab macro at its
+Liberty view's 2.82 mW plus the specified 4 mW. That makes 403.0 mW for the four lanes, 109.1 mW for the
+16 slab macros (Slab buffer rebank, Area and power) and about 10 mW for the top's own logic and clock,
+about 4.7 W/mm2 over the die. Every macro view is typical only, so these figures are estimates. The
+plan's 300 mW counted each bank and slab macro at its specified figure alone (5 mW and 4 mW), and
+sign-off adds those figures to the views' own clock and leakage power.
 
 The 3% static drop limit is shared out as 2% for the top and 1% inside each lane, since the drops add.
 A lane has M1 and M2 rails with M5 and M6 straps, M5 straps over its banks, and its supply pins on M6.
@@ -474,6 +473,13 @@ takes the mean rank of the cells that share a net with it (nets joining 2 to 32 
 rounds, and the cells are ranked again after each round. Name order put the registers of one word
 together, so that each bit's read multiplexers ran the column's whole height; the ordering cuts the
 summed rank span of those nets from 418,874 to 117,805 (run record "Projector, seventh route").
+
+The pin channel between slab columns 2 and 3 is capped at 40% north of the slab gap (x 66.17 to 77.13
+um, y 133.92 um to the top). Its cells can reach the register-file column only over slab column 3, on
+M5 and above, and without the cap the placer split the slot table across that macro, which left 1,196
+of the router's 1,203 violations after round 5 in one 10 um bin. With the cap the slot table sits in
+the column above the register file, the channel holds about 5 signal pins a um2 after the tree, and the
+router ends with 0 violations (run record "Projector, eighth route").
 
 Over a lane only M7, which runs vertically, is free for the top, so no top net can cross a lane
 sideways. Before global routing, for each net with pins west and east of a lane, both level with it,

@@ -169,8 +169,29 @@ exceptions,
 sdc, gatesim
 ============  ======  ==========================================================================
 
-The DRC check had not ended when this record was written. The static drop reads 1.56% on VDD and
-1.41% on VSS against 2% (the third route: 0.96% and 1.94%).
+The DRC check passed as well: its only failing item was the third route's pending row, and 267,861
+markers lie in 19 rules that stock blocks break too, which sign-off does not judge (226 of 1,128
+windows). The verdict was SIGNOFF FAIL, on those stale rows (routing, drc, lvs, clocks) and on the
+record of figures, with slack and electrical open. The static drop reads 1.56% on VDD and 1.41% on VSS
+against 2% (the third route: 0.96% and 1.94%), and power 522.4 mW (an estimate: every macro view is
+typical only).
+
+The own clock-tree check (``scripts/clock_tree.sh`` on the final database with its SPEF) measured:
+
+==================  =====================================  =====================================
+Clock               SS                                     FF
+==================  =====================================  =====================================
+``clk_core``        registers 496.4 to 689.5 ps (mean      registers 296.8 to 419.8 ps (mean
+                    528.6), 6,417 registers, 20 macros,    336.6)
+                    2,846 buffers and inverters, 103
+                    gates, 27 levels
+``clk_noc``         registers 394.8 to 456.9 ps (mean      registers 254.6 to 288.6 ps (mean
+                    412.5), 1,749 registers, 18 levels     265.2)
+==================  =====================================  =====================================
+
+The slab macros' clock pins arrive 8.7 to 37.9 ps before the ``clk_core`` register mean at FF. The
+final database holds 42,235 standard cells besides 9,167 taps and the fill, 2,654 of them hold delay
+cells (6.3%), against 8,360 hold buffers on the third route; the ECO's database holds 42,349 and 2,762.
 
 Timing ECO
 ----------
@@ -180,4 +201,43 @@ at SS and hold -8.2 ps at FF. ``repair_design`` mended 52 slew nets, ``repair_ti
 to +0.186 ps (40 cells resized, 7 pin swaps) and hold to +5.05 ps at its margin with 53 delay cells;
 166 cells were new or changed and 233 nets lost their wiring. The router then re-checks the whole
 die and stood at 3,912, 251, 193, 10, 5, 5 and 0 violations after rounds 0 to 6, so the ECO's database
-is routed clean. Sign-off had not read it when this record was written.
+is routed clean.
+
+Sign-off of the ECO's database
+------------------------------
+
+``signoff run signoff/projector.toml -j 13 --record`` with the configuration now reading the ECO's
+flow variant:
+
+============  ======  ==========================================================================
+Check         Result  Detail
+============  ======  ==========================================================================
+slack         open    setup -344.3 ps at SS, 21 of 18,000 endpoints (0.692 ns in all), all at the
+                      E3 payload registers of slab read copy 1; hold -3.1 ps at SS (2 endpoints,
+                      ``u_cone_limiter/zlimit[42]`` to ``u_pass_control/zlimit[42]``), met at TT
+                      and FF
+electrical    open    slew over 0.32 ns on 61 pins at SS (worst 1.82 ns), 14 at TT, 6 at FF; load
+                      over the limit on 11 pins (worst ``wire4900``, 67.9 fF against 23.04 fF)
+routing, lvs  pass
+power         pass
+drc           fail    its only failing item was the pending row for the third route's DRC, which
+                      this run read before the row was removed; 268,131 markers lie in 19 rules
+                      that stock blocks break too and are not judged (226 of 1,128 windows)
+clocks, ir,   pass
+rtl, gatesim,
+mutants and
+the rest
+============  ======  ==========================================================================
+
+The verdict was SIGNOFF FAIL (26 passed; failed: drc, as above; open: slack, electrical). The pending
+list as committed here holds exactly the slack and electrical rows of the ECO's database; a run with it
+has not been made. The run wrote its figures to ``runs/signoff.csv``
+(setup -0.344 ns, hold -0.003 ns, 522.36 mW, wire 547,190 um).
+
+The ECO made the slab read pipeline's copy-1 payload worse: its slew repair inserted ``wire4900`` and
+``wire4901``, each an ``HB1xp67`` delay cell at x 340 um in the bus channel driving about 100 um of
+wire to an E3 payload register of copy 1 at x 415 um. The ECO session reads the database directly and
+never applied the flow's dont-use list, which bars every ``*xp*`` cell, so the slew repair could pick
+the delay cells. ``flow/projector/eco.tcl`` now applies the list and frees ``HB4xp67`` for the hold pass
+alone, as the tree stage does. That ECO was started again (flow variant ``eco2``, scratch) and is
+reported below as far as it had run.

@@ -13,18 +13,20 @@ lane,synth_cells,47084
 lane,timed_endpoints,21818
 lane,wire_length_um,210511
 projector,bench_pass_cycles,8223
+projector,bench_steady_from_ns,18536
+projector,bench_steady_to_ns,94254
 projector,bench_voxels_per_cycle,2
-projector,cell_area_um2,6868.45
+projector,cell_area_um2,6607.16
 projector,core_area_um2,110657
 projector,die_area_um2,112080
 projector,excepted_endpoints,1112
 projector,exceptions,26
-projector,hold_slack_ns,-0.027482
+projector,hold_slack_ns,-0.003085
 projector,max_delays_ns,1
 projector,pass_cycles_at_two_voxels,8223
 projector,period_ns,1
-projector,power_mw,522.198
-projector,setup_slack_ns,-0.05726
+projector,power_mw,522.36
+projector,setup_slack_ns,-0.34427
 projector,synth_cells,34478
-projector,timed_endpoints,36312
-projector,wire_length_um,510864
+projector,timed_endpoints,36310
+projector,wire_length_um,547189
