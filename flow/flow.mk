@@ -235,15 +235,24 @@ lane-eco-run:
 
 # Timing ECO on the routed top (flow/projector/eco.tcl): slew, setup and hold repair on the extracted
 # wires, written as the flow variant eco beside the routed database. It fails unless the router ends
-# without violations within the flow's usual 64 rounds.
+# without violations within the flow's usual 64 rounds. It runs twice: the router's repair rounds
+# reroute parts of the clock trunks as well, which moved 6,339 of 8,166 clk_core register arrivals by
+# 1 to 12 ps after the first round, so the second round repairs on the first one's extracted wires,
+# changing only threshold voltages for setup (with a 20 ps margin) so that it moves no wire itself.
 PROJECTOR_ECO_HOLD_MARGIN ?= 5
 PROJECTOR_ECO_ROUTE_END_ITERATION ?= 64
+PROJECTOR_ECO_SLEW_MARGIN_2 ?= 3
+PROJECTOR_ECO_SETUP_MARGIN_1 ?= 5
+PROJECTOR_ECO_SETUP_MARGIN_2 ?= 20
 projector_eco_results = $(WORK_projector)/results/asap7/projector/$(ECO_VARIANT)
 orfs_projector_eco = $(orfs_projector) FLOW_VARIANT=$(ECO_VARIANT)
 
 eco_stamp_projector = $(stamp_projector) --file $(flow_root)/flow/projector/eco.tcl \
 	--setting ECO_VARIANT=$(ECO_VARIANT) --setting ECO_HOLD_MARGIN=$(PROJECTOR_ECO_HOLD_MARGIN) \
-	--setting ECO_ROUTE_END_ITERATION=$(PROJECTOR_ECO_ROUTE_END_ITERATION) \
+	--setting ECO_ROUTE_END_ITERATION=$(PROJECTOR_ECO_ROUTE_END_ITERATION) --setting ECO_ROUNDS=2 \
+	--setting ECO_SLEW_MARGIN_2=$(PROJECTOR_ECO_SLEW_MARGIN_2) \
+	--setting ECO_SETUP_MARGIN_1=$(PROJECTOR_ECO_SETUP_MARGIN_1) --setting ECO_SETUP_MARGIN_2=$(PROJECTOR_ECO_SETUP_MARGIN_2) \
+	--setting ECO_SETUP_MOVES_2=vt_swap \
 	$(foreach name,6_1_fill.odb 6_final.sdc 6_final.gds,--output $(projector_eco_results)/$(name))
 
 .PHONY: projector-eco projector-eco-run
@@ -255,8 +264,17 @@ projector-eco-run:
 	rm -f $(projector_eco_results)/6_*
 	$(orfs_projector_eco) run RUN_SCRIPT=$(flow_root)/flow/projector/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SOURCE=$(results_projector)/6_final.odb ECO_HOLD_MARGIN=$(PROJECTOR_ECO_HOLD_MARGIN) \
-	  ECO_ROUTE_END_ITERATION=$(PROJECTOR_ECO_ROUTE_END_ITERATION)
+	  ECO_ROUTE_END_ITERATION=$(PROJECTOR_ECO_ROUTE_END_ITERATION) ECO_SLEW_MARGIN=0 \
+	  ECO_SETUP_MARGIN=$(PROJECTOR_ECO_SETUP_MARGIN_1) ECO_SETUP_MOVES=all
 	test -s $(projector_eco_results)/6_eco.odb
+	cp $(projector_eco_results)/6_eco.odb $(projector_eco_results)/6_1_fill.odb
+	cp $(projector_eco_results)/6_eco.sdc $(projector_eco_results)/6_1_fill.sdc
+	$(orfs_projector_eco) do-6_report
+	cp $(projector_eco_results)/6_1_fill.sdc $(projector_eco_results)/6_final.sdc
+	$(orfs_projector_eco) run RUN_SCRIPT=$(flow_root)/flow/projector/eco.tcl RUN_LOG_NAME_STEM=6_eco_2 \
+	  ECO_SOURCE=$(projector_eco_results)/6_final.odb ECO_HOLD_MARGIN=$(PROJECTOR_ECO_HOLD_MARGIN) \
+	  ECO_ROUTE_END_ITERATION=$(PROJECTOR_ECO_ROUTE_END_ITERATION) ECO_SLEW_MARGIN=$(PROJECTOR_ECO_SLEW_MARGIN_2) \
+	  ECO_SETUP_MARGIN=$(PROJECTOR_ECO_SETUP_MARGIN_2) ECO_SETUP_MOVES=vt_swap
 	cp $(projector_eco_results)/6_eco.odb $(projector_eco_results)/6_1_fill.odb
 	cp $(projector_eco_results)/6_eco.sdc $(projector_eco_results)/6_1_fill.sdc
 	$(orfs_projector_eco) do-6_report do-gds

@@ -1,8 +1,8 @@
 # Timing ECO on the routed top: slew, setup and hold repair on the extracted wires
 #
 # Repair needs the extracted wires, which the flow's repair after global routing did not see. New
-# and resized cells are legalized with every other cell locked, only the nets that they touch lose
-# their wiring, and the router then routes those nets.
+# and resized cells are legalized with every other cell locked, only the nets whose pins are new or
+# moved lose their wiring, and the router then routes those nets.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -38,27 +38,166 @@ set_propagated_clock [all_clocks]
 foreach scene {slow fast} {
   read_spef -corner $scene $spef
 }
-foreach {scene side} {slow max fast min} {
-  puts [format "eco: before, %s %s wns %.1f ps" $scene $side \
-    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]]
+proc eco_report_slack {when} {
+  foreach {scene side} {slow max slow min fast min} {
+    puts [format "eco: %s, %s %s wns %.1f ps" $when $scene $side \
+      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]]
+  }
+}
+eco_report_slack before
+
+# Pins over the slew limit, read from the timer's own report: a line that does not parse stops the
+# ECO rather than pass unread
+proc eco_slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [string match "Pin *Limit*Slew*Slack" $line]
+        || [regexp {^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      error "eco: unparsed line in the slew report: $line"
+    }
+    if {$pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  return $pins
 }
 
-# Each placed cell's master and place before the repair
+# The next inverter or buffer of the same family and threshold with at least twice the drive
+proc eco_stronger_master {master} {
+  if {![regexp {^(INV|BUF)x([0-9]+)(f?)_ASAP7_75t_([A-Z]+)$} $master -> family drive - vt]} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp "^${family}x(\[0-9\]+)f?_ASAP7_75t_${vt}\$" $name -> size]} {
+        continue
+      }
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {!$barred && $size >= 2 * $drive && ($best eq "" || $size < $best_drive)
+          && [llength [get_lib_cells -quiet */$name]] > 0} {
+        set best $name
+        set best_drive $size
+      }
+    }
+  }
+  return $best
+}
+
+# Each placed cell's master, place and signal connections before the repair
+proc eco_connections {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return $pins
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [eco_connections $inst]]
 }
+
+# Nets that repair changes lose the extracted values. With no estimate behind them the timer used
+# wire-load models, and so saw no wire on them: the first fixed ECO put BUFx2 repeaters 100 um from
+# their loads (copy 1's payload_e3[12] and [13], 1.09 ns of slew at SS) and read +0.2 ps of setup
+# where sign-off read -12.5 ps. Changed nets are estimated from placement instead; unchanged nets
+# keep the extracted values.
+est::set_parasitics_src placement
+
+# Registers and clock gates keep their size; only their threshold voltage may change, which keeps
+# their outline and pins. A resized register's clock pin moves, so its leaf net of the clock tree
+# had to be routed again: the first fixed ECO up-sized eight registers, and the rerouted leaves
+# took 8.5 ps from the launch clock of the cone limiter's zlimit[42], which then missed hold at SS
+# by 2.8 ps. (set_dont_touch on the registers is too strong: repair then cannot buffer ahead of
+# their inputs.)
+set held_masters [get_lib_cells -quiet {*/SDFHx2_* */SDFHx3_* */SDFHx4_* */ICGx2* */ICGx3* */ICGx4* */ICGx5*}]
+set_dont_use $held_masters
+puts "eco: [llength $held_masters] larger register and clock gate masters barred"
 
 remove_fillers
 global_route -start_incremental
 
-# Slew and capacitance first, then setup at SS, then hold with a margin for the 4 to 6 ps that flat
-# timing takes from hold inside a block ('signoff help closing')
-repair_design -verbose
-repair_timing -setup -setup_margin 0 -repair_tns 50 -verbose
+# Slew and capacitance first, then setup at SS with a small margin for the wires that the router
+# gives the changed nets, then hold with a margin for the 4 to 6 ps that flat timing takes from hold
+# inside a block ('signoff help closing'). The second round repairs slew with a margin (percent of
+# the limit): after the first, sign-off read 0.3243 ns at one pin where this session read no pin over
+# 0.32 ns.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+
+# repair_design leaves a few nets over the slew limit, each a small gate driving a long wire (the
+# drain arbiter's credit outputs to lanes 0 and 1, about 300 um; scan_in[20]'s input buffer). Give
+# each such driver an inverter or buffer of at least twice the drive.
+set eco_repeaters 0
+foreach pin [eco_slew_violators] {
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+  if {[llength $net] == 0} {
+    puts "eco: slew at $pin: no net"
+    continue
+  }
+  set driver ""
+  foreach candidate [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set driver $candidate
+  }
+  if {$driver eq ""} {
+    puts "eco: slew at $pin: driven by a port"
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  set master [get_property $cell ref_name]
+  set stronger [eco_stronger_master $master]
+  if {$stronger ne "" && ![[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+    replace_cell $cell $stronger
+    puts "eco: slew at $pin: driver [get_full_name $cell] $master -> $stronger"
+    continue
+  }
+  # A load at the end of a long wire from a driver that is already the strongest of its kind (a
+  # BUFx16f repeater 190 um from slab read's place_e0[7]): a repeater halfway along
+  set load [sta::sta_to_db_pin [get_pins $pin]]
+  if {[$load getIoType] ne "INPUT"} {
+    puts "eco: slew at $pin: driver [get_full_name $cell] ($master) left as it is"
+    continue
+  }
+  lassign [$load getAvgXY] - load_x load_y
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] - driver_x driver_y
+  set x [ord::dbu_to_microns [expr {($load_x + $driver_x) / 2}]]
+  set y [ord::dbu_to_microns [expr {($load_y + $driver_y) / 2}]]
+  incr eco_repeaters
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $pin] -location [list $x $y] \
+    -buffer_name eco_slew_repeater_$eco_repeaters -net_name eco_slew_net_$eco_repeaters
+  puts "eco: slew at $pin: repeater eco_slew_repeater_$eco_repeaters at ($x, $y) um"
+}
+
+# The second round may change only threshold voltages for setup, which keeps every wire in place:
+# the router's repair rounds reroute parts of the clock trunks wherever new wiring goes, and that
+# moved the drain merge's slack by about 20 ps between the session's figure and sign-off's.
+set setup_args [list -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 50 -verbose]
+if {$::env(ECO_SETUP_MOVES) ne "all"} {
+  lappend setup_args -sequence $::env(ECO_SETUP_MOVES) -skip_pin_swap -skip_gate_cloning \
+    -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
+}
+repair_timing {*}$setup_args
 unset_dont_use $eco_delay_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose
 set_dont_use $eco_delay_cells
+eco_report_slack "after repair"
+puts "eco: slew over the limit after repair at [llength [eco_slew_violators]] pins"
 
 # New and changed cells: legalize them alone, with every other cell locked where it is
 set changed {}
@@ -79,21 +218,104 @@ foreach inst $locked {
 check_placement -verbose
 puts "eco: [llength $changed] new or changed cells"
 
-# Route again every signal net that a new or changed cell touches
-set ripped 0
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
+# A cell that changed only its threshold voltage keeps its outline and pin shapes, so its wiring
+# still fits, and routing its nets again only adds variation
+proc eco_box {box} {
+  set layer [$box getTechLayer]
+  if {$layer eq "NULL"} {
+    set layer_name via
+  } else {
+    set layer_name [$layer getName]
+  }
+  return [list $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc eco_same_footprint {old_name new_master} {
+  set old_master [[ord::get_db] findMaster $old_name]
+  if {$old_master eq "NULL" || [$old_master getWidth] != [$new_master getWidth]
+      || [$old_master getHeight] != [$new_master getHeight]} {
+    return 0
+  }
+  foreach mterm [$old_master getMTerms] {
+    set other [$new_master findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      return 0
     }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr ripped
+    set a {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend a [eco_box $box]
+      }
+    }
+    set b {}
+    foreach mpin [$other getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend b [eco_box $box]
+      }
+    }
+    if {[lsort $a] ne [lsort $b]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Route again every signal net that a new, moved or resized cell touches, and every net that gained
+# or lost a pin: a buffer's input and output nets, and both nets of a pin swap, which repair makes on
+# cells that keep their master. (Before this, pin swaps on five AO221x2 cells of the drain arbiter kept
+# wiring that ended on the other input.)
+set reroute [dict create]
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set connections [eco_connections $inst]
+  set whole 0
+  if {![dict exists $before $name]} {
+    set whole 1
+  } else {
+    lassign [dict get $before $name] old_master old_location old_connections
+    if {$old_master ne [[$inst getMaster] getName]} {
+      if {$old_location eq [$inst getLocation] && [eco_same_footprint $old_master [$inst getMaster]]} {
+        incr swapped
+      } else {
+        set whole 1
+      }
+    } elseif {$old_location ne [$inst getLocation]} {
+      set whole 1
+    }
+    if {!$whole && $connections ne $old_connections} {
+      set old_pins [dict create {*}$old_connections]
+      foreach {pin net_name} $connections {
+        if {![dict exists $old_pins $pin] || [dict get $old_pins $pin] ne $net_name} {
+          dict set reroute $net_name 1
+          if {[dict exists $old_pins $pin]} {
+            dict set reroute [dict get $old_pins $pin] 1
+          }
+        }
+      }
+      set new_pins [dict create {*}$connections]
+      foreach {pin net_name} $old_connections {
+        if {![dict exists $new_pins $pin]} {
+          dict set reroute $net_name 1
+        }
+      }
+    }
+  }
+  if {$whole} {
+    foreach {pin net_name} $connections {
+      dict set reroute $net_name 1
     }
   }
 }
-puts "eco: wiring removed from $ripped nets"
+set ripped 0
+foreach net_name [dict keys $reroute] {
+  set net [$block findNet $net_name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr ripped
+  }
+}
+puts "eco: wiring removed from $ripped nets; $swapped cells changed threshold only and keep theirs"
 global_route -end_incremental
 
 # Route the nets without wiring, and stop unless the router ends clean, since sign-off reads
