@@ -33,26 +33,34 @@ cause of the last hotspot. `signoff run` on its routed database left two checks 
 endpoints at the drain merge, hold -8.2 ps at FF on 13) and electrical (slew over 0.32 ns on 173 pins at
 SS); routing, DRC, LVS and clocks failed only on their pending rows from the third route, which nothing
 failed any more, and power and drop (VDD 1.56%, VSS 1.41%) passed.
-The scripted timing ECO (`make projector-eco`), which sign-off now reads and `make` now runs, met
-setup, hold and slew on the extracted wires and its router ended clean, but it had run without the
-flow's dont-use list and put two delay cells in as long-wire repeaters, so sign-off of its database
-reads setup -344.3 ps at SS on 21 endpoints and slew up to 1.82 ns there, with hold -3.1 ps at SS;
-routing, LVS, clocks, power and drop pass, and DRC failed only on the third route's stale pending
-row, now removed. The ECO now applies the list; its second run had not been through sign-off at this
-commit. The earlier routes and their faults are in `runs/runs.rst`. `make signoff` has not been run from
-a clean checkout. The whole design is about twice the planned 112,000 instances
+The scripted timing ECO (`make projector-eco`), whose database sign-off and the views read, went
+through five runs on this route (`runs/projector_eco_1.rst`), each changed from a sign-off report of
+the one before: the flow's dont-use list, estimates for the nets that repair changes, registers kept
+in size, the last slew nets mended, and a second round on the first round's extraction. The fourth
+run met hold at every corner and slew and load everywhere (`--only slack,electrical`) and missed
+setup by 16.0 ps at SS on 15 drain-merge endpoints, since each round's router reroutes parts of the
+clock trunks; a census of connections then found that it had not rerouted the nets of cells whose
+inputs repair swapped. The fifth run (commit 2cb7839) reroutes them and repairs setup in its second
+round by threshold-voltage swaps alone; it was still running at this commit, so it has no figures here,
+and no full `signoff run` has been made on any ECO database since the first. The earlier routes and
+their faults are in `runs/runs.rst`.
+A `make signoff` from a clean checkout is under way: started on a clone of 65a571a and moved to
+2cb7839 during the top's route (that commit changed only the ECO's script and recipe), it repeated
+the kept build's lane netlist, DEF and views exactly (only dates and source paths differ), and had
+not reached the top's ECO at this commit.
+The whole design is about twice the planned 112,000 instances
 (`runs/sizing.rst`).
 
 ## Targets and results
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| `clk_core` at SS, setup | slack at least 0 | lane +3.6 ps, routed, after the timing ECO; projector -49.5 ps on the routed database (174 endpoints at the drain merge) and -344.3 ps on the timing ECO's (21 endpoints behind two delay cells used as repeaters), eighth route | `runs/lane_eco_1.rst`, `runs/projector_route_8.rst` |
+| `clk_core` at SS, setup | slack at least 0 | lane +3.6 ps, routed, after the timing ECO; projector -49.5 ps on the routed database (174 endpoints at the drain merge), eighth route; the timing ECO's fourth run -16.0 ps (15 endpoints at the drain merge, `--only slack,electrical`) | `runs/lane_eco_1.rst`, `runs/projector_route_8.rst`, `runs/projector_eco_1.rst` |
 | Flat timing, top and lanes | slack at least 0 | routed top (third route) with routed lanes: SS setup -57.3 ps, hold -11.8 ps; FF hold -27.5 ps (TNS -6.30 ns); across the lane pins, hold out of the lanes -17.0 ps and into them +8.9 ps at FF; 0 of 249,010 nets unannotated. The script now judges slack itself and fails this case; not yet run with parasitics on this build | verification summary, flat timing; `runs/flat_timing_1.rst`; `scripts/own_checks.sh` |
 | Pin sides and order | `s_axis` west, `m_axis` east south of the keep-out, clocks, resets and scan south | 315 top pins and 266 lane pins on their edges; both pages from the final databases (the top's from the eighth route) | `doc/pin_order_projector.rst`, `doc/pin_order_lane.rst` (`make pin-orders`) |
 | Clock slew at TT, port register skew | at most 60 ps, at most 50 ps | sign-off's clock check passes on the eighth route's routed database (it failed the third route with 104.3 ps and 65.0 ps) | `runs/projector_route_8.rst` |
 | Scan shift, every chain | every chain shifts | lane 4 chains, top 24 chains of 806 to 1,198 flops with its lanes, both routed (third route): pass | verification summary, scan shift |
-| Hold at every corner | slack at least 0 | lane +4.5 ps at FF, routed, after the timing ECO (rebuilt lane); projector -8.2 ps at FF (13 endpoints) on the routed database, and -3.1 ps at SS (2 endpoints), met at TT and FF, on the timing ECO's, eighth route | `runs/lane_eco_1.rst`, `runs/projector_route_8.rst` |
+| Hold at every corner | slack at least 0 | lane +4.5 ps at FF, routed, after the timing ECO (rebuilt lane); projector -8.2 ps at FF (13 endpoints) on the routed database, eighth route; the timing ECO's fourth run met at every corner (worst +0.2 ps, `--only slack,electrical`) | `runs/lane_eco_1.rst`, `runs/projector_route_8.rst`, `runs/projector_eco_1.rst` |
 | Pass of 16 planes, four views (at Z = 2) | at most 9,216 cycles | 8,223 cycles in every pass of the sustained workload (8 passes in CI, 36 in `make sustained`) | projector bench, workload run; verification summary, sustained workload |
 | Slab read to lane input | 6 cycles | 6 cycles at every lane (commit 6ea4c41) | `scripts/slab_latency.py` |
 | Power | none set; 4 mW a slab macro and 5 mW a bank assumed | 522.2 mW on the third route, 512.1 mW of it in the macros; an estimate, since every macro view is typical only | `runs/projector_route_3.rst` |
@@ -60,7 +68,7 @@ a clean checkout. The whole design is about twice the planned 112,000 instances
 | Lane starting utilization | 52% | 52.0% at 149.0 x 111.8 um | `scripts/check_floorplan.py` |
 | Lane static drop | at most 1% | 0.72% | `runs/lane_route_1.rst` |
 | Top static drop | at most 2% | VDD 1.56%, VSS 1.41% (sign-off, eighth route, feed points under the assumed bumps, sustained workload's activity) | `runs/projector_route_8.rst` |
-| Top DRC and router violations | none | router 0 after round 27, and in the timing ECO 0 after its round 6; DRC and LVS pass on the routed database (eighth route); on the timing ECO's database DRC, LVS and routing pass too | `runs/projector_route_8.rst` |
+| Top DRC and router violations | none | router 0 after round 27; DRC and LVS pass on the routed database (eighth route); on the first timing ECO's database DRC, LVS and routing pass too; each later ECO run's router ended at 0, and none of those databases has been through DRC or LVS | `runs/projector_route_8.rst`, `runs/projector_eco_1.rst` |
 | Lane DRC and router violations | none | 0 and 0 | `runs/lane_route_1.rst` |
 | Size | about 112,000 placed instances | lane 49,920 routed (x 4), top 46,515 standard cells routed (third route) | `runs/sizing.rst`, run records |
 | Withdrawn shapes | none in any netlist or database | none in either level's netlist or routed database (`scripts/own_checks.sh` on the routed top) | `scripts/check_withdrawn.py` |
@@ -168,11 +176,17 @@ database, and fails on a file that it cannot read. The integration notes give th
   `-allow_congestion` sent it over the lane's M6 obstruction. The flow no longer allows congestion, and
   sign-off's routing and LVS checks pass on the eighth route, which they would not with a short to a
   lane's obstruction or straps; no separate census of top wires over the lanes has been made.
-- The top's timing ECO (`make projector-eco`) lets the router run up to 64 rounds and stops unless
-  it ends clean, and its router re-checks the whole die (3,912 violations after round 0 on the eighth
-  route, 0 after round 6), which costs about 45 minutes. Its first run on the eighth route used two
-  delay cells as long-wire repeaters because the ECO session never applied the flow's dont-use list;
-  the list is now applied, and that change has not yet been through sign-off.
+- The top's timing ECO (`make projector-eco`) repairs on the routed database's own extraction, and
+  its router, which re-checks the whole die (about 35 minutes a round), also reroutes parts of the
+  clock trunks wherever new wiring goes. That moved most `clk_core` register arrivals by up to 12 ps
+  after its first round and the drain merge's slack by about 20 ps against the session's figure
+  (`runs/projector_eco_1.rst`). The second round therefore repairs setup by threshold-voltage swaps
+  alone, which move no wire; its slew and hold repair still insert cells and route them, so a shift of
+  the same kind can follow. No way to hold the clock wiring through the router has been built.
+- Until the fifth ECO run, the ECO rerouted only the nets of new or resized cells, so the inputs that
+  repair swapped on five `AO221x2` cells of the drain arbiter kept wiring that ended on the other pin
+  (found by a census of connections, `runs/projector_eco_1.rst`). The third and fourth runs'
+  databases carry that fault, and the first two were not checked for it; none of them was signed off.
 - A stage is redone when any hook it sources changes, comments included. An edit of the shared
   `flow/scripts/pre_cts.tcl` that changed nothing for the lane (a setting the top leaves unset became
   optional) redid the lane from its tree to its views in about two hours, and the lane came out with
