@@ -125,8 +125,12 @@ round of ``make projector-eco`` now repairs setup by threshold-voltage swaps alo
 wire, with a margin of 20 ps (``PROJECTOR_ECO_SETUP_MARGIN_2``); its slew and hold repair still
 insert cells where they must.
 
-The fifth run (commit 2cb7839) was under way when this record was written: its first round's session
-read, as the third run's did, setup +5.1 ps and hold +5.2 ps at SS and +5.0 ps at FF after repair,
-with 172 cells new or changed, and removed the wiring of 133 nets (two more than the third run:
-the pin swap's nets). Its router and its second round had not ended, and nothing of it has been
-through sign-off.
+The fifth run (commit 2cb7839) did not end. Its first round's session read, as the third run's did,
+setup +5.1 ps and hold +5.2 ps at SS and +5.0 ps at FF after repair, with 172 cells new or changed,
+and removed the wiring of 133 nets (two more than the third run: the pin swap's nets). Its router
+stood at 4,034, 402, 307, 123 and 60 violations after rounds 0 to 4; round 5 then ran one worker
+alone for over 25 minutes at 34 violations, and the session (22 GB) was killed by the kernel for
+want of memory when four flat timing sessions (about 3.6 GB each) were started beside it and the
+clean checkout's detailed router (17 GB). It was started again from the routed database (sixth run,
+the same script apart from one comment) and had not ended at this commit; nothing of either run has
+been through sign-off.

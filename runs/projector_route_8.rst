@@ -241,3 +241,29 @@ never applied the flow's dont-use list, which bars every ``*xp*`` cell, so the s
 the delay cells. ``flow/projector/eco.tcl`` now applies the list and frees ``HB4xp67`` for the hold pass
 alone, as the tree stage does. That ECO was started again (flow variant ``eco2``, scratch) and is
 reported below as far as it had run.
+
+Flat timing of the routed database
+----------------------------------
+
+``scripts/flat_timing.sh`` (four sessions at once) on the routed database before the ECO, with its
+SPEF and the lane's ECO database and SPEF for each lane (244,752 nets, none unannotated, 1,483 driver
+pins on no net), took 504 s:
+
+==========  ==================================  ==================================================
+Corner      ``func``                            ``shift``
+==========  ==================================  ==================================================
+SS          setup -49.5 ps (174 endpoints);     setup +673.1 ps; hold +22.4 ps
+            hold -7.5 ps (76 endpoints, worst
+            lane 0's ``drn_data`` to the drain
+            arbiter's ``west_data``)
+FF          setup +234.2 ps; hold -8.2 ps       setup +763.8 ps; hold -2.2 ps (3 endpoints,
+            (64 endpoints)                      ``place_e0[11]`` to ``place_e1[11]``)
+==========  ==================================  ==================================================
+
+Setup and FF hold in the functional mode equal sign-off's figures on the same database, which times
+the top against the lane views. Hold at SS is the exception: sign-off read -1.4 ps, and flat timing
+-7.5 ps on paths out of the lanes (out of the lanes -7.5 ps at SS and -4.4 ps at FF; into them
++110.1 and +19.7 ps), the lanes' views hiding 4 to 6 ps of each lane's own share, as 'signoff help
+closing' says of blocks. The run was made beside two detailed routers and a timing ECO, and the
+memory they used together took the ECO's session down (the kernel's out-of-memory kill, recorded in
+``runs/projector_eco_1.rst``).

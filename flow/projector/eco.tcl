@@ -123,10 +123,10 @@ est::set_parasitics_src placement
 
 # Registers and clock gates keep their size; only their threshold voltage may change, which keeps
 # their outline and pins. A resized register's clock pin moves, so its leaf net of the clock tree
-# had to be routed again: the first fixed ECO up-sized eight registers, and the rerouted leaves
-# took 8.5 ps from the launch clock of the cone limiter's zlimit[42], which then missed hold at SS
-# by 2.8 ps. (set_dont_touch on the registers is too strong: repair then cannot buffer ahead of
-# their inputs.)
+# would be routed again. (The first fixed ECO up-sized eight registers, and the launch clock of the
+# cone limiter's zlimit[42] arrived 8.5 ps earlier after it; the next run, with registers kept in
+# size, showed the same shift coming from the clock trunks, which its router rerouted.)
+# set_dont_touch on the registers is too strong: repair then cannot buffer ahead of their inputs.
 set held_masters [get_lib_cells -quiet {*/SDFHx2_* */SDFHx3_* */SDFHx4_* */ICGx2* */ICGx3* */ICGx4* */ICGx5*}]
 set_dont_use $held_masters
 puts "eco: [llength $held_masters] larger register and clock gate masters barred"

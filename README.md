@@ -41,8 +41,11 @@ run met hold at every corner and slew and load everywhere (`--only slack,electri
 setup by 16.0 ps at SS on 15 drain-merge endpoints, since each round's router reroutes parts of the
 clock trunks; a census of connections then found that it had not rerouted the nets of cells whose
 inputs repair swapped. The fifth run (commit 2cb7839) reroutes them and repairs setup in its second
-round by threshold-voltage swaps alone; it was still running at this commit, so it has no figures here,
-and no full `signoff run` has been made on any ECO database since the first. The earlier routes and
+round by threshold-voltage swaps alone; it did not end (its session was killed for want of memory
+beside other runs), and its second start was still running at this commit, so neither has figures
+here, and no full `signoff run` has been made on any ECO database since the first. Flat timing of the
+routed database before the ECO equals sign-off's setup and FF hold and finds 6.1 ps more of hold at
+SS on paths out of the lanes (`runs/projector_route_8.rst`). The earlier routes and
 their faults are in `runs/runs.rst`.
 A `make signoff` from a clean checkout is under way: started on a clone of 65a571a and moved to
 2cb7839 during the top's route (that commit changed only the ECO's script and recipe), it repeated
@@ -56,7 +59,7 @@ The whole design is about twice the planned 112,000 instances
 | Target | Specified | Measured | Run |
 |---|---|---|---|
 | `clk_core` at SS, setup | slack at least 0 | lane +3.6 ps, routed, after the timing ECO; projector -49.5 ps on the routed database (174 endpoints at the drain merge), eighth route; the timing ECO's fourth run -16.0 ps (15 endpoints at the drain merge, `--only slack,electrical`) | `runs/lane_eco_1.rst`, `runs/projector_route_8.rst`, `runs/projector_eco_1.rst` |
-| Flat timing, top and lanes | slack at least 0 | routed top (third route) with routed lanes: SS setup -57.3 ps, hold -11.8 ps; FF hold -27.5 ps (TNS -6.30 ns); across the lane pins, hold out of the lanes -17.0 ps and into them +8.9 ps at FF; 0 of 249,010 nets unannotated. The script now judges slack itself and fails this case; not yet run with parasitics on this build | verification summary, flat timing; `runs/flat_timing_1.rst`; `scripts/own_checks.sh` |
+| Flat timing, top and lanes | slack at least 0 | routed top (eighth route, before the timing ECO) with the lanes' ECO databases: SS setup -49.5 ps, hold -7.5 ps (out of the lanes); FF hold -8.2 ps, shift hold -2.2 ps; 0 of 244,752 nets unannotated; not yet run on a timing ECO database | `runs/projector_route_8.rst`; `scripts/own_checks.sh` |
 | Pin sides and order | `s_axis` west, `m_axis` east south of the keep-out, clocks, resets and scan south | 315 top pins and 266 lane pins on their edges; both pages from the final databases (the top's from the eighth route) | `doc/pin_order_projector.rst`, `doc/pin_order_lane.rst` (`make pin-orders`) |
 | Clock slew at TT, port register skew | at most 60 ps, at most 50 ps | sign-off's clock check passes on the eighth route's routed database (it failed the third route with 104.3 ps and 65.0 ps) | `runs/projector_route_8.rst` |
 | Scan shift, every chain | every chain shifts | lane 4 chains, top 24 chains of 806 to 1,198 flops with its lanes, both routed (third route): pass | verification summary, scan shift |
