@@ -225,9 +225,17 @@ foreach clock_port {clk_core clk_noc} {
 }
 
 # Give the gated nets plain names. The tree builder looks its nets up by name through the timer,
-# which does not find synthesis names that hold a hierarchy separator (CTS-0056).
+# which does not find synthesis names that hold a hierarchy separator (CTS-0056). The nets are taken
+# in the order of their synthesis names: sorted as database handles, which are memory addresses, the
+# numbering and with it the tree changed from run to run (a clean checkout's tree stage gave another
+# tree than the kept build's, on the same placement).
+set gated_by_name [dict create]
+foreach gated $gated_all {
+  dict set gated_by_name [$gated getName] $gated
+}
 set renamed 0
-foreach gated [lsort -unique $gated_all] {
+foreach gated_name [lsort [dict keys $gated_by_name]] {
+  set gated [dict get $gated_by_name $gated_name]
   if {[regexp {[/\\]} [$gated getName]]} {
     $gated rename clock_gated_$renamed
     incr renamed

@@ -47,10 +47,15 @@ here, and no full `signoff run` has been made on any ECO database since the firs
 routed database before the ECO equals sign-off's setup and FF hold and finds 6.1 ps more of hold at
 SS on paths out of the lanes (`runs/projector_route_8.rst`). The earlier routes and
 their faults are in `runs/runs.rst`.
-A `make signoff` from a clean checkout is under way: started on a clone of 65a571a and moved to
-2cb7839 during the top's route (that commit changed only the ECO's script and recipe), it repeated
-the kept build's lane netlist, DEF and views exactly (only dates and source paths differ), and had
-not reached the top's ECO at this commit.
+A `make signoff` from a clean checkout (a clone of 65a571a, moved to 2cb7839 and 8e624e5 during the
+top's route, commits that changed only the ECO and the records) repeated the kept build's lane netlist,
+DEF and views exactly (only dates and source paths differ) and the top's placement exactly, but not
+the top's clock tree: the tree stage renamed the gated clock nets in the order of their database
+handles, which are memory addresses, so that each run numbered them, and built their trees, in
+another order (its global route then needed 10 extra rounds against the kept build's 14, and its
+router stood at 357 violations after round 10 against 263). `flow/projector/pre_cts.tcl` now takes
+them in the order of their names; that change has not been run, and it makes the kept build stale
+from the tree stage on, so the eighth route and its ECO runs are not what `make` now builds.
 The whole design is about twice the planned 112,000 instances
 (`runs/sizing.rst`).
 
