@@ -54,8 +54,11 @@ the top's clock tree: the tree stage renamed the gated clock nets in the order o
 handles, which are memory addresses, so that each run numbered them, and built their trees, in
 another order (its global route then needed 10 extra rounds against the kept build's 14, and its
 router stood at 357 violations after round 10 against 263). `flow/projector/pre_cts.tcl` now takes
-them in the order of their names; that change has not been run, and it makes the kept build stale
-from the tree stage on, so the eighth route and its ECO runs are not what `make` now builds.
+them in the order of their names. Two tree stages of commit fdb1183, run at once in two checkouts over
+copies of the kept placement (`make projector-cts FLOW_THREADS=4`, which found every earlier stage up
+to date), wrote the same tree database byte for byte. The change makes the kept build stale from the
+tree stage on, so the eighth route and its ECO runs are not what `make` now builds; the route of the
+new tree had not ended at this commit.
 The whole design is about twice the planned 112,000 instances
 (`runs/sizing.rst`).
 
