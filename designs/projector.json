@@ -86,7 +86,7 @@
       "+test=case +case=r1 +seed=2 +gaps=20 +ready=70",
       "+test=case +case=r2 +seed=3 +gaps=10 +ready=80",
       "+test=case +case=r3 +seed=4 +gaps=30 +ready=60",
-      "+test=case +case=packets+geometry +seed=5 +gaps=20 +ready=75",
+      "+test=case +case=packets+geometry +seed=5 +gaps=20 +ready=75 +records",
       "+test=backpressure +case=r1 +seed=22 +ready=bursts +gaps=5",
       "+test=core_reset +case=r1 +seed=7 +gaps=10 +ready=80",
       "+test=noc_reset +case=r2 +seed=8 +ready=85",

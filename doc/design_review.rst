@@ -18,7 +18,8 @@ was checked on the placed lane only, by the floorplan check (52.2% at the floorp
 
 Six faults were found after the RTL freeze, in the top's placement, global and detailed route
 reports and in the top's checks, and were fixed in the RTL with the report or the failing check as
-their reason (P1 to P6).
+their reason (P1 to P6). Two more were found by directed cases against the interface specification
+(P7 and P8).
 
 A second review of the plan worked five more cases through it (S1 to S5). S1 to S3 were already handled
 by the design and now have the tests named here. S4 was a fault and was fixed. S5 narrows the sizing
@@ -66,10 +67,12 @@ R8    high      A core reset withdraws a presented output   The ``clk_noc`` port
 R9    high      A 112 x 88 um lane is at 58%, not 52%, as   Utilization is counted as ``signoff``       Floorplan check in CI and ``signoff run     passes
                 ``signoff`` counts utilization.             counts it, and the outline is derived from  --early`` on the placed lane.
                                                             the first synthesis.
-R10   medium    A bound of one ``clk_noc`` period on the    Every crossing has ``set_max_delay 1.0``    ``report_checks`` on each pointer bit and   open
-                FIFO pointers lets bits arrive a cycle      with ``-ignore_clock_latency`` and          storage path of the routed top, and the
-                apart, and the storage paths were timed as  ``set_false_path -hold``.                   crossings check of ``signoff``.
-                synchronous.
+R10   medium    A bound of one ``clk_noc`` period on the    Pointer bits have ``set_max_delay 0.5``,    ``report_checks`` on each pointer bit and   open
+                FIFO pointers lets bits arrive a cycle      storage and reset paths ``1.0``, each with  storage path of the routed top, the
+                apart, and the storage paths were timed as  ``-ignore_clock_latency`` and               pointer spread check, and the crossings
+                synchronous.                                ``set_false_path -hold``. The crossing      check of ``signoff``.
+                                                            check holds the launch minus capture clock
+                                                            spread over a pointer's bits below 0.5 ns.
 S1    high      A pass of skipped groups alone retires all  None needed. A skipped group waits until    Case top_r1 now ends with this pass, a      passes
                 16 planes, and only planes 0 and 1 are      the planes that its pass retires are        SLOTS read (all free) and a pass over the
                 loaded before its command. Markers sent     readable, so each marker follows the loads  next tile in all 16 slots. Slot model with
@@ -136,6 +139,20 @@ P6    high      Found in the top's second global route:     Each clk_noc reset s
                 to the input FIFO's read-pointer            same second stage, so every user leaves
                 synchronizer at the west edge, about 360    reset on the same edge as before. The
                 um in one 1.25 ns cycle.                    copies are kept apart in synthesis.
+P7    high      A geometry record is written one field a    The record's lane is loaded only when a     Top bench, packets run: records of all      passes
+                cycle for eight cycles after its last       good geometry record header is taken. No    four views, each followed at once by a
+                beat, with the lane of the decoder's        other field of the decoder is taken from    packet naming another view, then every
+                latest header, so any register write or     another packet's header.                    GEOMETRY word read. Case runs: a write
+                bad packet whose bits 9:8 differ from the                                               after each record, random ignored bits.
+                record's redirects the remaining fields to
+                another view.
+P8    high      A noc reset that cut a window after its     The output port flips a toggle as each      Top bench, drain reset run: a trailer of    passes
+                trailer had left the drain arbiter (in the  window's trailer is taken, which crosses    each lane held on ``m_axis`` across a noc
+                output buffer, the FIFO or at the port)     into the drain arbiter through its own      reset, and a reset after every window has
+                did not set STATUS bit 4.                   synchronizer. The arbiter counts windows    left, each followed by a STATUS read.
+                                                            from their header's write to that flip and
+                                                            sets bit 4 at the end of a noc reset that
+                                                            finds the count above zero.
 G1    medium    The plan gives the stream inputs 500 ps of  None to the design. The specification now   Tree stage of the hold and density run:     passes
                 input delay but no minimum. With sign-      gives the 0 ps minimum and the hold delay   the stream input chains of eight BUFx2
                 off's 0 ps minimum, 25 ps of hold           that it costs, which the tree stage pays    become about three delay cells.

@@ -143,7 +143,7 @@ for lanes 0 and 1 and x 324.684 um for lanes 2 and 3. The wire from the ``clk_co
 taps is therefore about 97.5 um long to the west lanes and 61.9 um to the east lanes.
 
 Split of slow clock nets
-^^^^^^^^^^^^^^^^^^^^^^^
+^^^^^^^^^^^^^^^^^^^^^^^^
 
 Sign-off holds every register clock pin to 60 ps of slew at TT, and the slab macro's view holds its
 clock pin to 227 ps. Before the balance, every clock net with a register, clock gate or macro clock
@@ -339,9 +339,13 @@ saturation to ``wdata_in`` (50 ps setup), which leaves about 650 ps for the logi
 the reciprocal and of the projection is split over two stages.
 
 The clock-domain crossings are the Gray-coded FIFO pointers, the FIFO storage read by the other domain,
-and the reset and status synchronizers. Each is bounded by ``set_max_delay 1.0`` (the shorter period)
-with ``-ignore_clock_latency`` and has ``set_false_path -hold``, so that no pointer bit can arrive a cycle
-after its neighbour. No other timing exception is used.
+the output port's window-sent toggle into the drain arbiter, and the reset synchronizers. Each has ``set_false_path -hold`` and a ``set_max_delay`` with
+``-ignore_clock_latency``. A pointer bit that changes at one source edge must reach its synchronizer
+before a bit that changes at the next edge. Each pointer bit is therefore bounded by 0.5 ns, half the
+shorter period, and the crossing check on the routed top holds the spread of launch minus capture clock
+arrival over the bits of one pointer below the other 0.5 ns. The storage, toggle and reset paths are
+bounded by 1.0 ns, since an entry is read only after its pointer has passed two synchronizer stages and
+the toggle flips at most once a window. No other timing exception is used.
 
 Scan
 ----

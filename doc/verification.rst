@@ -20,9 +20,13 @@ Bench          Runs  What the runs cover
 ``projector``  12    the workload (a steady helical sequence of eight passes over two tiles, with the pass time
 ``_tb``              of every pass and ``FIGURE pass_cycles``), the
                      R1, R2 and R3 cases, bad and unknown packets with register traffic and the geometry case,
+                     geometry records of every view each followed at once by a packet naming another view,
                      random back-pressure, each reset alone and both together in mid-traffic at their minimum
                      length, a reset sweep over every cycle of a register-read crossing, ``m_axis_tready`` held
-                     low across a core reset, and a noc reset during a drain
+                     low across a core reset, and noc resets during a drain and with a trailer of each lane
+                     held on ``m_axis``, each followed by a STATUS read. Every header carries random values
+                     in its ignored bits, and a write that changes nothing follows each geometry record of
+                     the cases that is not followed by a pass command
 =============  ====  ========================================================================================
 
 Results of ``signoff run --only lock,design,bench,coverage,mutants`` at the commit that made the workload
@@ -133,7 +137,8 @@ No.   Draw     Mutant                                             Input that it 
 * Mutant 21. The flag is loaded every cycle with ``write_update & carry``, and ``write_update`` is reset,
   so without its own reset the flag is 0 from the second cycle of a reset. ``sts_overflow`` is held at 0
   through the whole reset, so it would show the flag only after a reset of one cycle. The lane's
-  ``core_rst_n`` is the top's synchronized core reset and stays low for at least 20 cycles.
+  ``core_rst_n`` is the top's synchronized core reset and stays low for many cycles (interface
+  specification, Resets).
 * Mutant 91. ``read_drain`` is loaded every cycle with ``drain & ~clear``, and a reset puts the drain
   sequencer into its clear, which raises ``clear`` from the second reset cycle. Without its reset,
   ``read_drain`` can be 1 only in the first reset cycle. That adds one bank read, whose data nothing

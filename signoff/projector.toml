@@ -71,6 +71,12 @@ from = ["u_input_fifo.read_gray", "u_input_fifo.write_gray", "u_input_fifo.write
         "u_output_fifo.read_gray", "u_output_fifo.write_gray", "u_output_fifo.write_binary[3]"]
 reason = "Gray-coded FIFO pointers, each bit into its own two-stage synchronizer"
 
+# The output port flips one bit as each window's trailer is taken, for the drain arbiter's count
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_stream_output.window_sent"]
+reason = "toggle into its own three-stage synchronizer, flipped at most once in 514 clk_noc cycles"
+
 # Each reset pin is asserted asynchronously and released through a synchronizer in each clock
 [[crossing]]
 scheme = "reset"

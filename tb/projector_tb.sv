@@ -25,6 +25,11 @@ module projector_tb;
   localparam int STALL_CYCLES = 400;
   localparam int PHASE_WRITES = 24;
   localparam real PHASE_GAP_NS = 0.3;
+  localparam real HOLD_TO_RESET_NS = 20.0;
+  localparam real RELEASE_TO_STATUS_NS = 100.0;
+  localparam real QUIET_TO_RESET_NS = 300.0;
+  localparam int TAIL_BEATS = 12;
+  localparam int FOLLOWER_KINDS = 8;
 
   // Design ports
   logic clk_core = 1'b0;
@@ -76,6 +81,7 @@ module projector_tb;
   real noc_phase = 0.0;
   real time_limit_us = 3000.0;
   bit trace = 1'b0;
+  bit record_followers = 1'b0;
 
   // Seeded random numbers
   logic [31:0] random_state = 32'h2545_F491;
@@ -93,6 +99,30 @@ module projector_tb;
 
   function automatic bit chance(int percent);
     return random_range(1, 100) <= percent;
+  endfunction
+
+  // Fill ignored header bits from numbers of their own, so that the rest of the stimulus keeps its seed
+  logic [31:0] noise_state = 32'h6A09_E667;
+
+  function automatic logic [31:0] next_noise();
+    noise_state = noise_state ^ (noise_state << 13);
+    noise_state = noise_state ^ (noise_state >> 17);
+    noise_state = noise_state ^ (noise_state << 5);
+    return noise_state;
+  endfunction
+
+  // Randomize every header bit that the packet's type does not use
+  function automatic logic [127:0] fill_ignored_bits(logic [127:0] header);
+    logic [127:0] used;
+    used = MASK_TYPE | MASK_LENGTH;
+    case (header[7:0])
+      PKT_REG_WRITE: used |= MASK_ARG0 | MASK_DATA;
+      PKT_REG_READ, PKT_PLANE_LOAD: used |= MASK_ARG0;
+      PKT_GEOMETRY: used |= MASK_LANE;
+      PKT_PASS: used |= MASK_ARG0 | MASK_ARG1 | MASK_ARG2 | MASK_ARG3;
+      default: ;
+    endcase
+    return (header & used) | ({next_noise(), next_noise(), next_noise(), next_noise()} & ~used);
   endfunction
 
   // Error reporting
@@ -338,11 +368,14 @@ module projector_tb;
   send_beat_t send_queue[$];
   expect_beat_t expect_queue[2][$];
   int build_segment = 0;
+  bit build_in_packet = 1'b0;
 
-  function automatic void put_beat(logic [127:0] data, bit last, bit bench);
+  // Queue one beat. Headers get random ignored bits unless the caller has set them.
+  function automatic void put_beat(logic [127:0] data, bit last, bit bench, bit exact = 1'b0);
     send_beat_t beat;
     beat = '0;
-    beat.data = data;
+    beat.data = (build_in_packet || exact) ? data : fill_ignored_bits(data);
+    build_in_packet = !last;
     beat.last = last;
     beat.bench = bench;
     beat.segment = 16'(build_segment);
@@ -371,16 +404,34 @@ module projector_tb;
     expect_queue[queue].push_back(beat);
   endfunction
 
-  // Queue the loaded case
+  // Queue the loaded case, with a write that changes nothing after each geometry record. None goes before a
+  // pass command, because some cases test a pass that follows its last record at once.
   function automatic void append_case();
     logic [143:0] line;
+    bit in_packet;
+    bit after_record;
+    in_packet = 1'b0;
+    after_record = 1'b0;
     for (int i = 0; i < case_in_lines; i++) begin
       line = case_in[i];
+      if (!in_packet && after_record && !(line[143:140] == CASE_BEAT && line[7:0] == PKT_PASS)) begin
+        send_inert_write();
+      end
+      if (!in_packet) begin
+        after_record = 1'b0;
+      end
       if (line[143:140] == CASE_QUIET) begin
         put_quiet(1'b0);
       end else begin
+        if (!in_packet && line[7:0] == PKT_GEOMETRY) begin
+          after_record = 1'b1;
+        end
         put_beat(line[127:0], line[136], 1'b0);
+        in_packet = !line[136];
       end
+    end
+    if (after_record) begin
+      send_inert_write();
     end
     for (int i = 0; i < case_out_lines; i++) begin
       line = case_out[i];
@@ -437,6 +488,14 @@ module projector_tb;
     if (offset >= 0 && offset < 32 * LANES && offset % 4 == 0) begin
       model_geometry[offset / 32][(offset / 4) % 8] = value;
     end
+  endfunction
+
+  // Write to an unmapped address, one with bits 1:0 set, or a read-only register
+  function automatic void send_inert_write();
+    logic [15:0] addresses [12] = '{16'h2000, ADDR_UNMAPPED, 16'h0180, 16'h01FC, 16'h0101, 16'h013E, 16'h0019,
+                                    ADDR_ID, ADDR_STATUS, ADDR_PASS_COUNT, ADDR_SLOTS, ADDR_ZLIMIT + 16'h8};
+    put_beat(input_header(PKT_REG_WRITE, 2'd0, 16'd0, addresses[next_noise() % 12], 16'd0, 16'd0, 5'd0, next_noise()),
+             1'b1, 1'b0);
   endfunction
 
   function automatic void expect_reply(logic [15:0] address, logic [31:0] value, logic [127:0] value_mask,
@@ -1011,21 +1070,29 @@ module projector_tb;
 
   // Slave ready control
   bit ready_force_low = 1'b0;
+  bit ready_force_high = 1'b0;
   bit ready_stop_armed = 1'b0;
   int ready_stop_beats = 0;
+  int ready_stop_lane = -1;
+  int ready_stop_sequence = -1;
   int ready_burst_left = 0;
   bit ready_burst_value = 1'b1;
 
   function automatic bit next_ready();
     if (ready_stop_armed) begin
       if ((ready_stop_beats == 0 && !out_in_packet)
-          || (out_in_packet && out_kind == PKT_WINDOW && 1 + out_count == ready_stop_beats)) begin
+          || (out_in_packet && out_kind == PKT_WINDOW && 1 + out_count == ready_stop_beats
+              && (ready_stop_lane < 0 || int'(out_header[9:8]) == ready_stop_lane)
+              && (ready_stop_sequence < 0 || int'(out_header[47:32]) == ready_stop_sequence))) begin
         ready_force_low = 1'b1;
         ready_stop_armed = 1'b0;
       end
     end
     if (ready_force_low) begin
       return 1'b0;
+    end
+    if (ready_force_high) begin
+      return 1'b1;
     end
     if (ready_bursts) begin
       if (ready_burst_left == 0) begin
@@ -1361,7 +1428,8 @@ module projector_tb;
   endfunction
 
   // Mark what a noc reset may lose, once the cycles before it takes effect are over. The packet on m_axis is cut, a
-  // window that the arbiter had begun is discarded, and replies already asked for may be dropped.
+  // window that the arbiter had begun is discarded, and replies already asked for may be dropped. A window cut at
+  // any beat, its trailer included, sets the drain-aborted bit.
   function automatic void handle_noc_reset();
     bit next_window_optional;
     bit window_marked;
@@ -1376,16 +1444,9 @@ module projector_tb;
         packets_done[out_packet_segment][out_queue]++;
       end
       if (out_kind == PKT_WINDOW && core_rst_n && out_segment == core_reset_segment) begin
-        if (out_count < EARLY_CUT_BEATS) begin
-          drain_aborted_state = 1;
-          drain_aborted_from = $realtime + RESET_NS + DRAIN_ABORT_SETTLE_NS;
-          next_window_optional = 1'b0;
-        end else begin
-          if (drain_aborted_state == 0) begin
-            drain_aborted_state = 2;
-          end
-          next_window_optional = 1'b1;
-        end
+        drain_aborted_state = 1;
+        drain_aborted_from = $realtime + RESET_NS + DRAIN_ABORT_SETTLE_NS;
+        next_window_optional = out_count >= EARLY_CUT_BEATS;
       end
       record_packet(1'b0, 1'b0, 1'b1);
       note($sformatf("%s cut by the noc reset after %0d data beats", packet_name(), out_count));
@@ -1751,7 +1812,7 @@ module projector_tb;
   endtask
 
   // Read STATUS between packets of the traffic and return its value
-  task automatic probe_status(output logic [31:0] value);
+  task automatic probe_status(output logic [31:0] value, input bit judged = 1'b1);
     int log_size;
     send_beat_t probe;
     hold_new_packets = 1'b1;
@@ -1760,9 +1821,9 @@ module projector_tb;
     probe.bench = 1'b1;
     probe.segment = 16'(build_segment);
     probe.last = 1'b1;
-    probe.data = input_header(PKT_REG_READ, 2'd0, 16'd0, ADDR_STATUS, 16'd0, 16'd0, 5'd0, 32'd0);
+    probe.data = fill_ignored_bits(input_header(PKT_REG_READ, 2'd0, 16'd0, ADDR_STATUS, 16'd0, 16'd0, 5'd0, 32'd0));
     send_queue.insert(send_index, probe);
-    expect_reply(ADDR_STATUS, 32'd0, '0, RULE_BY_ADDRESS, 0);
+    expect_reply(ADDR_STATUS, 32'd0, '0, judged ? RULE_BY_ADDRESS : RULE_NONE, 0);
     log_size = packet_log.size();
     packets_allowed = 1;
     value = '0;
@@ -1785,6 +1846,116 @@ module projector_tb;
       end
     end
   endfunction
+
+  // Send a packet whose header names another view in bits 9:8, and model its effect
+  function automatic string send_follower(int kind, int view, logic [1:0] lane_bits);
+    logic [127:0] header;
+    logic [15:0] address;
+    string name;
+    case (kind)
+      0: begin
+        header = input_header(PKT_REG_WRITE, 2'd0, 16'd0, 16'h2000, 16'd0, 16'd0, 5'd0, 32'd0);
+        name = "a write to unmapped 0x2000";
+      end
+      1: begin
+        header = fill_ignored_bits(input_header(8'h06, 2'd0, 16'd0, 16'd0, 16'd0, 16'd0, 5'd0, 32'd0));
+        name = "a bad packet of unknown type";
+      end
+      2: begin
+        header = fill_ignored_bits(input_header(PKT_REG_WRITE, 2'd0, 16'd0, ADDR_ID, 16'd0, 16'd0, 5'd0, next_random()));
+        name = "a write to read-only ID";
+      end
+      3: begin
+        header = fill_ignored_bits(input_header(8'h00, 2'd0, 16'd2, 16'd0, 16'd0, 16'd0, 5'd0, 32'd0));
+        name = "a bad packet of three beats";
+      end
+      4: begin
+        header = fill_ignored_bits(input_header(PKT_PLANE_LOAD, 2'd0, 16'(PLANE_BEATS), 16'(model_next_plane), 16'd0,
+                                                16'd0, 5'd0, 32'd0));
+        name = $sformatf("a load of plane %0d", model_next_plane);
+      end
+      5: begin
+        address = 16'(int'(ADDR_GEOMETRY) + 32 * view + 4 * 7);
+        header = fill_ignored_bits(input_header(PKT_REG_READ, 2'd0, 16'd0, address, 16'd0, 16'd0, 5'd0, 32'd0));
+        name = $sformatf("a read of 0x%04h", address);
+      end
+      6: begin
+        header = fill_ignored_bits(input_header(PKT_GEOMETRY, 2'd0, 16'd1, 16'd0, 16'd0, 16'd0, 5'd0, 32'd0));
+        name = "a geometry record with a bad length";
+      end
+      default: begin
+        address = 16'(int'(ADDR_GEOMETRY) + 32 * view + 4 * 3 + 1);
+        header = fill_ignored_bits(input_header(PKT_REG_WRITE, 2'd0, 16'd0, address, 16'd0, 16'd0, 5'd0, next_random()));
+        name = $sformatf("a write to unaligned 0x%04h", address);
+      end
+    endcase
+    header[9:8] = lane_bits;
+    put_beat(header, int'(header[31:16]) == 0, 1'b1, 1'b1);
+
+    // Payload and effect
+    case (kind)
+      1: count_model_bad();
+      3: begin
+        put_beat({4{next_random()}}, 1'b0, 1'b1);
+        put_beat({4{next_random()}}, 1'b1, 1'b1);
+        count_model_bad();
+      end
+      4: begin
+        for (int j = 0; j < PLANE_BEATS; j++) begin
+          put_beat({next_random(), next_random(), next_random(), next_random()}, j == PLANE_BEATS - 1, 1'b1);
+        end
+        model_table[model_next_plane] = 1'b1;
+        model_next_plane++;
+      end
+      5: expect_reply(address, model_geometry[view][7], MASK_VALUE, RULE_NONE, 0);
+      6: begin
+        put_beat({4{next_random()}}, 1'b1, 1'b1);
+        count_model_bad();
+      end
+      default: ;
+    endcase
+    return name;
+  endfunction
+
+  // Geometry records of every view, each followed at once by a packet with other lane bits, then every geometry
+  // word read back
+  task automatic run_record_followers();
+    int views [FOLLOWER_KINDS] = '{1, 2, 3, 0, 1, 2, 3, 1};
+    int lane_bits [FOLLOWER_KINDS] = '{0, 0, 1, 3, 2, 3, 0, 3};
+    logic [255:0] fields;
+    int saved_gaps;
+    string name;
+    saved_gaps = gap_percent;
+    gap_percent = 0;
+    ready_force_high = 1'b1;
+    for (int kind = 0; kind < FOLLOWER_KINDS; kind++) begin
+      for (int field = 0; field < 8; field++) begin
+        fields[32*field+:32] = 32'h1111_0000 * 32'(views[kind] + 1) + 32'(kind << 8) + 32'(field);
+      end
+      put_quiet(1'b1);
+      send_geometry(views[kind], fields);
+      name = send_follower(kind, views[kind], 2'(lane_bits[kind]));
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int field = 0; field < 8; field++) begin
+          send_read(16'(int'(ADDR_GEOMETRY) + 32 * lane + 4 * field), model_geometry[lane][field], MASK_VALUE);
+        end
+      end
+      send_read(ADDR_BAD_PACKETS, 32'(model_bad), 128'hFFFF);
+      wait_traffic_done($sformatf("geometry record of view %0d followed by %s with lane bits %0d, and its reads",
+                                  views[kind], name, lane_bits[kind]));
+    end
+    gap_percent = saved_gaps;
+    ready_force_high = 1'b0;
+  endtask
+
+  // Start from a cleared projector, as every case does
+  task automatic clear_by_core_reset();
+    assert_core_reset();
+    send_cleared_geometry_reads();
+    #(real'(RESET_NS));
+    release_resets(1'b1, 1'b0, 1'b1);
+    wait_traffic_done("geometry reads after the core reset");
+  endtask
 
   // Split a list of case names joined by '+'
   function automatic void split_case_names(string list, ref string names[$]);
@@ -1864,7 +2035,7 @@ module projector_tb;
       read.bench = 1'b1;
       read.segment = 16'(build_segment);
       read.last = 1'b1;
-      read.data = input_header(PKT_REG_READ, 2'd0, 16'd0, addresses[i], 16'd0, 16'd0, 5'd0, 32'd0);
+      read.data = fill_ignored_bits(input_header(PKT_REG_READ, 2'd0, 16'd0, addresses[i], 16'd0, 16'd0, 5'd0, 32'd0));
       send_queue.insert(send_index + i, read);
       if (addresses[i] == ADDR_PASS_CYCLES) begin
         expect_reply(addresses[i], 32'd0, '0, RULE_BY_ADDRESS, 0);
@@ -1989,19 +2160,18 @@ module projector_tb;
   task automatic run_case();
     string names[$];
     split_case_names(case_name, names);
+    if (record_followers) begin
+      run_record_followers();
+      clear_by_core_reset();
+    end
     if (test_name == "backpressure") begin
       fork
         stall_across_lane_change();
       join_none
     end
     foreach (names[i]) begin
-      // Start each further case from a core reset, since every case begins on a cleared projector
       if (i > 0) begin
-        assert_core_reset();
-        send_cleared_geometry_reads();
-        #(real'(RESET_NS));
-        release_resets(1'b1, 1'b0, 1'b1);
-        wait_traffic_done("geometry reads after the core reset");
+        clear_by_core_reset();
       end
       case_name = names[i];
       load_case();
@@ -2167,12 +2337,88 @@ module projector_tb;
     end
   endtask
 
+  // STATUS bits 19:8 that the expected windows of one pass give
+  function automatic logic [31:0] expected_pass_flags(int sequence_number);
+    logic [31:0] flags;
+    logic [127:0] data;
+    bit in_packet;
+    int lane;
+    flags = '0;
+    in_packet = 1'b0;
+    foreach (expect_queue[0][i]) begin
+      data = expect_queue[0][i].data;
+      if (!in_packet && data[7:0] == PKT_WINDOW && int'(data[47:32]) == sequence_number) begin
+        lane = int'(data[9:8]);
+        flags[8 + lane] = data[64];
+        flags[12 + lane] = data[65];
+        flags[16 + lane] = data[66];
+      end
+      in_packet = !expect_queue[0][i].last;
+    end
+    return flags;
+  endfunction
+
+  // Stop m_axis_tready once some data beats of a window have moved, so that the next beat waits on m_axis
+  task automatic hold_window(int lane, int sequence_number, int data_beats, output bit found);
+    ready_stop_lane = lane;
+    ready_stop_sequence = sequence_number;
+    ready_stop_beats = data_beats + 1;
+    ready_stop_armed = 1'b1;
+    found = 1'b0;
+    while (!found && !traffic_done()) begin
+      @(posedge clk_noc);
+      found = ready_force_low && m_axis_tvalid;
+    end
+    ready_stop_armed = 1'b0;
+    ready_stop_lane = -1;
+    ready_stop_sequence = -1;
+    if (found) begin
+      note($sformatf("%s of window lane %0d sequence %0d held on m_axis after %0d data beats",
+                     pick(m_axis_tlast, "trailer", "data beat"), lane, sequence_number, out_count));
+    end else begin
+      fail($sformatf("window lane %0d sequence %0d did not come to hold", lane, sequence_number));
+    end
+  endtask
+
+  // Read STATUS with m_axis_tready high and compare the bits in mask
+  task automatic check_status(logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] value;
+    ready_force_high = 1'b1;
+    probe_status(value, 1'b0);
+    hold_new_packets = 1'b0;
+    ready_force_high = 1'b0;
+    if (((value ^ expected) & mask) != '0) begin
+      fail($sformatf("STATUS 0x%08h %s, expected 0x%08h in bits 0x%08h", value, what, expected, mask));
+    end else begin
+      note($sformatf("STATUS 0x%08h %s", value, what));
+    end
+  endtask
+
+  // Reset clk_noc alone for the minimum time, and read STATUS a while after the release
+  task automatic noc_reset_then_status(logic [31:0] expected, logic [31:0] mask, string what);
+    assert_noc_reset();
+    #(real'(RESET_NS));
+    release_resets(1'b0, 1'b1, 1'b0);
+    ready_force_low = 1'b0;
+    ready_force_high = 1'b1;
+    #(RELEASE_TO_STATUS_NS);
+    check_status(expected, mask, $sformatf("%0.0f ns after the release, %s", RELEASE_TO_STATUS_NS, what));
+  endtask
+
+  task automatic clear_drain_aborted(logic [31:0] flags);
+    send_write(ADDR_CONTROL, 32'd1);
+    wait_traffic_done("CONTROL clear");
+    check_status(STATUS_IDLE | flags, '1, "after the CONTROL clear");
+  endtask
+
   task automatic run_drain_reset();
     bit found;
     int lane;
     int cut_before;
     int table_planes [$];
     int base;
+    int sequence_number;
+    logic [31:0] flags;
     load_case();
     if (!case_loaded) begin
       return;
@@ -2229,8 +2475,49 @@ module projector_tb;
     send_read(ADDR_PASS_COUNT, 32'd0, 128'hFFFF);
     send_read_rule(ADDR_SLOTS, RULE_SLOTS, 0);
     wait_traffic_done("slot clean-up");
+
+    // Hold the trailer of the last window of the case's last pass, and reset clk_noc while it waits
+    sequence_number = (passes_since_clear + case_passes) % 65536;
     append_case();
+    flags = expected_pass_flags(sequence_number);
+    hold_window(LANES - 1, sequence_number, WINDOW_BEATS, found);
+    if (!found) begin
+      return;
+    end
+    cut_before = noc_cut_packets;
+    #(HOLD_TO_RESET_NS);
+    noc_reset_then_status(STATUS_IDLE | STATUS_DRAIN_ABORTED | flags, '1, "with the last trailer cut");
     wait_traffic_done({"case ", case_name, " again"});
+    if (noc_cut_packets != cut_before + 1) begin
+      fail("the noc reset did not cut the held window");
+    end
+    clear_drain_aborted(flags);
+
+    // The same on empty passes with the trailer of lanes 0 to 2 held, and with the last beats of lane 3 still in
+    // the output path, then with every window gone well before the reset
+    send_zero_geometry();
+    model_pass_count = passes_since_clear % 65536;
+    for (int held = 0; held <= LANES; held++) begin
+      send_empty_pass(0, 0);
+      flags = expected_pass_flags(model_pass_count);
+      if (held < LANES) begin
+        hold_window(held, model_pass_count, held < LANES - 1 ? WINDOW_BEATS : WINDOW_BEATS - TAIL_BEATS, found);
+        if (!found) begin
+          return;
+        end
+        #(HOLD_TO_RESET_NS);
+        noc_reset_then_status(STATUS_DRAIN_ABORTED | flags, STATUS_DRAIN_ABORTED | STATUS_PASS_FLAGS,
+                              $sformatf("with window lane %0d cut after %0d data beats", held, out_count));
+        wait_traffic_done($sformatf("windows after the cut of lane %0d", held));
+        check_status(STATUS_IDLE | STATUS_DRAIN_ABORTED | flags, '1, "once the windows have drained");
+        clear_drain_aborted(flags);
+      end else begin
+        wait_traffic_done("windows of an empty pass");
+        #(QUIET_TO_RESET_NS);
+        noc_reset_then_status(STATUS_IDLE | flags, '1, $sformatf("with every window sent %0.0f ns before the reset",
+                                                                  QUIET_TO_RESET_NS));
+      end
+    end
     final_reads();
     check_silence();
   endtask
@@ -2552,6 +2839,7 @@ module projector_tb;
     void'($value$plusargs("gaps=%d", gap_percent));
     void'($value$plusargs("time_limit_us=%f", time_limit_us));
     trace = $test$plusargs("trace");
+    record_followers = $test$plusargs("records");
     if ($value$plusargs("ready=%s", ready_setting)) begin
       if (ready_setting == "bursts") begin
         ready_bursts = 1'b1;
@@ -2563,6 +2851,10 @@ module projector_tb;
     random_state = (32'(seed) * 32'h9E37_79B9) ^ 32'h2545_F491;
     if (random_state == '0) begin
       random_state = 32'h1;
+    end
+    noise_state = (32'(seed) * 32'h85EB_CA6B) ^ 32'h6A09_E667;
+    if (noise_state == '0) begin
+      noise_state = 32'h1;
     end
     noc_phase = real'(random_range(0, 1249)) / 1000.0;
     note($sformatf("test %s, case %s, seed %0d, clk_core %0.3f ns, clk_noc %0.3f ns at phase %0.3f ns, gaps %0d%%, ready %s",

@@ -24,6 +24,12 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 read_sdc $::env(MODE_SDC)
 puts "check_crossings: read $::env(MODE_SDC)"
 
+# Time the built clock trees of a routed top
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  set_propagated_clock [all_clocks]
+  puts "check_crossings: clocks propagated"
+}
+
 # Stop on unconstrained endpoints, missing delays and unclocked registers. In the shift mode the
 # clock gates are held open by SE, through which OpenSTA passes no clock edge, so their registers
 # read as unclocked there and only the crossings are judged.
@@ -40,10 +46,15 @@ foreach {from to} {clk_noc clk_core clk_core clk_noc} {
   set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
     -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
   set bounded 0
+  set worst ""
   foreach path $paths {
     if {[$path is_path_delay]} {
       incr bounded
-      # Each crossing must arrive within its bound (the interface specification's 1.0 ns)
+      set slack [expr {[$path slack] * 1e12}]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      # Each crossing must arrive within its bound
       if {[$path slack] < 0} {
         puts "check_crossings: over its bound by [expr {-[$path slack]}] ps at [get_full_name [$path pin]]"
         incr faults
@@ -53,12 +64,96 @@ foreach {from to} {clk_noc clk_core clk_core clk_noc} {
       incr faults
     }
   }
-  puts "check_crossings: $from to $to, [llength $paths] endpoints, $bounded bounded"
+  puts "check_crossings: $from to $to, [llength $paths] endpoints, $bounded bounded, worst slack [expr {$worst eq "" ? "none" : [format %.1f $worst]}] ps"
 }
 
 # Show the worst bounded crossing of each kind
 report_checks -path_delay max -from [get_clocks clk_noc] -to [get_clocks clk_core] -format end -group_path_count 5
 report_checks -path_delay max -from [get_clocks clk_core] -to [get_clocks clk_noc] -format end -group_path_count 5
+
+# Clock arrival of the rising edge at a register pin, in ps: late (max) or early (min)
+proc clock_arrival {pin clock_name min_max} {
+  set found ""
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise $min_max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ \S+ \S+ (\S+) \^} [$path tag] -> tag_clock] && $tag_clock eq $clock_name} {
+      set time [expr {[$path arrival] * 1e12}]
+      if {$found eq ""} {
+        set found $time
+      } elseif {$min_max eq "max"} {
+        set found [expr {max($found, $time)}]
+      } else {
+        set found [expr {min($found, $time)}]
+      }
+    }
+  }
+  $paths finish
+  if {$found eq ""} {
+    error "no $clock_name arrival at [get_full_name $pin]"
+  }
+  return $found
+}
+
+# Each pointer bit: its delay within the bound, and the spread over one pointer's bits of launch
+# minus capture clock arrival. A bit launched at one edge reaches its synchronizer before a bit
+# launched at the next edge when bound + spread stays below the source period, taking the other
+# bit's delay as no less than zero; the spread is held to the shorter period less the bound.
+set shorter_period [expr {min([get_property [get_clocks clk_core] period], [get_property [get_clocks clk_noc] period])}]
+foreach {pointer from to} {
+  u_input_fifo*u_write_pointer_sync clk_noc clk_core
+  u_input_fifo*u_read_pointer_sync clk_core clk_noc
+  u_output_fifo*u_write_pointer_sync clk_core clk_noc
+  u_output_fifo*u_read_pointer_sync clk_noc clk_core
+} {
+  set source_period [get_property [get_clocks $from] period]
+  set capture_registers [get_cells ${pointer}*stage1*]
+  if {[llength $capture_registers] != 4} {
+    puts "check_crossings: $pointer has [llength $capture_registers] first-stage registers, not 4"
+    incr faults
+    continue
+  }
+  set late_offsets {}
+  set early_offsets {}
+  set arrivals {}
+  set bound ""
+  foreach register $capture_registers {
+    set data_pin [get_pins -of_objects $register -filter "direction == input && is_clock == 0"]
+    set data_pin [lindex $data_pin 0]
+    set path_end [lindex [find_timing_paths -from [get_clocks $from] -to $data_pin -path_delay max] 0]
+    if {$path_end eq "" || ![$path_end is_path_delay]} {
+      puts "check_crossings: no bounded path to [get_full_name $data_pin]"
+      incr faults
+      continue
+    }
+    set launch_pin [get_property $path_end startpoint]
+    set capture_pin [get_property $path_end endpoint_clock_pin]
+    set delay [expr {[$path_end data_arrival_time] * 1e12}]
+    set bound [expr {$delay + [$path_end slack] * 1e12}]
+    set launch_late [clock_arrival $launch_pin $from max]
+    set launch_early [clock_arrival $launch_pin $from min]
+    set capture_late [clock_arrival $capture_pin $to max]
+    set capture_early [clock_arrival $capture_pin $to min]
+    lappend late_offsets [expr {$launch_late - $capture_early}]
+    lappend early_offsets [expr {$launch_early - $capture_late}]
+    lappend arrivals [expr {$launch_late - $capture_early + $delay}]
+    puts [format "check_crossings: pointer bit %s from %s: delay %.1f ps of %.1f, launch clock %.1f to %.1f ps, capture clock %.1f to %.1f ps" \
+      [get_full_name $data_pin] [get_full_name $launch_pin] $delay $bound $launch_early $launch_late $capture_early $capture_late]
+  }
+  if {[llength $late_offsets] != 4} {
+    continue
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$late_offsets] - [tcl::mathfunc::min {*}$early_offsets]}]
+  set arrival_spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$early_offsets]}]
+  set limit [expr {$shorter_period - $bound}]
+  puts [format "check_crossings: pointer %s: clock spread %.1f ps (limit %.1f), arrival spread %.1f ps against a source period of %.1f" \
+    $pointer $spread $limit $arrival_spread $source_period]
+  if {$spread >= $limit} {
+    puts "check_crossings: pointer $pointer clock spread over its limit"
+    incr faults
+  }
+}
 
 if {$faults > 0} {
   puts "check_crossings: FAIL, $faults faults"

@@ -76,23 +76,32 @@ if {[info exists ::env(SCAN_EN_FREE)]} {
 
 # Clock-domain crossings. The clocks are asynchronous but are not grouped, so that a crossing
 # missing below is timed against the nearest edges of the two clocks and shows as a violation.
-# Each crossing is bounded by the shorter period from launch to capture, clock trees left out.
+# Each crossing is bounded from launch to capture with the clock trees left out.
 set input_write_sync [get_cells u_input_fifo*u_write_pointer_sync*stage1*]
 set input_read_sync [get_cells u_input_fifo*u_read_pointer_sync*stage1*]
 set output_write_sync [get_cells u_output_fifo*u_write_pointer_sync*stage1*]
 set output_read_sync [get_cells u_output_fifo*u_read_pointer_sync*stage1*]
 
-# Gray pointers into clk_core: a bound below one source period keeps the bits of one pointer value
-# within a cycle of each other. The launch is named by its clock, because synthesis shares the top
-# Gray bit with the binary count.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_noc] -to [concat $input_write_sync $output_read_sync]
+# Gray pointers into clk_core. A pointer bit that changes at one source edge must reach its
+# synchronizer before a bit that changes at the next edge, so each bit's delay is bounded by half the
+# shorter period, and the crossing check on the routed top holds the spread of launch and capture clock
+# arrivals over one pointer's bits to the other half. The launch is named by its clock, because
+# synthesis shares the top Gray bit with the binary count.
+set_max_delay 500 -ignore_clock_latency -from [get_clocks clk_noc] -to [concat $input_write_sync $output_read_sync]
 # Gray pointers into clk_core: the first stage resolves metastability, so no hold check applies
 set_false_path -hold -from [get_clocks clk_noc] -to [concat $input_write_sync $output_read_sync]
 
 # Gray pointers into clk_noc: bounded as above, for the same reason
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [concat $input_read_sync $output_write_sync]
+set_max_delay 500 -ignore_clock_latency -from [get_clocks clk_core] -to [concat $input_read_sync $output_write_sync]
 # Gray pointers into clk_noc: the first stage resolves metastability, so no hold check applies
 set_false_path -hold -from [get_clocks clk_core] -to [concat $input_read_sync $output_write_sync]
+
+# Window-sent toggle of the output port into clk_core, one bit into its own synchronizer, bounded by
+# the shorter period so that each flip reaches the drain arbiter's count within a few core cycles
+set window_sent_sync [get_cells u_drain_arbiter*u_window_sent_sync*stage1*]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_noc] -to $window_sent_sync
+# Window-sent toggle: the first stage resolves metastability, so no hold check applies
+set_false_path -hold -from [get_clocks clk_noc] -to $window_sent_sync
 
 # Input FIFO storage, written on clk_noc and read through the mux on clk_core. An entry is read only
 # after its pointer has crossed, and the bound keeps the data ahead of the pointer.

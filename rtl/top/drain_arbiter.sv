@@ -28,6 +28,8 @@ module drain_arbiter (
   output logic             drain_active,
   output logic             drain_aborted,
 
+  input  logic             window_sent,
+
   output logic             fifo_valid,
   output logic [128:0]     fifo_data,
   input  logic             fifo_ready,
@@ -77,6 +79,14 @@ module drain_arbiter (
   logic [128:0] buffer_beat;
   logic [3:0]   buffer_count;
   logic         buffer_space;
+
+  logic         flushing;
+  logic         flush_end;
+  logic         window_start;
+  logic         window_sent_sync;
+  logic         window_sent_seen;
+  logic         window_left;
+  logic [1:0]   windows_out;
 
   // Merge lanes 0 and 1 at their pins in the west column, then lanes 2 and 3 and the west merge at
   // the east lanes' pins, so that one beat wide of wires leaves the bus channel. Only one lane drains
@@ -254,13 +264,52 @@ module drain_arbiter (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       discard <= 1'b0;
+    end else if (state == HEADER) begin
+      discard <= 1'b0;
+    end else if (!flush_n && state == DATA) begin
+      discard <= 1'b1;
+    end
+  end
+
+  // Synchronize the output port's window-sent toggle
+  sync_bits u_window_sent_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .async_in(window_sent),
+    .sync_out(window_sent_sync)
+  );
+
+  assign window_start = state == HEADER && generated_write;
+  assign window_left = window_sent_sync != window_sent_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flushing <= 1'b0;
+      window_sent_seen <= 1'b0;
+    end else begin
+      flushing <= !flush_n;
+      window_sent_seen <= window_sent_sync;
+    end
+  end
+
+  assign flush_end = flushing && flush_n;
+
+  // Count the windows from header write to trailer acceptance on m_axis. A noc reset is judged
+  // when it ends, not when it starts, because the port can still pass a trailer in the cycles
+  // before the reset reaches it. By the end every such trailer has crossed, so a window that is
+  // still counted has lost beats.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      windows_out <= '0;
       drain_aborted <= 1'b0;
     end else begin
-      drain_aborted <= !flush_n && !discard && (state == DATA || state == TRAILER);
-      if (state == HEADER) begin
-        discard <= 1'b0;
-      end else if (!flush_n && state == DATA) begin
-        discard <= 1'b1;
+      drain_aborted <= flush_end && windows_out != 2'd0;
+      if (flush_end) begin
+        windows_out <= {1'b0, window_start};
+      end else if (window_start && !window_left) begin
+        windows_out <= windows_out + 2'd1;
+      end else if (window_left && !window_start) begin
+        windows_out <= windows_out - 2'd1;
       end
     end
   end

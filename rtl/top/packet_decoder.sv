@@ -78,6 +78,7 @@ module packet_decoder (
   logic         load_word;
   logic         finish_load;
   logic         abort_load;
+  logic         start_record;
   logic         store_low;
   logic         store_high;
 
@@ -172,6 +173,7 @@ module packet_decoder (
     load_word = 1'b0;
     finish_load = 1'b0;
     abort_load = 1'b0;
+    start_record = 1'b0;
     store_low = 1'b0;
     store_high = 1'b0;
 
@@ -191,6 +193,7 @@ module packet_decoder (
           end else if (head_good_geometry) begin
             if (!(pass_block || geometry_busy)) begin
               take = 1'b1;
+              start_record = 1'b1;
               state_next = GEOMETRY_LOW;
             end
           end else if (head_good_load) begin
@@ -358,9 +361,10 @@ module packet_decoder (
     end
   end
 
-  // Buffer a geometry record until its tlast
+  // Buffer a geometry record until its tlast. Take the lane from the record's own header only,
+  // because the writer below still reads it for eight cycles after the next header is taken.
   always_ff @(posedge clk) begin
-    if (state == HEADER && take) begin
+    if (start_record) begin
       record_lane <= head_data[9:8];
     end
   end

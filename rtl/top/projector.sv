@@ -54,6 +54,7 @@ module projector
   logic [128:0] output_write_data;
   logic         output_write_ready;
   logic [3:0]   output_write_level;
+  logic         output_window_sent;
   logic         output_read_valid;
   logic [128:0] output_read_data;
   logic         output_read;
@@ -447,6 +448,7 @@ module projector
     .reply_sent(reply_sent),
     .drain_active(drain_active),
     .drain_aborted(drain_aborted),
+    .window_sent(output_window_sent),
     .fifo_valid(output_write_valid),
     .fifo_data(output_write_data),
     .fifo_ready(output_write_ready),
@@ -480,7 +482,8 @@ module projector
     .m_axis_tdata(m_axis_tdata),
     .m_axis_tvalid(m_axis_tvalid),
     .m_axis_tlast(m_axis_tlast),
-    .m_axis_tready(m_axis_tready)
+    .m_axis_tready(m_axis_tready),
+    .window_sent(output_window_sent)
   );
 
   // Lanes

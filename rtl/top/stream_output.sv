@@ -12,7 +12,9 @@ module stream_output (
   output logic [127:0] m_axis_tdata,
   output logic         m_axis_tvalid,
   output logic         m_axis_tlast,
-  input  logic         m_axis_tready
+  input  logic         m_axis_tready,
+
+  output logic         window_sent
 );
 
   logic         landing_valid;
@@ -29,6 +31,8 @@ module stream_output (
   logic         abort_pending;
   logic [9:0]   data_beats;
   logic [127:0] trailer;
+  logic         port_window;
+  logic         window_leaving;
 
   // Choose what the port register takes. An aborted trailer goes ahead of anything new.
   assign port_free = !port_valid || m_axis_tready;
@@ -115,6 +119,28 @@ module stream_output (
       port_data <= trailer;
     end else if (send_landing) begin
       port_data <= landing_beat[127:0];
+    end
+  end
+
+  // Flip window_sent as each window's trailer is taken. The toggle is kept through a noc reset,
+  // because the drain arbiter must still count the trailers taken before the reset reached the
+  // port. Only a core reset clears it, together with the arbiter's count, and a packet cut by
+  // that reset is not counted.
+  assign window_leaving = port_valid && m_axis_tready && port_last && port_window;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !flush_n) begin
+      port_window <= 1'b0;
+    end else if (send_landing && !in_packet) begin
+      port_window <= landing_beat[7:0] == proj_pkg::PKT_WINDOW;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!flush_n) begin
+      window_sent <= 1'b0;
+    end else if (window_leaving) begin
+      window_sent <= !window_sent;
     end
   end
 

@@ -24,6 +24,11 @@ package projector_tb_pkg;
   localparam logic [15:0] ADDR_UNMAPPED = 16'h0040;
   localparam logic [31:0] ID_VALUE = 32'h5052_4A31;
 
+  // STATUS bits
+  localparam logic [31:0] STATUS_IDLE = 32'h4;
+  localparam logic [31:0] STATUS_DRAIN_ABORTED = 32'h10;
+  localparam logic [31:0] STATUS_PASS_FLAGS = 32'hF_FF00;
+
   // Stated bounds
   localparam int PASS_CYCLES_BOUND = 9216 * 2 / VOXELS_PER_CYCLE;
   localparam int RESET_NS = 24;
@@ -42,6 +47,11 @@ package projector_tb_pkg;
   localparam logic [127:0] MASK_LANE = 128'h300;
   localparam logic [127:0] MASK_LENGTH = 128'hFFFF_0000;
   localparam logic [127:0] MASK_WORD1 = 128'hFFFF_0000_0000;
+  localparam logic [127:0] MASK_ARG0 = MASK_WORD1;
+  localparam logic [127:0] MASK_ARG1 = 128'hFFFF << 48;
+  localparam logic [127:0] MASK_ARG2 = 128'hFFFF << 64;
+  localparam logic [127:0] MASK_ARG3 = 128'h1F << 80;
+  localparam logic [127:0] MASK_DATA = 128'hFFFF_FFFF << 96;
   localparam logic [127:0] MASK_WINDOW_FLAGS = 128'hFF7 << 64;
   localparam logic [127:0] MASK_CLIP = 128'hFFFF << 48;
   localparam logic [127:0] MASK_LIMITS = 128'hFF << 68;
