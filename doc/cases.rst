@@ -48,8 +48,8 @@ Case               Covers                                                       
 ``top_r3``         A tile 170 voxels nearer the source in view 0 (1.82 rows a plane at the isocentre,    R3
                    2.24 at the nearest corner), so that view's limits are empty and its window is zero
                    and flagged. A second pass adds a view whose channel scale gives a geometry error.
-``top_packets``    Unknown types, wrong length fields, early and late ``tlast``, a duplicate plane load,  none
-                   ignored header bits, reads of each register kind, geometry written by register
+``top_packets``    Unknown types, wrong length fields, early and late ``tlast``, a duplicate plane       none
+                   load, ignored header bits, reads of each register kind, geometry written by register
                    writes, BAD_PACKETS before and after a CONTROL clear, and a short pass.
 ``lane_basic``     One pass of all eight groups and 1,024 columns for a view at 30 degrees, with random   none
                    idle cycles between columns.

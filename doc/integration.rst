@@ -172,7 +172,7 @@ Resets). Each is synchronized inside by three flip-flops of its own domain. Afte
 accepts its first beat within 8 ``clk_noc`` cycles of the later release, and the first pass after a core
 reset starts at least 128 ``clk_core`` cycles after the release, while the lanes clear their banks.
 Inside, each lane's ``core_rst_n`` port is the top's core reset, registered, and the top holds it low for
-at least 21 cycles.
+the number of cycles that the interface specification gives (Resets).
 
 Port budgets
 ------------

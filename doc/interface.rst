@@ -101,7 +101,8 @@ Registers
 
 Registers are 32 bits wide at byte addresses. Reads of unmapped addresses return 0, and writes to them or
 to read-only registers have no effect. An address whose bits 1:0 are not zero is unmapped. All registers
-are reset to 0 by ``core_rst_n``, except ``ID``. GEOMETRY_i registers store and return all 32 bits that
+are reset to 0 by ``core_rst_n``, except ID, SLOTS and STATUS bits 3:0, which show the present state (after
+a reset SLOTS reads 0xFFFF_0000, and STATUS 0x0000_0004 once the lanes are idle). GEOMETRY_i registers store and return all 32 bits that
 were written. STATUS bits 15:12 are the lane's ``sts_geom_error`` or ZLIMIT_i bit 10, as in the window
 header. ZLIMIT_i shows the running or last started pass, so a waiting pass's limits appear when it starts.
 
@@ -119,9 +120,12 @@ Address             Name         Acc.  Contents
 ``0x0014``          PASS_COUNT   RO    finished passes, 16 bits, wrapping
 ``0x0018``          CONTROL      WO    write 1 to bit 0 to clear BAD_PACKETS, PASS_MAX, PASS_COUNT and
                                        STATUS bit 4. Reads return 0.
-``0x001C``          SLOTS        RO    15:0 slots that hold a complete plane, 31:16 free slots
+``0x001C``          SLOTS        RO    15:0 slots that hold a complete plane, 31:16 free slots. A plane
+                                       load shows here a few cycles after its last beat, so a read right
+                                       behind it may show its slot as neither.
 ``0x0020 + 4i``     ZLIMIT_i     RO    z-limits of lane i for the current or last pass: 3:0 low plane,
-                                       7:4 high plane, 8 empty, 9 row-span rule broken, 10 geometry error
+                                       7:4 high plane, 8 empty, 9 row-span rule broken (0 when bit 10 is
+                                       set), 10 geometry error
 ``0x0030 + 4i``     CLIP_i       RO    ``sts_clip`` of lane i at the end of the last finished pass
 ``0x0100 + 0x20i``  GEOMETRY_i   RW    eight words, field f at ``0x0100 + 0x20*i + 4*f``: the shadow
                                        geometry of view i
@@ -242,9 +246,18 @@ the pass retires are readable. The sequencer stalls while they are not. A skippe
 retired planes because its commit frees them, and a plane that is still loading must never be freed. Every lane commits every group in
 order. When all four lanes have committed a group, the slots of its planes that lie among the first
 ``arg3`` planes of the pass (planes ``arg2`` to ``arg2 + arg3 - 1``) are freed and can take the next plane
-loads while the pass goes on. An ``arg3`` of 17 to 31 retires all 16 planes, and retiring a plane that is
-not loaded frees nothing. The base
-plane must be at most 65,520, so that the pass's planes do not wrap.
+loads while the pass goes on. An ``arg3`` of 17 to 31 retires all 16 planes. The base plane must be at
+most 65,520, so that the pass's planes do not wrap.
+
+The projector cannot reorder the host's stream, and a stream that breaks one of these rules can stop it
+for good:
+
+* Every plane that a pass reads or retires must be loaded, before or after its command, or the pass never
+  ends.
+* The planes of a pass's first group must come before any packet that the pass holds while it waits.
+* The host sends every plane of a pass before any plane of a later pass, and every plane that a pass
+  reads before the command of the following pass.
+* A plane load that needs a slot freed by a pass is sent after that pass's command.
 
 PASS_CYCLES counts core cycles from the cycle in which the first group is read or marked to the cycle in
 which the last lane's commit of the last group arrives, both included. At Z = 2 a pass with no stalls
@@ -277,7 +290,7 @@ Bits        Field               Meaning
 The reply's data beat holds the value in bits 31:0. A window's data beat b (0 to 511) holds row b / 32 and
 channels 4 * (b mod 32) to 4 * (b mod 32) + 3, channel 4 * (b mod 32) + k at bits ``32*k+31 : 32*k``.
 The trailer's bit 8 is 1 when the packet is complete and 0 when it was aborted, and bits 31:16 give the
-number of data beats that were sent. Bits that the table does not list are 0 in every output beat, and
+number of data beats that were sent. Every other bit of a trailer is 0. Bits that the table does not list are 0 in every output beat, and
 the reply header's lane field is 0.
 
 After each pass the four windows leave in lane order 0 to 3, and each lane's window is cleared as it is
@@ -306,12 +319,15 @@ may not have been acted on. A beat that ``s_axis`` takes in those cycles and tha
 decoder is discarded with the contents of the input FIFO, and no such beat takes effect after the reset.
 Each reset must stay low for at least 24 ns (24 ``clk_core`` and more than 19 ``clk_noc`` cycles), alone
 or together, so that the other domain's synchronizer also sees it and the ``clk_core`` logic still spends
-21 cycles in reset after the four-cycle hold-off. After power-up both must be asserted.
+at least 19 cycles in reset after the four-cycle hold-off. After power-up both must be asserted. These
+rules hold at the rated periods, and with ``clk_core`` up to 10% slower when each reset stays low for at
+least 24 ``clk_core`` and 20 ``clk_noc`` cycles. Other clock periods are not supported.
 
 In the clauses below, "while the logic is in reset" runs from the edge at which the reset takes effect in
 the domain named. Both pins are also sampled by three ``clk_noc`` flip-flops, so ``s_axis_tready`` is low
 from the fourth ``clk_noc`` edge after either reset pin falls at the latest, and stays low until the logic
-behind the port is out of reset. After a ``noc_rst_n`` the same bound holds for ``m_axis_tvalid``.
+behind the port is out of reset. After a ``noc_rst_n`` the same bound holds for ``m_axis_tvalid``. After
+either reset, or both, ``s_axis_tready`` rises within 8 ``clk_noc`` cycles of the later release.
 
 ``core_rst_n`` alone
   Resets all ``clk_core`` logic: registers, geometry, slot table (every slot free), waiting and running
@@ -324,13 +340,14 @@ behind the port is out of reset. After a ``noc_rst_n`` the same bound holds for 
 
 ``noc_rst_n`` alone
   Resets the ``clk_noc`` port registers and packet state, so ``m_axis_tvalid`` falls. Both stream FIFOs
-  are emptied. The decoder drops a partly received packet (a plane load leaves its slot free), a waiting
-  register-read reply is dropped, and the window being sent is read to its end, discarded and cleared,
-  which sets STATUS bit 4. Windows that had not started are sent after the reset as usual.
+  are emptied. The decoder drops a partly received packet without counting it in BAD_PACKETS (a plane
+  load leaves its slot free), and a waiting register-read reply is dropped. A noc reset loses each window
+  whose drain has begun and that has not fully left ``m_axis``, at most two, and sets STATUS bit 4 when it
+  loses one. A window whose drain has begun is read to its end, discarded and cleared. Windows that had
+  not started are sent after the reset as usual.
 
 Both together
-  Everything above. After both resets end, the first beat on ``s_axis`` is accepted once
-  ``s_axis_tready`` rises, which is within 8 ``clk_noc`` cycles of the later release.
+  Everything above. When the two resets overlap, STATUS bit 4 is 0 after them.
 
 Lane partition
 --------------
@@ -372,7 +389,8 @@ Port                   Dir    Width    Function
 
 The lane registers ``core_rst_n`` once at its pin, so its outputs take their reset values at the second
 ``clk_core`` edge after the port falls, and a transfer in the first cycle after the port rises is kept.
-The port carries the top's synchronized core reset, so it stays low for at least 20 cycles.
+The port carries the top's synchronized core reset, so it stays low for as long as the top's ``clk_core``
+logic is in reset after its hold-off (Resets).
 
 Lane registers 0 to 10 form the shadow set, which is copied to the active set on the ``vox_start``
 cycle, together with ``zlim_lo`` and ``zlim_hi``. Writes to other addresses are ignored. A group is

@@ -110,9 +110,8 @@ The model needed these rules:
   marker's commit never overtakes an earlier group's commit.
 * The sequencer looks up a group's slots at its first column and reads them for the whole group. This is
   safe only because the slots stay owned until every lane has committed the group.
-* The host sends every plane that a pass reads before the command of the following pass, and sends a
-  plane load that needs a slot freed by a pass after that pass's command. A stream that breaks either
-  rule can stall for good.
+* The host keeps the rules of the interface specification (Slab buffer and passes). A stream that breaks
+  one can stall for good.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
