@@ -25,7 +25,8 @@ read_sdc $::env(MODE_SDC)
 puts "check_crossings: read $::env(MODE_SDC)"
 
 # Time the built clock trees of a routed top
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+set routed [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]
+if {$routed} {
   set_propagated_clock [all_clocks]
   puts "check_crossings: clocks propagated"
 }
@@ -78,7 +79,7 @@ proc clock_arrival {pin clock_name min_max} {
   set paths [$vertex path_iterator rise $min_max]
   while {[$paths has_next]} {
     set path [$paths next]
-    if {[regexp {^\S+ \S+ \S+ (\S+) \^} [$path tag] -> tag_clock] && $tag_clock eq $clock_name} {
+    if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock (prop|ideal)\)} [$path tag] -> tag_clock] && $tag_clock eq $clock_name} {
       set time [expr {[$path arrival] * 1e12}]
       if {$found eq ""} {
         set found $time
@@ -99,7 +100,8 @@ proc clock_arrival {pin clock_name min_max} {
 # Each pointer bit: its delay within the bound, and the spread over one pointer's bits of launch
 # minus capture clock arrival. A bit launched at one edge reaches its synchronizer before a bit
 # launched at the next edge when bound + spread stays below the source period, taking the other
-# bit's delay as no less than zero; the spread is held to the shorter period less the bound.
+# bit's delay as no less than zero; the spread is held to the shorter period less the bound. Before
+# the clock tree the clocks are ideal, so only the delays are reported.
 set shorter_period [expr {min([get_property [get_clocks clk_core] period], [get_property [get_clocks clk_noc] period])}]
 foreach {pointer from to} {
   u_input_fifo*u_write_pointer_sync clk_noc clk_core
@@ -119,15 +121,34 @@ foreach {pointer from to} {
   set arrivals {}
   set bound ""
   foreach register $capture_registers {
-    set data_pin [get_pins -of_objects $register -filter "direction == input && is_clock == 0"]
-    set data_pin [lindex $data_pin 0]
+    set data_pin ""
+    foreach pin [get_pins -of_objects $register] {
+      if {[get_name $pin] eq "D"} {
+        set data_pin $pin
+      }
+    }
+    if {$data_pin eq ""} {
+      puts "check_crossings: no D pin on [get_full_name $register]"
+      incr faults
+      continue
+    }
     set path_end [lindex [find_timing_paths -from [get_clocks $from] -to $data_pin -path_delay max] 0]
     if {$path_end eq "" || ![$path_end is_path_delay]} {
       puts "check_crossings: no bounded path to [get_full_name $data_pin]"
       incr faults
       continue
     }
-    set launch_pin [get_property $path_end startpoint]
+    set launch_pin ""
+    foreach pin [get_pins -of_objects [get_cells -of_objects [get_property $path_end startpoint]]] {
+      if {[get_property $pin is_clock]} {
+        set launch_pin $pin
+      }
+    }
+    if {$launch_pin eq ""} {
+      puts "check_crossings: no clock pin on the launch register of [get_full_name $data_pin]"
+      incr faults
+      continue
+    }
     set capture_pin [get_property $path_end endpoint_clock_pin]
     set delay [expr {[$path_end data_arrival_time] * 1e12}]
     set bound [expr {$delay + [$path_end slack] * 1e12}]
@@ -141,7 +162,7 @@ foreach {pointer from to} {
     puts [format "check_crossings: pointer bit %s from %s: delay %.1f ps of %.1f, launch clock %.1f to %.1f ps, capture clock %.1f to %.1f ps" \
       [get_full_name $data_pin] [get_full_name $launch_pin] $delay $bound $launch_early $launch_late $capture_early $capture_late]
   }
-  if {[llength $late_offsets] != 4} {
+  if {[llength $late_offsets] != 4 || !$routed} {
     continue
   }
   set spread [expr {[tcl::mathfunc::max {*}$late_offsets] - [tcl::mathfunc::min {*}$early_offsets]}]
