@@ -42,30 +42,59 @@ if {$::env(MODE_CHECK_SETUP)} {
   }
 }
 
-# Count the endpoints of each direction that lack a bound
+# Count the endpoints of each direction that lack a bound, and sum up each kind of crossing
 foreach {from to} {clk_noc clk_core clk_core clk_noc} {
   set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
     -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
   set bounded 0
   set worst ""
+  array unset kind_count
+  array unset kind_slack
+  array unset kind_delay
   foreach path $paths {
+    set endpoint [get_full_name [$path pin]]
+    set startpoint [get_full_name [get_property $path startpoint]]
+    if {[string match *_pointer_sync*stage1* $endpoint]} {
+      set kind pointer
+    } elseif {[string match *u_window_sent_sync*stage1* $endpoint]} {
+      set kind toggle
+    } elseif {[string match *u_storage* $startpoint]} {
+      set kind storage
+    } elseif {$startpoint in {core_rst_n noc_rst_n}} {
+      set kind reset
+    } else {
+      set kind other
+    }
     if {[$path is_path_delay]} {
       incr bounded
       set slack [expr {[$path slack] * 1e12}]
+      set delay [expr {[$path data_arrival_time] * 1e12}]
       if {$worst eq "" || $slack < $worst} {
         set worst $slack
       }
+      if {![info exists kind_count($kind)]} {
+        set kind_count($kind) 0
+        set kind_slack($kind) $slack
+        set kind_delay($kind) $delay
+      }
+      incr kind_count($kind)
+      set kind_slack($kind) [expr {min($kind_slack($kind), $slack)}]
+      set kind_delay($kind) [expr {max($kind_delay($kind), $delay)}]
       # Each crossing must arrive within its bound
-      if {[$path slack] < 0} {
-        puts "check_crossings: over its bound by [expr {-[$path slack]}] ps at [get_full_name [$path pin]]"
+      if {$slack < 0} {
+        puts [format "check_crossings: over its bound by %.1f ps at %s" [expr {-$slack}] $endpoint]
         incr faults
       }
     } else {
-      puts "check_crossings: no bound on [get_full_name [$path pin]]"
+      puts "check_crossings: no bound on $endpoint"
       incr faults
     }
   }
   puts "check_crossings: $from to $to, [llength $paths] endpoints, $bounded bounded, worst slack [expr {$worst eq "" ? "none" : [format %.1f $worst]}] ps"
+  foreach kind [lsort [array names kind_count]] {
+    puts [format "check_crossings: %s to %s, %-8s %4d endpoints, longest delay %6.1f ps, worst slack %6.1f ps" \
+      $from $to $kind $kind_count($kind) $kind_delay($kind) $kind_slack($kind)]
+  }
 }
 
 # Show the worst bounded crossing of each kind
