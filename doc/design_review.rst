@@ -14,7 +14,8 @@ bench cases in the model-generated set (``top_r1``, ``top_r2``, ``top_r3``, ``la
 slot and bank models cover R1 and R4, and the four-state check (``scripts/x_check.sh``) covers the first
 window of R7. R6 rests on the back-pressure run and on assertions in the FIFOs and the output buffer. R9
 was checked on the placed lane only, by the floorplan check (52.2% at the floorplan) and ``signoff run
---early``. R10 stays open until the top is routed and its crossing paths are reported.
+--early``. R10 was checked on the routed database of the top's ninth route, before its timing ECO
+(run record "Projector, ninth route").
 
 Six faults were found after the RTL freeze, in the top's placement, global and detailed route
 reports and in the top's checks, and were fixed in the RTL with the report or the failing check as
@@ -67,7 +68,7 @@ R8    high      A core reset withdraws a presented output   The ``clk_noc`` port
 R9    high      A 112 x 88 um lane is at 58%, not 52%, as   Utilization is counted as ``signoff``       Floorplan check in CI and ``signoff run     passes
                 ``signoff`` counts utilization.             counts it, and the outline is derived from  --early`` on the placed lane.
                                                             the first synthesis.
-R10   medium    A bound of one ``clk_noc`` period on the    Pointer bits have ``set_max_delay 0.5``,    ``report_checks`` on each pointer bit and   open
+R10   medium    A bound of one ``clk_noc`` period on the    Pointer bits have ``set_max_delay 0.5``,    ``report_checks`` on each pointer bit and   passes
                 FIFO pointers lets bits arrive a cycle      storage and reset paths ``1.0``, each with  storage path of the routed top, the
                 apart, and the storage paths were timed as  ``-ignore_clock_latency`` and               pointer spread check, and the crossings
                 synchronous.                                ``set_false_path -hold``. The crossing      check of ``signoff``.
