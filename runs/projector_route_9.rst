@@ -125,9 +125,35 @@ others        pass    lock, design, bench, gatesim, rtl, equiv, placement, size,
                       parasitics, corners, macros, constrained, sdc, exceptions, levels, goals
 ============  ======  ==========================================================================
 
-Not run here
-------------
+Own checks on the routed database
+---------------------------------
 
-The timing ECO, the sign-off of its database and the project's own checks on it (flat timing, scan
-shift, clock trees, stage slack) are in the records named in ``runs/runs.rst``; flat timing and
-scan shift have not been run on any database of this route.
+``scripts/flat_timing.sh`` on the routed database with the lanes' ECO databases (437 s):
+
+===========  ==================  ==========================================
+Corner/mode  Setup               Hold
+===========  ==================  ==========================================
+SS func      -54.4 ps (118)      -41.0 ps (165 endpoints, TNS -2.96 ns)
+SS shift     +315.3 ps           +15.5 ps
+FF func      +270.1 ps           -20.7 ps (170 endpoints, TNS -1.54 ns)
+FF shift     +406.7 ps           +1.7 ps
+===========  ==================  ==========================================
+
+Setup and SS hold equal sign-off's; FF hold is 1.3 ps beyond sign-off's -19.4 ps. In the shift mode
+sign-off reads -41.0 ps of hold at SS on the geometry shadow's scan link, where flat timing reads
++15.5 ps; the difference has not been traced. ``scripts/scan_shift.sh`` shifted and compared all 24
+chains (810 to 1,198 flops, 27,343 in all) with the lanes' ECO databases and passed (411 s).
+
+Timing ECO
+----------
+
+``make projector-eco`` read setup -54.4 ps and hold -41.0 ps at SS (-19.4 ps at FF) before repair,
+and setup +5.1 ps, hold +6.4 ps at SS and +5.2 ps at FF after it, with no pin over the slew limit,
+289 new or changed cells and the wiring of 278 nets removed. Its router then stopped in round 0 with
+DRT-1231, no access point for the scan-enable pin of ``u_packet_decoder/record_low[116]``. The
+register is unchanged, its net (``net2040``, 53 pins) kept its wiring, and the nearest new cell in its
+row, the hold cell ``hold4949``, stands with one cell (``_2951_``) between them. The script now
+reads the pin from its log, legalizes the repair's cells in that row within a micron of the register
+outside a placement blockage, routes again, and moves the register itself when the router stops at
+the same pin a second time. The second run moved ``hold4949`` 0.5 um (into the row below) and stopped
+at the same pin; the third, which moves the register, had not ended when this record was written.

@@ -8,9 +8,9 @@ The design is one top level (`projector`) with a 16-macro slab buffer, rebanked 
 after the 256x256 and 256x128 shapes were withdrawn, and four copies of one hardened partition (`lane`)
 with eight `fakeregfile_128x64` window banks each: 48 macros in all.
 
-![routed top, eighth route](runs/projector_routed_8.png)
+![routed top, ninth route](runs/projector_routed_9.png)
 
-The picture is the top as routed on the eighth route (`runs/projector_route_8.rst`): the slab array
+The picture is the top as routed on the ninth route (`runs/projector_route_9.rst`): the slab array
 west, the four lanes in two columns with the bus channel between their rows, the east strip and the
 empty keep-out in the northeast corner; the cells are blue, the lanes and slab macros orange, and the
 top's wiring and straps green. The routed lane is in `runs/lane_routed_1.png`.
@@ -18,73 +18,60 @@ top's wiring and straps green. The routed lane is in `runs/lane_routed_1.png`.
 ## Status
 
 The design is **not signed off**, and no release has been made. The RTL was frozen at commit 333d1e5
-(specification, RTL freeze); six later changes, each from a report or a failing check, are recorded in
-the design review (P1 to P6).
+(specification, RTL freeze); eight later changes, each from a report, a failing check or a directed
+case, are recorded in the design review (P1 to P8).
 
 The lane is signed off. A scripted timing ECO (`make lane-eco`) on its routed database gives SIGNOFF
 PASS in the full `signoff run` (`runs/lane_eco_1.rst`), with setup +3.6 ps at SS and hold +4.5 ps at
-FF (`runs/signoff.csv`).
+FF (`runs/signoff.csv`). The lane was rebuilt from an empty build folder for the ninth route of the
+top, and its full `signoff run` again gave SIGNOFF PASS with the same figures.
 
-The top is not signed off. Its eighth route (`runs/projector_route_8.rst`, flow of commit ea94a66) is
-the first of the top's routes since the third to reach GDS, and the first whose detailed router ended
-with 0 violations (after round 27, in 1 h 42 min at 12 threads). The east slab pin channel is now
-capped at 40% during placement, which kept the slot table from splitting across a slab column, the
-cause of the last hotspot. `signoff run` on its routed database left two checks open, slack (setup -49.5 ps at SS on 174
-endpoints at the drain merge, hold -8.2 ps at FF on 13) and electrical (slew over 0.32 ns on 173 pins at
-SS); routing, DRC, LVS and clocks failed only on their pending rows from the third route, which nothing
-failed any more, and power and drop (VDD 1.56%, VSS 1.41%) passed.
-The scripted timing ECO (`make projector-eco`), whose database sign-off and the views read, went
-through five runs on this route (`runs/projector_eco_1.rst`), each changed from a sign-off report of
-the one before: the flow's dont-use list, estimates for the nets that repair changes, registers kept
-in size, the last slew nets mended, and a second round on the first round's extraction. The fourth
-run met hold at every corner and slew and load everywhere (`--only slack,electrical`) and missed
-setup by 16.0 ps at SS on 15 drain-merge endpoints, since each round's router reroutes parts of the
-clock trunks; a census of connections then found that it had not rerouted the nets of cells whose
-inputs repair swapped. The fifth run (commit 2cb7839) reroutes them and repairs setup in its second
-round by threshold-voltage swaps alone; it did not end (its session was killed for want of memory
-beside other runs), and its second start was still running at this commit, so neither has figures
-here, and no full `signoff run` has been made on any ECO database since the first. Flat timing of the
-routed database before the ECO equals sign-off's setup and FF hold and finds 6.1 ps more of hold at
-SS on paths out of the lanes (`runs/projector_route_8.rst`). The earlier routes and
-their faults are in `runs/runs.rst`.
-A `make signoff` from a clean checkout (a clone of 65a571a, moved to 2cb7839 and 8e624e5 during the
-top's route, commits that changed only the ECO and the records) repeated the kept build's lane netlist,
-DEF and views exactly (only dates and source paths differ) and the top's placement exactly, but not
-the top's clock tree: the tree stage renamed the gated clock nets in the order of their database
-handles, which are memory addresses, so that each run numbered them, and built their trees, in
-another order (its global route then needed 10 extra rounds against the kept build's 14, and its
-router stood at 357 violations after round 10 against 263). `flow/projector/pre_cts.tcl` now takes
-them in the order of their names. Two tree stages of commit fdb1183, run at once in two checkouts over
-copies of the kept placement (`make projector-cts FLOW_THREADS=4`, which found every earlier stage up
-to date), wrote the same tree database byte for byte. The change makes the kept build stale from the
-tree stage on, so the eighth route and its ECO runs are not what `make` now builds; the route of the
-new tree had not ended at this commit.
-The whole design is about twice the planned 112,000 instances
-(`runs/sizing.rst`).
+The top is not signed off. Its ninth route (`runs/projector_route_9.rst`, flow inputs of commit
+9ee525e) carries the decoder's and the drain arbiter's mends (P7, P8) and the 500 ps bound on the Gray
+pointers, and went from synthesis to GDS in one pass: global routing without overflow, the detailed
+router at 0 violations after round 21 (1 h 14 min at 12 threads). `signoff run` on its routed database
+(flow variant `base`, before the timing ECO) left slack open (setup -54.4 ps at SS on 118 endpoints at
+the drain merge, hold -41.0 ps at SS and -19.4 ps at FF on scan links of the geometry shadow) and
+electrical failed (slew over 0.32 ns on 131 pins), as did record (its figures against the eighth
+route's in `runs/signoff.csv`); the crossing check passed on the routed database in
+both modes (design review R10). Flat timing of the routed database gives the same setup and SS hold
+as sign-off and -20.7 ps of hold at FF (sign-off -19.4 ps), and the scan shift passes on all 24
+chains.
+The timing ECO (`make projector-eco`) on this route stopped in its router, which found no access
+point for the scan-enable pin of a decoder register (DRT-1231), on a net that kept its wiring, with
+one cell between the register and a hold cell that the repair had placed in the same row. The ECO now reads the pin
+from its log and moves the repair's cells out of a placement blockage over that span, and the
+register itself when the router stops at the same pin again. Moving the hold cell alone (0.5 um) did
+not help; the run that moves the register had not ended at this commit, so this route has no ECO
+database and no sign-off figures of one, and `make signoff` stops at the ECO.
+
+The earlier routes, the eighth route's five timing ECO runs and their faults are in `runs/runs.rst`.
+The whole design is about twice the planned 112,000 instances (`runs/sizing.rst`).
 
 ## Targets and results
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| `clk_core` at SS, setup | slack at least 0 | lane +3.6 ps, routed, after the timing ECO; projector -49.5 ps on the routed database (174 endpoints at the drain merge), eighth route; the timing ECO's fourth run -16.0 ps (15 endpoints at the drain merge, `--only slack,electrical`) | `runs/lane_eco_1.rst`, `runs/projector_route_8.rst`, `runs/projector_eco_1.rst` |
-| Flat timing, top and lanes | slack at least 0 | routed top (eighth route, before the timing ECO) with the lanes' ECO databases: SS setup -49.5 ps, hold -7.5 ps (out of the lanes); FF hold -8.2 ps, shift hold -2.2 ps; 0 of 244,752 nets unannotated; not yet run on a timing ECO database | `runs/projector_route_8.rst`; `scripts/own_checks.sh` |
+| `clk_core` at SS, setup | slack at least 0 | lane +3.6 ps, routed, after the timing ECO; projector -54.4 ps on the routed database (118 endpoints at the drain merge), ninth route; no timing ECO database of the ninth route (its router stopped, DRT-1231); on the eighth route the ECO's fourth run gave -16.0 ps | `runs/lane_eco_1.rst`, `runs/projector_route_9.rst` |
+| Flat timing, top and lanes | slack at least 0 | not run on the ninth route; the eighth route's routed database (before its timing ECO) with the lanes' ECO databases gave SS setup -49.5 ps, hold -7.5 ps (out of the lanes), FF hold -8.2 ps, shift hold -2.2 ps, 0 of 244,752 nets unannotated | `runs/projector_route_8.rst`; `scripts/own_checks.sh` |
 | Pin sides and order | `s_axis` west, `m_axis` east south of the keep-out, clocks, resets and scan south | 315 top pins and 266 lane pins on their edges; both pages from the final databases (the top's from the eighth route) | `doc/pin_order_projector.rst`, `doc/pin_order_lane.rst` (`make pin-orders`) |
-| Clock slew at TT, port register skew | at most 60 ps, at most 50 ps | sign-off's clock check passes on the eighth route's routed database (it failed the third route with 104.3 ps and 65.0 ps) | `runs/projector_route_8.rst` |
-| Scan shift, every chain | every chain shifts | lane 4 chains, top 24 chains of 806 to 1,198 flops with its lanes, both routed (third route): pass | verification summary, scan shift |
-| Hold at every corner | slack at least 0 | lane +4.5 ps at FF, routed, after the timing ECO (rebuilt lane); projector -8.2 ps at FF (13 endpoints) on the routed database, eighth route; the timing ECO's fourth run met at every corner (worst +0.2 ps, `--only slack,electrical`) | `runs/lane_eco_1.rst`, `runs/projector_route_8.rst`, `runs/projector_eco_1.rst` |
+| Clock slew at TT, port register skew | at most 60 ps, at most 50 ps | 51.0 ps and 31.8 ps, sign-off's clock check on the ninth route's routed database | `runs/projector_route_9.rst` |
+| Gray pointer crossings | each bit within 0.5 ns, launch minus capture clock spread over one pointer's bits below the other 0.5 ns | worst bit 164.9 ps, worst spread 137.0 ps (ninth route, routed database, both modes) | `runs/projector_route_9.rst`; `make projector-crossings` |
+| Scan shift, every chain | every chain shifts | lane 4 chains (routed lane); top 24 chains of 810 to 1,198 flops with its lanes, 27,343 flops, on the ninth route's routed database: pass | verification summary, scan shift; `scripts/scan_shift.sh` |
+| Hold at every corner | slack at least 0 | lane +4.5 ps at FF, routed, after the timing ECO (rebuilt lane); projector -41.0 ps at SS, -19.4 ps at FF on the routed database (scan links of the geometry shadow), ninth route; no timing ECO database of the ninth route | `runs/lane_eco_1.rst`, `runs/projector_route_9.rst` |
 | Pass of 16 planes, four views (at Z = 2) | at most 9,216 cycles | 8,223 cycles in every pass of the sustained workload (8 passes in CI, 36 in `make sustained`) | projector bench, workload run; verification summary, sustained workload |
 | Slab read to lane input | 6 cycles | 6 cycles at every lane (commit 6ea4c41) | `scripts/slab_latency.py` |
-| Power | none set; 4 mW a slab macro and 5 mW a bank assumed | 522.2 mW on the third route, 512.1 mW of it in the macros; an estimate, since every macro view is typical only | `runs/projector_route_3.rst` |
+| Power | none set; 4 mW a slab macro and 5 mW a bank assumed | 522.5 mW on the ninth route's routed database, 512.1 mW of it in the macros; an estimate, since every macro view is typical only | `runs/projector_route_9.rst` |
 | SLVT share | at most 28% a level | lane 12.1% routed, projector 16.6% routed (third route) | `scripts/slvt_share.py` |
 | Lane starting utilization | 52% | 52.0% at 149.0 x 111.8 um | `scripts/check_floorplan.py` |
 | Lane static drop | at most 1% | 0.72% | `runs/lane_route_1.rst` |
-| Top static drop | at most 2% | VDD 1.56%, VSS 1.41% (sign-off, eighth route, feed points under the assumed bumps, sustained workload's activity) | `runs/projector_route_8.rst` |
-| Top DRC and router violations | none | router 0 after round 27; DRC and LVS pass on the routed database (eighth route); on the first timing ECO's database DRC, LVS and routing pass too; each later ECO run's router ended at 0, and none of those databases has been through DRC or LVS | `runs/projector_route_8.rst`, `runs/projector_eco_1.rst` |
+| Top static drop | at most 2% | 1.56% (10.9 mV; sign-off, ninth route's routed database, feed points under the assumed bumps, sustained workload's activity) | `runs/projector_route_9.rst` |
+| Top DRC and router violations | none | router 0 after round 21; DRC, LVS and routing pass on the routed database (ninth route); no timing ECO database of the ninth route | `runs/projector_route_9.rst` |
 | Lane DRC and router violations | none | 0 and 0 | `runs/lane_route_1.rst` |
 | Size | about 112,000 placed instances | lane 49,920 routed (x 4), top 46,515 standard cells routed (third route) | `runs/sizing.rst`, run records |
 | Withdrawn shapes | none in any netlist or database | none in either level's netlist or routed database (`scripts/own_checks.sh` on the routed top) | `scripts/check_withdrawn.py` |
-| Mutants | 26 of 30, 14 of 20 | lane 29 of 30, 18 of 20; projector 30 of 30, 20 of 20 | `signoff run` (third route) |
-| Coverage | 90% of lines and branches | lane 99.5%, 98.7%; projector 99.3%, 98.3% | `signoff run` (third route) |
+| Mutants | 26 of 30, 14 of 20 | lane 29 of 30, 18 of 20; projector 30 of 30, 20 of 20 | `signoff run` (lane rebuilt for, and top of, the ninth route) |
+| Coverage | 90% of lines and branches | lane 99.5%, 98.7%; projector 99.3%, 98.4% | `signoff run` (lane rebuilt for, and top of, the ninth route) |
 | Channels, keep-out | at most 12 um; keep-out empty | channels 5.7 to 11.9 um; keep-out empty on every layer of the routed top (third route, 47,802 routed nets) | `scripts/check_floorplan.py` |
 
 Each figure comes from the run named beside it, and each run record names the commit it ran on.
@@ -164,12 +151,17 @@ database, and fails on a file that it cannot read. The integration notes give th
   trunk tree brought its `clk_core` registers to a spread of 103.6 ps at SS (504.8 to 608.4 ps, 22
   levels, on the fourth route's global-route database), against 216 ps for the stock tree. Clock slew
   at TT and port register skew of the trunk tree have not been measured by sign-off.
-- The top's route reached 0 router violations only on the eighth route, after five routes that
-  did not end (`runs/runs.rst`). The detailed router takes 1 h 42 min at 12 threads and keeps no
-  database until it ends, so a stop before then leaves nothing behind. Its last hotspot sits where
-  the slot table now stands, above the register file in the column west of lane 0 (393 of 521
-  violations after round 5), and global routing needed 14 extra rounds to clear 12 edges at the
-  drain merge in the bus channel (`runs/projector_route_8.rst`).
+- The top's detailed router reached 0 violations on the eighth route (27 rounds, 1 h 42 min) and
+  the ninth (21 rounds, 1 h 14 min) at 12 threads, after five routes that did not end
+  (`runs/runs.rst`). It keeps no database until it ends, so a stop before then leaves nothing behind.
+- The timing ECO's router stopped on the ninth route with DRT-1231 (no access point) on the scan-enable
+  pin of `u_packet_decoder/record_low[116]`, whose net kept its wiring and whose cell the repair did
+  not touch; the nearest new cell in its row was a hold cell with one cell between them. The ECO's retry
+  (`flow/projector/eco.tcl`) has been seen to move that hold cell, which did not cure it; its move of
+  the register itself had not ended at this commit. The cause inside the router is not known.
+- On the ninth route's routed database, flat timing reads hold in the shift mode as met at SS
+  (+15.5 ps), where sign-off reads -41.0 ps on a scan link of the geometry shadow in the same mode; the
+  difference has not been traced.
 - The move of repeaters off the lanes before global routing (`flow/projector/pre_global_route.tcl`)
   moves the net's driver, or else a repeater among its loads, into the bus channel, for up to three
   rounds. Nets without a repeater, such as a scan link from the input FIFO to the output FIFO, are
@@ -216,8 +208,8 @@ database, and fails on a file that it cannot read. The integration notes give th
 - The top's static drop (1.94% on VSS against 2% on the third route) rests on feed points at assumed
   bump positions (integration notes) and on the lanes' abstract, which loads each M6 pin at its
   midpoint. The feed points now follow a bump array aligned to the lanes, which OpenROAD's solver put
-  at 1.50% on VDD and 1.35% on VSS on the placed top (`runs/projector_drop_1.rst`). Sign-off has not
-  yet read them.
+  at 1.50% on VDD and 1.35% on VSS on the placed top (`runs/projector_drop_1.rst`). Sign-off reads
+  them (1,065 VDD and 975 VSS points) and gave 1.56% on the ninth route's routed database.
 - Macro timing views are typical only, so every path through a bank or slab macro is an estimate.
 - The slack of each slab read stage on the signed-off top is not known yet. `scripts/stage_slack.sh`
   gives it and runs among the own checks, on the routed database before the timing ECO.
@@ -226,8 +218,8 @@ database, and fails on a file that it cannot read. The integration notes give th
 
 No release has been made and no commit is tagged `v1.0`. The release waits for one `make signoff` run
 from a clean checkout that gives SIGNOFF PASS at both levels, or, failing that after the closure's
-attempts, for a release from the best routed top that names its pending rows. The eighth route is the
-first routed top of the current flow; neither has happened yet.
+attempts, for a release from the best routed top that names its pending rows. The ninth route is the
+routed top of the current flow; neither has happened yet.
 
 ## Documents
 
