@@ -156,4 +156,8 @@ row, the hold cell ``hold4949``, stands with one cell (``_2951_``) between them.
 reads the pin from its log, legalizes the repair's cells in that row within a micron of the register
 outside a placement blockage, routes again, and moves the register itself when the router stops at
 the same pin a second time. The second run moved ``hold4949`` 0.5 um (into the row below) and stopped
-at the same pin; the third, which moves the register, had not ended when this record was written.
+at the same pin; the third run did the same, stopped again, moved the register 3.24 um south (twelve
+rows) and routed again. That attempt passed the point where the first two had stopped. Each restart
+started from the stopped attempt's violations (1,610, then 3,237 at the first report), since the
+partial wiring stays, and the router stood at 4,890 violations in round 0 when this record was
+written; the run had not ended.

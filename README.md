@@ -42,8 +42,10 @@ point for the scan-enable pin of a decoder register (DRT-1231), on a net that ke
 one cell between the register and a hold cell that the repair had placed in the same row. The ECO now reads the pin
 from its log and moves the repair's cells out of a placement blockage over that span, and the
 register itself when the router stops at the same pin again. Moving the hold cell alone (0.5 um) did
-not help; the run that moves the register had not ended at this commit, so this route has no ECO
-database and no sign-off figures of one, and `make signoff` stops at the ECO.
+not help; moving the register 3.24 um south got the router past the stop, and that run was still in
+the router's first round at this commit (4,890 violations, counted from the stopped attempts' partial
+wiring on). This route therefore has no ECO database and no sign-off figures of one yet, and the
+committed flow has not been seen to end its ECO on this route.
 
 The earlier routes, the eighth route's five timing ECO runs and their faults are in `runs/runs.rst`.
 The whole design is about twice the planned 112,000 instances (`runs/sizing.rst`).
@@ -157,8 +159,9 @@ database, and fails on a file that it cannot read. The integration notes give th
 - The timing ECO's router stopped on the ninth route with DRT-1231 (no access point) on the scan-enable
   pin of `u_packet_decoder/record_low[116]`, whose net kept its wiring and whose cell the repair did
   not touch; the nearest new cell in its row was a hold cell with one cell between them. The ECO's retry
-  (`flow/projector/eco.tcl`) has been seen to move that hold cell, which did not cure it; its move of
-  the register itself had not ended at this commit. The cause inside the router is not known.
+  (`flow/projector/eco.tcl`) moved that hold cell, which did not cure it, and then the register, which
+  got the router past the stop; that run had not ended at this commit. Each restart keeps the stopped
+  attempt's partial wiring for the router to mend. The cause inside the router is not known.
 - On the ninth route's routed database, flat timing reads hold in the shift mode as met at SS
   (+15.5 ps), where sign-off reads -41.0 ps on a scan link of the geometry shadow in the same mode; the
   difference has not been traced.
