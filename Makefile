@@ -17,7 +17,7 @@ all:
 	$(MAKE) projector-place FLOW_THREADS=4
 	$(MAKE) projector-cts FLOW_THREADS=4
 	$(MAKE) projector-final FLOW_THREADS=12 GRT_THREADS=4
-	$(MAKE) projector-eco FLOW_THREADS=8
+	$(MAKE) projector-eco FLOW_THREADS=14
 	$(MAKE) projector-handoff VIEW_VARIANT=eco FLOW_THREADS=8
 
 # Stamps for a build folder kept from before stage stamps existed, with the variables of make all.

@@ -248,12 +248,26 @@ projector_eco_results = $(WORK_projector)/results/asap7/projector/$(ECO_VARIANT)
 orfs_projector_eco = $(orfs_projector) FLOW_VARIANT=$(ECO_VARIANT)
 
 eco_stamp_projector = $(stamp_projector) --file $(flow_root)/flow/projector/eco.tcl \
+	--file $(flow_root)/flow/projector/eco_route.tcl \
 	--setting ECO_VARIANT=$(ECO_VARIANT) --setting ECO_HOLD_MARGIN=$(PROJECTOR_ECO_HOLD_MARGIN) \
 	--setting ECO_ROUTE_END_ITERATION=$(PROJECTOR_ECO_ROUTE_END_ITERATION) --setting ECO_ROUNDS=2 \
 	--setting ECO_SLEW_MARGIN_2=$(PROJECTOR_ECO_SLEW_MARGIN_2) \
 	--setting ECO_SETUP_MARGIN_1=$(PROJECTOR_ECO_SETUP_MARGIN_1) --setting ECO_SETUP_MARGIN_2=$(PROJECTOR_ECO_SETUP_MARGIN_2) \
 	--setting ECO_SETUP_MOVES_2=vt_swap \
 	$(foreach name,6_1_fill.odb 6_final.sdc 6_final.gds,--output $(projector_eco_results)/$(name))
+
+# Route one round's placed database (flow/projector/eco_route.tcl): round, its source's SDC. A
+# session that the router stops on a pin without an access point lists the pin, and the next session
+# starts again from the placed database with that pin's cell moved; four sessions at most.
+projector_eco_logs = $(WORK_projector)/logs/asap7/projector/$(ECO_VARIANT)
+projector_eco_route = rm -f $(projector_eco_results)/6_eco.odb $(projector_eco_results)/$(1)_blocked.txt; \
+	for attempt in 1 2 3 4; do \
+	  $(orfs_projector_eco) run RUN_SCRIPT=$(flow_root)/flow/projector/eco_route.tcl RUN_LOG_NAME_STEM=$(1)_route_$$attempt \
+	    ECO_BLOCKED_PINS=$(projector_eco_results)/$(1)_blocked.txt ECO_SDC=$(2) \
+	    ECO_ROUTE_END_ITERATION=$(PROJECTOR_ECO_ROUTE_END_ITERATION) && break; \
+	  if [ $$attempt -eq 4 ] || ! grep -q "now listed in" $(projector_eco_logs)/$(1)_route_$$attempt.log; then exit 1; fi; \
+	done; \
+	test -s $(projector_eco_results)/6_eco.odb
 
 .PHONY: projector-eco projector-eco-run
 projector-eco:
@@ -266,7 +280,7 @@ projector-eco-run:
 	  ECO_SOURCE=$(results_projector)/6_final.odb ECO_HOLD_MARGIN=$(PROJECTOR_ECO_HOLD_MARGIN) \
 	  ECO_ROUTE_END_ITERATION=$(PROJECTOR_ECO_ROUTE_END_ITERATION) ECO_SLEW_MARGIN=0 \
 	  ECO_SETUP_MARGIN=$(PROJECTOR_ECO_SETUP_MARGIN_1) ECO_SETUP_MOVES=all
-	test -s $(projector_eco_results)/6_eco.odb
+	$(call projector_eco_route,6_eco,$(results_projector)/6_final.sdc)
 	cp $(projector_eco_results)/6_eco.odb $(projector_eco_results)/6_1_fill.odb
 	cp $(projector_eco_results)/6_eco.sdc $(projector_eco_results)/6_1_fill.sdc
 	$(orfs_projector_eco) do-6_report
@@ -275,6 +289,7 @@ projector-eco-run:
 	  ECO_SOURCE=$(projector_eco_results)/6_final.odb ECO_HOLD_MARGIN=$(PROJECTOR_ECO_HOLD_MARGIN) \
 	  ECO_ROUTE_END_ITERATION=$(PROJECTOR_ECO_ROUTE_END_ITERATION) ECO_SLEW_MARGIN=$(PROJECTOR_ECO_SLEW_MARGIN_2) \
 	  ECO_SETUP_MARGIN=$(PROJECTOR_ECO_SETUP_MARGIN_2) ECO_SETUP_MOVES=vt_swap
+	$(call projector_eco_route,6_eco_2,$(projector_eco_results)/6_final.sdc)
 	cp $(projector_eco_results)/6_eco.odb $(projector_eco_results)/6_1_fill.odb
 	cp $(projector_eco_results)/6_eco.sdc $(projector_eco_results)/6_1_fill.sdc
 	$(orfs_projector_eco) do-6_report do-gds

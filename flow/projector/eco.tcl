@@ -2,7 +2,7 @@
 #
 # Repair needs the extracted wires, which the flow's repair after global routing did not see. New
 # and resized cells are legalized with every other cell locked, only the nets whose pins are new or
-# moved lose their wiring, and the router then routes those nets.
+# moved lose their wiring, and flow/projector/eco_route.tcl then routes those nets.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -318,111 +318,7 @@ foreach net_name [dict keys $reroute] {
 puts "eco: wiring removed from $ripped nets; $swapped cells changed threshold only and keep theirs"
 global_route -end_incremental
 
-# Route the nets without wiring, and stop unless the router ends clean, since sign-off reads
-# this database only then
-set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
-file delete -force $drc_report
+# The router runs in sessions of its own (flow/projector/eco_route.tcl), each from this database, so
+# that a session stopped by the router leaves nothing behind for the next one
 write_db $::env(RESULTS_DIR)/6_eco_placed.odb
-
-# Move a cell whose pin the router finds without an access point. The router stops on such a pin
-# (DRT-1231, seen on a register's scan enable, a net that kept its wiring, on the ninth route), so
-# its name is read from this session's log. The new or changed cells in its row within a micron of
-# its cell are legalized again outside a placement blockage over that span; when the router stops
-# at the same pin again, the cell itself is moved out of the span, and its nets are routed again.
-proc eco_blocked_pin {} {
-  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-  if {![file exists $log]} {
-    return ""
-  }
-  set handle [open $log]
-  set text [read $handle]
-  close $handle
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  return [lindex $pins end]
-}
-
-set attempts 0
-set moved_pins {}
-while {[catch {detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/6_eco_maze.log \
-    -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1} message]} {
-  set pin_name [eco_blocked_pin]
-  if {$pin_name eq "" || [llength [lsearch -all -exact $moved_pins $pin_name]] > 1 || [incr attempts] > 4} {
-    error "eco: the router stopped: $message"
-  }
-  set again [expr {$pin_name in $moved_pins}]
-  lappend moved_pins $pin_name
-  set inst [$block findInst [file dirname $pin_name]]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {"\\" ""} [file dirname $pin_name]]]
-  }
-  if {$inst eq "NULL"} {
-    error "eco: the router stopped at $pin_name, whose cell is not found"
-  }
-  set box [$inst getBBox]
-  set x_min [expr {[$box xMin] - 1000}]
-  set x_max [expr {[$box xMax] + 1000}]
-  set neighbours {}
-  foreach other $changed {
-    set other_box [$other getBBox]
-    if {$other ne $inst && [$other_box xMax] > $x_min && [$other_box xMin] < $x_max
-        && [$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax]} {
-      lappend neighbours $other
-    }
-  }
-  if {$again || ![llength $neighbours]} {
-    set neighbours [list $inst]
-  }
-  set blockage [odb::dbBlockage_create $block $x_min [$box yMin] $x_max [$box yMax]]
-  set locked {}
-  foreach other [$block getInsts] {
-    if {[$other getPlacementStatus] eq "PLACED" && $other ni $neighbours} {
-      $other setPlacementStatus LOCKED
-      lappend locked $other
-    }
-  }
-  detailed_placement
-  foreach other $locked {
-    $other setPlacementStatus PLACED
-  }
-  odb::dbBlockage_destroy $blockage
-  check_placement -verbose
-  foreach other $neighbours {
-    foreach {pin net_name} [eco_connections $other] {
-      set net [$block findNet $net_name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  foreach other $neighbours {
-    puts "eco: [$other getName] now at [$other getLocation]"
-  }
-  puts "eco: router stopped at $pin_name; [llength $neighbours] repaired cells beside it placed again, route restarted"
-  file delete -force $drc_report
-}
-if {![design_is_routed]} {
-  error "eco: nets are left unrouted"
-}
-set violations 0
-if {[file exists $drc_report]} {
-  set handle [open $drc_report]
-  foreach line [split [read $handle] "\n"] {
-    if {[string match "*violation type:*" $line]} {
-      incr violations
-    }
-  }
-  close $handle
-}
-puts "eco: $violations router violations"
-if {$violations > 0} {
-  error "eco: the router left $violations violations ($drc_report)"
-}
-
-# Refill the rows and tie the new cells' supply pins
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-write_db $::env(RESULTS_DIR)/6_eco.odb
-file copy -force [file rootname $::env(ECO_SOURCE)].sdc $::env(RESULTS_DIR)/6_eco.sdc
-puts "eco: $::env(RESULTS_DIR)/6_eco.odb"
+puts "eco: $::env(RESULTS_DIR)/6_eco_placed.odb"
