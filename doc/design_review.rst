@@ -15,7 +15,8 @@ slot and bank models cover R1 and R4, and the four-state check (``scripts/x_chec
 window of R7. R6 rests on the back-pressure run and on assertions in the FIFOs and the output buffer. R9
 was checked on the placed lane only, by the floorplan check (52.2% at the floorplan) and ``signoff run
 --early``. R10 was checked on the routed database of the top's ninth route, before its timing ECO
-(run record "Projector, ninth route").
+(run record "Projector, ninth route"), and again on the signed-off timing ECO database (run record
+"Projector, timing ECO on the ninth route").
 
 Six faults were found after the RTL freeze, in the top's placement, global and detailed route
 reports and in the top's checks, and were fixed in the RTL with the report or the failing check as

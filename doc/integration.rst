@@ -133,13 +133,13 @@ the top's M9 straps (``make projector-sources``). The committed ``signoff/projec
 holds 1,065 feed points on VDD and 975 on VSS. If the chip's bumps differ, rerun it with ``--pitch``
 and ``--pad`` and repeat the drop analysis.
 
-The 3% static drop limit is shared out as 2% for the top and 1% inside each lane. On the eighth route
-the top read 1.56% on VDD and 1.41% on VSS, with the feed points under the assumed bumps (run record
-"Projector, eighth route", sign-off of the routed database), and the lane 0.72% (run record "Lane,
-first route to GDS").
+The 3% static drop limit is shared out as 2% for the top and 1% inside each lane. On the signed-off
+top, the ninth route's timing ECO database, sign-off read 1.56% on VDD and 1.41% on VSS, with the feed
+points under the assumed bumps (run record "Projector, timing ECO on the ninth route"), and the lane
+0.72% (run record "Lane, first route to GDS").
 
-Power is estimated, because every macro view is typical only. Sign-off counted 522.4 mW for the top on
-the eighth route's routed database (the same run record), with each lane at its own run's 100.8 mW.
+Power is estimated, because every macro view is typical only. Sign-off counted 522.5 mW for the top on
+the same database (the same run record), with each lane at its own run's 100.8 mW.
 
 Clocks and insertion delay
 --------------------------
@@ -149,16 +149,15 @@ edge. Each has its own tree inside the projector, built as a buffered trunk up t
 columns with a tap for each register region (specification, Clock distribution). The stream port
 budgets count from the mean arrival of ``clk_noc`` at the port registers, so the chip delivers each
 clock to its pin and the projector's own insertion delay is part of the port timing. The figures below
-are from ``scripts/clock_tree.sh`` at SS, without derates, on the eighth route's final database with its
-extracted SPEF (run record "Projector, eighth route"), before the timing ECO; the ECO's database has not been measured
-separately.
+are from ``scripts/clock_tree.sh`` at SS, without derates, on the signed-off top, the ninth route's timing
+ECO database with its extracted SPEF (run record "Projector, timing ECO on the ninth route").
 
 =============  ==============================================  ===========================================
 Clock          Registers at SS                                 Run
 =============  ==============================================  ===========================================
-``clk_core``   496.4 to 689.5 ps, mean 528.6 ps, 27 levels     run record "Projector, eighth route",
-                                                               final database
-``clk_noc``    394.8 to 456.9 ps, mean 412.5 ps, 18 levels     the same
+``clk_core``   499.9 to 661.0 ps, mean 533.7 ps, 27 levels;    run record "Projector, timing ECO on
+               lanes' clock pins 227.9 to 237.6 ps             the ninth route"
+``clk_noc``    383.7 to 465.6 ps, mean 407.4 ps, 18 levels     the same
 lane clock     291.6 to 402.1 ps from the lane's clock pin,    run record "Lane, first route to GDS"
                skew 110.6 ps; 256.5 ps in its slow view
 =============  ==============================================  ===========================================

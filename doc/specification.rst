@@ -360,9 +360,9 @@ test enable.
 Power
 -----
 
-The supply is VDD and VSS at 0.7 V typical. The eighth route's sign-off run on its routed database
-measured 522.4 mW on the sustained workload (run record "Projector, eighth route"); the third route's
-measured 522.2 mW, of which 512.1 mW in the macros. Sign-off counts each lane at its own run's 100.8 mW,
+The supply is VDD and VSS at 0.7 V typical. Sign-off of the ninth route's timing ECO database measured
+522.5 mW on the sustained workload, of which 512.1 mW in the macros (run record "Projector, timing ECO
+on the ninth route"); the third route's measured 522.2 mW. Sign-off counts each lane at its own run's 100.8 mW,
 of which 84.1 mW in its eight banks (run record "Lane, first route to GDS"), and each slab macro at its
 Liberty view's 2.82 mW plus the specified 4 mW. That makes 403.0 mW for the four lanes, 109.1 mW for the
 16 slab macros (Slab buffer rebank, Area and power) and about 10 mW for the top's own logic and clock,

@@ -221,6 +221,7 @@ shows instead, or as stuck.
    lane, "routed database (Lane, first route to GDS)", 4, "1,198 each (4,792)", "pass, 249 s"
    projector, "clock tree database, with the routed lane", 24, "802 to 1,198 (27,408)", "pass, 749 s"
    projector, "routed database (Projector, third route), with the routed lane", 24, "806 to 1,198 (27,334)", "pass, 264 s"
+   projector, "timing ECO database (Projector, timing ECO on the ninth route), with the lane's ECO database", 24, "810 to 1,198 (27,343)", "pass, 568 s"
 
 A copy of the lane netlist with one scan input tied low (flip-flop 795 of chain 0) fails as it should. The
 trace stops after 794 flip-flops and the simulation sees chain 0 stuck at 0.

@@ -158,6 +158,7 @@ outside a placement blockage, routes again, and moves the register itself when t
 the same pin a second time. The second run moved ``hold4949`` 0.5 um (into the row below) and stopped
 at the same pin; the third run did the same, stopped again, moved the register 3.24 um south (twelve
 rows) and routed again. That attempt passed the point where the first two had stopped. Each restart
-started from the stopped attempt's violations (1,610, then 3,237 at the first report), since the
-partial wiring stays, and the router stood at 4,890 violations in round 0 when this record was
-written; the run had not ended.
+began round 0 with the stopped attempt's violations (1,610, then 3,237 at the first report), and the
+run was stopped with the session's end in round 3. The ECO now routes in sessions of its own, each
+from the placed database; that run, its two rounds and the sign-off of its database are in
+``runs/projector_eco_2.rst``.

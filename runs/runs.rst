@@ -33,3 +33,4 @@ table.
    projector, route 8, "placement to GDS, sign-off of the routed database and of the timing ECO's (made without the dont-use list)", "-49.5 routed / -344.3 ECO (sign-off)", "-2.802 / -0.692", "-8.2 at FF routed / -3.1 at SS ECO (sign-off); 2,654 hold delay cells", "0 edges (12 before global routing's extra rounds were raised)", "0 router violations (27 rounds; ECO 6); DRC, LVS, routing and clocks pass", "42,235 standard cells (routed)", projector_route_8.rst
    projector, eco 1, "timing ECO on the eighth route's routed database, five runs; sign-off of slack and electrical only", "-12.5 (second run), -19.0 (third), -16.0 (fourth, two rounds)", "-0.076 / -0.191 / -0.137", "-2.8 / -3.9 at SS; met (fourth)", not run, "0 router violations in every run; DRC and LVS not run; slew over the limit on 12 pins / 1 / none", not measured, projector_eco_1.rst
    projector, route 9, "synthesis to GDS with the decoder and drain-abort mends and the 500 ps pointer bound, sign-off, flat timing and scan shift of the routed database, routed crossing report; timing ECO stopped in its router (DRT-1231)", "-54.4 (sign-off, routed; 118 endpoints at the drain merge)", -2.55, "-41.0 at SS, -19.4 at FF (sign-off, routed; scan links of the geometry shadow); 2,460 hold delay cells", "0 edges (15 extra rounds)", "0 router violations (21 rounds); DRC, LVS, routing and clocks pass", "52,293 standard cells and taps (flow report)", projector_route_9.rst
+   projector, eco 2, "timing ECO on the ninth route's routed database, router sessions of their own, two rounds; full sign-off (SIGNOFF PASS) and own checks", "+5.1 (sign-off; -17.4 after the first round)", 0.0, "+3.1 at FF, +6.2 at SS (sign-off); flat timing -9.2 at SS, -2.9 at FF on lane 0's drain outputs", not run, "0 router violations (rounds 9 and 7); DRC, LVS and routing pass", "cell area 6,715.5 um2 (sign-off)", projector_eco_2.rst

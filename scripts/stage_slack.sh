@@ -48,12 +48,25 @@ for library in $libraries; do
   fi
 done
 
+# Write the database's netlist, which the timer reads with the SPEF
+if ! command -v sta > /dev/null; then
+  echo "stage_slack: FAIL sta is not installed"
+  exit 1
+fi
+netlist=$work/projector.v
+rm -f "$netlist"
+if ! DATABASE=$odb NETLIST=$netlist openroad -exit -no_init -no_splash -threads 1 \
+    "$root/scripts/scan/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 || [ ! -s "$netlist" ]; then
+  echo "stage_slack: FAIL openroad could not write the netlist of $odb (log $work/write_netlist.log)"
+  exit 1
+fi
+
 # Time the stages in one session at SS
 log=$work/stage_slack.log
 echo "stage_slack: timing $odb at SS, log $log"
-STAGE_SLACK_LIBS="$libraries" STAGE_SLACK_ODB=$odb STAGE_SLACK_SPEF=$spef STAGE_SLACK_SDC=$sdc \
+STAGE_SLACK_LIBS="$libraries" STAGE_SLACK_NETLIST=$netlist STAGE_SLACK_SPEF=$spef STAGE_SLACK_SDC=$sdc \
   STAGE_SLACK_REPORT=$work/worst_paths.txt STAGE_SLACK_UNANNOTATED_MAX=$unannotated_max \
-  openroad -exit -no_init -no_splash -threads 1 "$root/scripts/stage_slack.tcl" > "$log" 2>&1
+  sta -exit -no_init -no_splash -threads 1 "$root/scripts/stage_slack.tcl" > "$log" 2>&1
 status=$?
 grep "^stage_slack:" "$log"
 if [ $status -ne 0 ] || ! tail -n 1 "$log" | grep -q "^stage_slack: measured"; then

@@ -4,16 +4,23 @@ proc fail {message} {
   exit 1
 }
 
-# Read the slow corner, the database, the constraints and the parasitics
+# Read the slow corner, the netlist written from the database, the constraints and the parasitics.
+# The netlist, not the database: read onto the database, the SPEF that the flow writes misses the
+# nets of the cloned clock gate clone_1_u_pass_engine.u_slab_read_pipeline/u_gate_e2.u_icg, whose name
+# it spells otherwise (four nets without parasitics and four partly annotated, on the ninth route's
+# timing ECO database), and read onto the netlist it annotates every net.
 foreach library $::env(STAGE_SLACK_LIBS) {
   if {[catch {read_liberty $library} message]} {
     fail "cannot read $library: $message"
   }
 }
-if {[catch {read_db $::env(STAGE_SLACK_ODB)} message]} {
-  fail "cannot read $::env(STAGE_SLACK_ODB): $message"
+if {[catch {read_verilog $::env(STAGE_SLACK_NETLIST)} message]} {
+  fail "cannot read $::env(STAGE_SLACK_NETLIST): $message"
 }
-puts "stage_slack: read $::env(STAGE_SLACK_ODB), [llength [get_cells *]] instances"
+if {[catch {link_design projector} message]} {
+  fail "cannot link projector: $message"
+}
+puts "stage_slack: read $::env(STAGE_SLACK_NETLIST), [llength [get_cells *]] instances"
 
 # The SDC counts port budgets from the built tree, as sign-off reads it
 set ::clock_tree_built 1
@@ -26,8 +33,9 @@ if {[catch {read_spef $::env(STAGE_SLACK_SPEF)} message]} {
 set_propagated_clock [all_clocks]
 puts "stage_slack: $::env(STAGE_SLACK_SDC) and $::env(STAGE_SLACK_SPEF) read, clocks propagated"
 
-# Stop when the parasitics leave a net out. Drivers on no net (the trees' dummy loads) have no
-# wire to annotate and are counted apart.
+# Stop when the parasitics leave a net out. Drivers on no net (the trees' dummy loads) and drivers
+# of nets that nothing else joins (lane outputs that the top does not read, such as cmt_plane[0])
+# have no wire to annotate and are counted apart.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -37,6 +45,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> found]} {
 set partial 0
 regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
 set unannotated 0
+set unloaded 0
 set listed 0
 foreach line [split $annotation \n] {
   if {[regexp {^Found \d+ (partially )?unannotated} $line -> part]} {
@@ -45,11 +54,18 @@ foreach line [split $annotation \n] {
   }
   set pin [get_pins -quiet [string trim $line]]
   if {$listed && [llength $pin] == 1 && [$pin net] ne "NULL"} {
-    incr unannotated
+    set net [get_nets -of_objects $pin]
+    if {[llength [get_pins -quiet -of_objects $net]] == 1
+        && ![llength [get_ports -quiet [get_full_name $net]]]} {
+      incr unloaded
+    } else {
+      incr unannotated
+    }
   }
 }
 set allowed $::env(STAGE_SLACK_UNANNOTATED_MAX)
-puts "stage_slack: $unannotated nets without parasitics, $partial partly annotated, [expr {$found - $unannotated}] drivers on no net"
+puts "stage_slack: $unannotated nets without parasitics, $partial partly annotated, $unloaded drivers of nets with no load,\
+  [expr {$found - $unannotated - $unloaded}] drivers on no net"
 if {$unannotated + $partial > $allowed} {
   fail "[expr {$unannotated + $partial}] nets not fully annotated, more than $allowed"
 }

@@ -17,35 +17,31 @@ top's wiring and straps green. The routed lane is in `runs/lane_routed_1.png`.
 
 ## Status
 
-The design is **not signed off**, and no release has been made. The RTL was frozen at commit 333d1e5
-(specification, RTL freeze); eight later changes, each from a report, a failing check or a directed
-case, are recorded in the design review (P1 to P8).
+The top and the lane each give SIGNOFF PASS in the full `signoff run`; no release has been made, and
+one own check, flat timing across the hierarchy, misses hold (below). The RTL was frozen at commit
+333d1e5 (specification, RTL freeze); eight later changes, each from a report, a failing check or a
+directed case, are recorded in the design review (P1 to P8).
 
 The lane is signed off. A scripted timing ECO (`make lane-eco`) on its routed database gives SIGNOFF
 PASS in the full `signoff run` (`runs/lane_eco_1.rst`), with setup +3.6 ps at SS and hold +4.5 ps at
 FF (`runs/signoff.csv`). The lane was rebuilt from an empty build folder for the ninth route of the
 top, and its full `signoff run` again gave SIGNOFF PASS with the same figures.
 
-The top is not signed off. Its ninth route (`runs/projector_route_9.rst`, flow inputs of commit
-9ee525e) carries the decoder's and the drain arbiter's mends (P7, P8) and the 500 ps bound on the Gray
-pointers, and went from synthesis to GDS in one pass: global routing without overflow, the detailed
-router at 0 violations after round 21 (1 h 14 min at 12 threads). `signoff run` on its routed database
-(flow variant `base`, before the timing ECO) left slack open (setup -54.4 ps at SS on 118 endpoints at
-the drain merge, hold -41.0 ps at SS and -19.4 ps at FF on scan links of the geometry shadow) and
-electrical failed (slew over 0.32 ns on 131 pins), as did record (its figures against the eighth
-route's in `runs/signoff.csv`); the crossing check passed on the routed database in
-both modes (design review R10). Flat timing of the routed database gives the same setup and SS hold
-as sign-off and -20.7 ps of hold at FF (sign-off -19.4 ps), and the scan shift passes on all 24
-chains.
-The timing ECO (`make projector-eco`) on this route stopped in its router, which found no access
-point for the scan-enable pin of a decoder register (DRT-1231), on a net that kept its wiring, with
-one cell between the register and a hold cell that the repair had placed in the same row. The ECO now reads the pin
-from its log and moves the repair's cells out of a placement blockage over that span, and the
-register itself when the router stops at the same pin again. Moving the hold cell alone (0.5 um) did
-not help; moving the register 3.24 um south got the router past the stop, and that run was still in
-the router's first round at this commit (4,890 violations, counted from the stopped attempts' partial
-wiring on). This route therefore has no ECO database and no sign-off figures of one yet, and the
-committed flow has not been seen to end its ECO on this route.
+The top is signed off on the timing ECO database of its ninth route. The ninth route
+(`runs/projector_route_9.rst`, flow inputs of commit 9ee525e) carries the decoder's and the drain
+arbiter's mends (P7, P8) and the 500 ps bound on the Gray pointers, and went from synthesis to GDS in
+one pass (global routing without overflow, the detailed router at 0 violations after round 21). Its
+routed database missed setup by 54.4 ps at the drain merge and hold by 41.0 ps, with slew over the
+limit on 131 pins. The timing ECO (`make projector-eco`, commit c587718, `runs/projector_eco_2.rst`)
+repaired it in two rounds, each router session starting from the round's placed database, and both
+routers ended clean. The full `signoff run` on its database gave SIGNOFF PASS with setup +5.1 ps at
+SS and hold +3.1 ps at FF (+6.2 ps at SS); its figures are in `runs/signoff.csv`.
+
+Flat timing of the ECO database with the lanes' netlists (`scripts/flat_timing.sh`, an own check)
+reads hold -9.2 ps at SS and -2.9 ps at FF on paths from lane 0's drain registers into the drain
+arbiter, which sign-off, timing each lane by its Liberty view, reads as met; the row stays in
+`signoff/pending`. Every other own check passes on the ECO database: scan shift on all 24 chains, the
+routed crossing check in both modes, the clock trees, the floorplans and the slab read stage slack.
 
 The earlier routes, the eighth route's five timing ECO runs and their faults are in `runs/runs.rst`.
 The whole design is about twice the planned 112,000 instances (`runs/sizing.rst`).
@@ -54,27 +50,27 @@ The whole design is about twice the planned 112,000 instances (`runs/sizing.rst`
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| `clk_core` at SS, setup | slack at least 0 | lane +3.6 ps, routed, after the timing ECO; projector -54.4 ps on the routed database (118 endpoints at the drain merge), ninth route; no timing ECO database of the ninth route (its router stopped, DRT-1231); on the eighth route the ECO's fourth run gave -16.0 ps | `runs/lane_eco_1.rst`, `runs/projector_route_9.rst` |
-| Flat timing, top and lanes | slack at least 0 | not run on the ninth route; the eighth route's routed database (before its timing ECO) with the lanes' ECO databases gave SS setup -49.5 ps, hold -7.5 ps (out of the lanes), FF hold -8.2 ps, shift hold -2.2 ps, 0 of 244,752 nets unannotated | `runs/projector_route_8.rst`; `scripts/own_checks.sh` |
-| Pin sides and order | `s_axis` west, `m_axis` east south of the keep-out, clocks, resets and scan south | 315 top pins and 266 lane pins on their edges; both pages from the final databases (the top's from the eighth route) | `doc/pin_order_projector.rst`, `doc/pin_order_lane.rst` (`make pin-orders`) |
-| Clock slew at TT, port register skew | at most 60 ps, at most 50 ps | 51.0 ps and 31.8 ps, sign-off's clock check on the ninth route's routed database | `runs/projector_route_9.rst` |
-| Gray pointer crossings | each bit within 0.5 ns, launch minus capture clock spread over one pointer's bits below the other 0.5 ns | worst bit 164.9 ps, worst spread 137.0 ps (ninth route, routed database, both modes) | `runs/projector_route_9.rst`; `make projector-crossings` |
-| Scan shift, every chain | every chain shifts | lane 4 chains (routed lane); top 24 chains of 810 to 1,198 flops with its lanes, 27,343 flops, on the ninth route's routed database: pass | verification summary, scan shift; `scripts/scan_shift.sh` |
-| Hold at every corner | slack at least 0 | lane +4.5 ps at FF, routed, after the timing ECO (rebuilt lane); projector -41.0 ps at SS, -19.4 ps at FF on the routed database (scan links of the geometry shadow), ninth route; no timing ECO database of the ninth route | `runs/lane_eco_1.rst`, `runs/projector_route_9.rst` |
+| `clk_core` at SS, setup | slack at least 0 | lane +3.6 ps, routed, after the timing ECO; projector +5.1 ps after the timing ECO (ninth route; -54.4 ps on its routed database) | `runs/lane_eco_1.rst`, `runs/projector_eco_2.rst`, `runs/signoff.csv` |
+| Flat timing, top and lanes | slack at least 0 | **missed**: the ninth route's timing ECO database with the lanes' ECO databases gives SS setup +3.6 ps, SS hold -9.2 ps (25 endpoints) and FF hold -2.9 ps (28 endpoints), on paths out of lane 0's drain registers; shift met; every net annotated | `runs/projector_eco_2.rst`; `scripts/own_checks.sh` |
+| Pin sides and order | `s_axis` west, `m_axis` east south of the keep-out, clocks, resets and scan south | 315 top pins and 266 lane pins on their edges; both pages from the final databases (the top's from the ninth route's timing ECO database) | `doc/pin_order_projector.rst`, `doc/pin_order_lane.rst` (`make pin-orders`) |
+| Clock slew at TT, port register skew | at most 60 ps, at most 50 ps | 50.5 ps and 32.6 ps, sign-off's clock check on the ninth route's timing ECO database | `runs/projector_eco_2.rst` |
+| Gray pointer crossings | each bit within 0.5 ns, launch minus capture clock spread over one pointer's bits below the other 0.5 ns | worst bit 164.9 ps, worst spread 137.1 ps (ninth route, timing ECO database, both modes; 137.0 ps on the routed database) | `runs/projector_eco_2.rst`, `runs/projector_route_9.rst`; `make projector-crossings` |
+| Scan shift, every chain | every chain shifts | lane 4 chains (routed lane); top 24 chains of 810 to 1,198 flops with its lanes, 27,343 flops, on the ninth route's timing ECO database: pass | verification summary, scan shift; `scripts/scan_shift.sh`; `runs/projector_eco_2.rst` |
+| Hold at every corner | slack at least 0 | lane +4.5 ps at FF, routed, after the timing ECO (rebuilt lane); projector +3.1 ps at FF, +6.2 ps at SS, +10.5 ps at TT after the timing ECO (ninth route) | `runs/lane_eco_1.rst`, `runs/projector_eco_2.rst` |
 | Pass of 16 planes, four views (at Z = 2) | at most 9,216 cycles | 8,223 cycles in every pass of the sustained workload (8 passes in CI, 36 in `make sustained`) | projector bench, workload run; verification summary, sustained workload |
 | Slab read to lane input | 6 cycles | 6 cycles at every lane (commit 6ea4c41) | `scripts/slab_latency.py` |
-| Power | none set; 4 mW a slab macro and 5 mW a bank assumed | 522.5 mW on the ninth route's routed database, 512.1 mW of it in the macros; an estimate, since every macro view is typical only | `runs/projector_route_9.rst` |
-| SLVT share | at most 28% a level | lane 12.1% routed, projector 16.6% routed (third route) | `scripts/slvt_share.py` |
+| Power | none set; 4 mW a slab macro and 5 mW a bank assumed | 522.5 mW on the ninth route's timing ECO database, 512.1 mW of it in the macros; an estimate, since every macro view is typical only | `runs/projector_eco_2.rst` |
+| SLVT share | at most 28% a level | lane 12.1% routed; projector 17.8% (7,728 of 43,397 standard cells), ninth route's timing ECO database | `scripts/slvt_share.py` |
 | Lane starting utilization | 52% | 52.0% at 149.0 x 111.8 um | `scripts/check_floorplan.py` |
 | Lane static drop | at most 1% | 0.72% | `runs/lane_route_1.rst` |
-| Top static drop | at most 2% | 1.56% (10.9 mV; sign-off, ninth route's routed database, feed points under the assumed bumps, sustained workload's activity) | `runs/projector_route_9.rst` |
-| Top DRC and router violations | none | router 0 after round 21; DRC, LVS and routing pass on the routed database (ninth route); no timing ECO database of the ninth route | `runs/projector_route_9.rst` |
+| Top static drop | at most 2% | 1.56% on VDD (10.9 mV), 1.41% on VSS; sign-off, ninth route's timing ECO database, feed points under the assumed bumps, sustained workload's activity | `runs/projector_eco_2.rst` |
+| Top DRC and router violations | none | router 0 after round 21, and 0 in both rounds of the timing ECO; DRC, LVS and routing pass on the timing ECO database (ninth route) | `runs/projector_route_9.rst`, `runs/projector_eco_2.rst` |
 | Lane DRC and router violations | none | 0 and 0 | `runs/lane_route_1.rst` |
-| Size | about 112,000 placed instances | lane 49,920 routed (x 4), top 46,515 standard cells routed (third route) | `runs/sizing.rst`, run records |
-| Withdrawn shapes | none in any netlist or database | none in either level's netlist or routed database (`scripts/own_checks.sh` on the routed top) | `scripts/check_withdrawn.py` |
-| Mutants | 26 of 30, 14 of 20 | lane 29 of 30, 18 of 20; projector 30 of 30, 20 of 20 | `signoff run` (lane rebuilt for, and top of, the ninth route) |
-| Coverage | 90% of lines and branches | lane 99.5%, 98.7%; projector 99.3%, 98.4% | `signoff run` (lane rebuilt for, and top of, the ninth route) |
-| Channels, keep-out | at most 12 um; keep-out empty | channels 5.7 to 11.9 um; keep-out empty on every layer of the routed top (third route, 47,802 routed nets) | `scripts/check_floorplan.py` |
+| Size | about 112,000 placed instances | lane 49,920 routed (x 4), top 43,397 standard cells on the ninth route's timing ECO database (151,100 instances with fill and taps) | `runs/sizing.rst`, run records |
+| Withdrawn shapes | none in any netlist or database | none in either level's netlist or final database (`scripts/own_checks.sh` on the ninth route's timing ECO database) | `scripts/check_withdrawn.py` |
+| Mutants | 26 of 30, 14 of 20 | lane 29 of 30, 18 of 20; projector 30 of 30, 20 of 20 | `signoff run` (lane rebuilt for, and top of, the ninth route's timing ECO) |
+| Coverage | 90% of lines and branches | lane 99.5%, 98.7%; projector 99.3%, 98.4% | `signoff run` (lane rebuilt for, and top of, the ninth route's timing ECO) |
+| Channels, keep-out | at most 12 um; keep-out empty | channels 5.7 to 11.9 um; keep-out empty on every layer of the ninth route's timing ECO database (44,673 routed nets) | `scripts/check_floorplan.py` |
 
 Each figure comes from the run named beside it, and each run record names the commit it ran on.
 
@@ -156,15 +152,23 @@ database, and fails on a file that it cannot read. The integration notes give th
 - The top's detailed router reached 0 violations on the eighth route (27 rounds, 1 h 42 min) and
   the ninth (21 rounds, 1 h 14 min) at 12 threads, after five routes that did not end
   (`runs/runs.rst`). It keeps no database until it ends, so a stop before then leaves nothing behind.
-- The timing ECO's router stopped on the ninth route with DRT-1231 (no access point) on the scan-enable
-  pin of `u_packet_decoder/record_low[116]`, whose net kept its wiring and whose cell the repair did
-  not touch; the nearest new cell in its row was a hold cell with one cell between them. The ECO's retry
-  (`flow/projector/eco.tcl`) moved that hold cell, which did not cure it, and then the register, which
-  got the router past the stop; that run had not ended at this commit. Each restart keeps the stopped
-  attempt's partial wiring for the router to mend. The cause inside the router is not known.
-- On the ninth route's routed database, flat timing reads hold in the shift mode as met at SS
-  (+15.5 ps), where sign-off reads -41.0 ps on a scan link of the geometry shadow in the same mode; the
-  difference has not been traced.
+- The timing ECO's router stops with DRT-1231 (no access point) on the scan-enable pin of
+  `u_packet_decoder/record_low[116]` in the first round on the ninth route, a register that the
+  repair does not touch, on a net that keeps its wiring. The ECO routes in sessions of its own
+  (`flow/projector/eco_route.tcl`): the next session starts from the placed database with that
+  register moved 3.24 um south and its nets' wiring removed, which routed clean. Moving the nearest
+  hold cell instead did not help. The cause inside the router is not known, and another pin may stop
+  a later run the same way (four sessions at most).
+- Flat timing of the signed-off top misses hold by 9.2 ps at SS and 2.9 ps at FF on paths from lane
+  0's drain registers into the drain arbiter's west inputs, where sign-off, which times the lane by its
+  Liberty view, reads +6.2 ps. On the worst path the view puts the lane's output about 10 ps later
+  than the lane's netlist does, and the wire after the pin about 5 ps slower. The lane's views are
+  written one corner a session and without a driving cell on the ports; the remaining difference has
+  not been traced, and no hold margin for lane outputs has been given to the top's ECO
+  (`runs/projector_eco_2.rst`).
+- On the ninth route's routed database, flat timing read hold in the shift mode as met at SS
+  (+15.5 ps), where sign-off read -41.0 ps on a scan link of the geometry shadow in the same mode; the
+  difference has not been traced. On the timing ECO database both read it met (+20.1 ps and +6.2 ps).
 - The move of repeaters off the lanes before global routing (`flow/projector/pre_global_route.tcl`)
   moves the net's driver, or else a repeater among its loads, into the bus channel, for up to three
   rounds. Nets without a repeater, such as a scan link from the input FIFO to the output FIFO, are
@@ -183,12 +187,15 @@ database, and fails on a file that it cannot read. The integration notes give th
   sign-off's routing and LVS checks pass on the eighth route, which they would not with a short to a
   lane's obstruction or straps; no separate census of top wires over the lanes has been made.
 - The top's timing ECO (`make projector-eco`) repairs on the routed database's own extraction, and
-  its router, which re-checks the whole die (about 35 minutes a round), also reroutes parts of the
+  its router, which re-checks the whole die (49 and 40 minutes for the two rounds on the ninth route, at 14 threads), also reroutes parts of the
   clock trunks wherever new wiring goes. That moved most `clk_core` register arrivals by up to 12 ps
   after its first round and the drain merge's slack by about 20 ps against the session's figure
   (`runs/projector_eco_1.rst`). The second round therefore repairs setup by threshold-voltage swaps
   alone, which move no wire; its slew and hold repair still insert cells and route them, so a shift of
-  the same kind can follow. No way to hold the clock wiring through the router has been built.
+  the same kind can follow. On the ninth route the first round's session read setup +5.1 ps after
+  repair and sign-off read -17.4 ps on its database; the second round's ended at +5.1 ps in sign-off
+  against +17.9 ps in its session (`runs/projector_eco_2.rst`). No way to hold the clock wiring
+  through the router has been built.
 - Until the fifth ECO run, the ECO rerouted only the nets of new or resized cells, so the inputs that
   repair swapped on five `AO221x2` cells of the drain arbiter kept wiring that ended on the other pin
   (found by a census of connections, `runs/projector_eco_1.rst`). The third and fourth runs'
@@ -212,17 +219,21 @@ database, and fails on a file that it cannot read. The integration notes give th
   bump positions (integration notes) and on the lanes' abstract, which loads each M6 pin at its
   midpoint. The feed points now follow a bump array aligned to the lanes, which OpenROAD's solver put
   at 1.50% on VDD and 1.35% on VSS on the placed top (`runs/projector_drop_1.rst`). Sign-off reads
-  them (1,065 VDD and 975 VSS points) and gave 1.56% on the ninth route's routed database.
+  them (1,065 VDD and 975 VSS points) and gave 1.56% on the ninth route's routed and timing ECO
+  databases.
 - Macro timing views are typical only, so every path through a bank or slab macro is an estimate.
-- The slack of each slab read stage on the signed-off top is not known yet. `scripts/stage_slack.sh`
-  gives it and runs among the own checks, on the routed database before the timing ECO.
+- The slab read stages meet setup at SS on the signed-off top by 60.7 ps at the least (E0 pipeline
+  registers; `scripts/stage_slack.sh`). That script times the netlist that it writes from the
+  database: read onto the database, the flow's SPEF misses the nets of one cloned clock gate, whose
+  name it spells otherwise, and the ECO's own sessions read it that way (`runs/projector_eco_2.rst`).
 
 ## Release
 
 No release has been made and no commit is tagged `v1.0`. The release waits for one `make signoff` run
-from a clean checkout that gives SIGNOFF PASS at both levels, or, failing that after the closure's
-attempts, for a release from the best routed top that names its pending rows. The ninth route is the
-routed top of the current flow; neither has happened yet.
+from a clean checkout that gives SIGNOFF PASS at both levels, with `signoff run --release` and the own
+checks. Both levels give SIGNOFF PASS on databases of the current flow, built in one build folder
+stage by stage (the lane rebuilt from an empty folder, the top's ninth route and its timing ECO), and
+flat timing still misses hold (`signoff/pending`); no clean-checkout `make signoff` has been run.
 
 ## Documents
 
