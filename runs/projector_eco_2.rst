@@ -103,6 +103,11 @@ hold exclusion in each mode), the figure ``max_delays_ns`` 1.5 against 1 (the co
 paths by 0.5 ns, the Gray pointers, and 1 ns, the rest, where they bounded every crossing by 1 ns),
 34,790 synthesized cells against 34,478, cell area 6,715.5 um2 against 6,607.2 um2.
 
+``signoff run signoff/projector.toml --release -j 10`` on the same database (commit 8992fa8) gave
+SIGNOFF PASS in 41 minutes, 30 checks passed, record comparing all 20 items equal to
+``runs/signoff.csv``. The lane's ``signoff run signoff/lane.toml --release -j 4`` gave SIGNOFF PASS
+as well.
+
 Own checks
 ----------
 

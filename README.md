@@ -35,7 +35,9 @@ routed database missed setup by 54.4 ps at the drain merge and hold by 41.0 ps, 
 limit on 131 pins. The timing ECO (`make projector-eco`, commit c587718, `runs/projector_eco_2.rst`)
 repaired it in two rounds, each router session starting from the round's placed database, and both
 routers ended clean. The full `signoff run` on its database gave SIGNOFF PASS with setup +5.1 ps at
-SS and hold +3.1 ps at FF (+6.2 ps at SS); its figures are in `runs/signoff.csv`.
+SS and hold +3.1 ps at FF (+6.2 ps at SS); its figures are in `runs/signoff.csv`. `signoff run
+--release` then gave SIGNOFF PASS on both levels' databases, the top's with every recorded figure
+equal (commit 8992fa8).
 
 Flat timing of the ECO database with the lanes' netlists (`scripts/flat_timing.sh`, an own check)
 reads hold -9.2 ps at SS and -2.9 ps at FF on paths from lane 0's drain registers into the drain
@@ -233,7 +235,8 @@ No release has been made and no commit is tagged `v1.0`. The release waits for o
 from a clean checkout that gives SIGNOFF PASS at both levels, with `signoff run --release` and the own
 checks. Both levels give SIGNOFF PASS on databases of the current flow, built in one build folder
 stage by stage (the lane rebuilt from an empty folder, the top's ninth route and its timing ECO), and
-flat timing still misses hold (`signoff/pending`); no clean-checkout `make signoff` has been run.
+`signoff run --release` passes on both; flat timing still misses hold (`signoff/pending`), and no
+clean-checkout `make signoff` has been run.
 
 ## Documents
 
