@@ -53,6 +53,8 @@ module drain_arbiter (
   state_t       state_next;
   logic [1:0]   lane;
   logic         windows_pending;
+  logic [1:0]   passes_due;
+  logic         window_done;
   logic         discard;
   logic         discarding;
   logic [9:0]   credits_sent;
@@ -244,19 +246,32 @@ module drain_arbiter (
     end
   end
 
-  // Step through the four windows of a pass
+  // Step through the four windows of each pass in lane order. A pass can end while the previous pass's
+  // last window is still being sent, so the lane count wraps from 3 to 0 and the passes whose windows
+  // are due are counted. A pass starts only once every lane has drained, so at most two are due.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      windows_pending <= 1'b0;
+      passes_due <= '0;
       lane <= '0;
-    end else if (pass_done) begin
-      windows_pending <= 1'b1;
-      lane <= '0;
-    end else if ((state == DATA || state == TRAILER) && state_next == IDLE) begin
-      lane <= lane + 2'd1;
-      if (lane == 2'd3) begin
-        windows_pending <= 1'b0;
+    end else begin
+      if (window_done) begin
+        lane <= lane + 2'd1;
       end
+      if (pass_done && !(window_done && lane == 2'd3)) begin
+        passes_due <= passes_due + 2'd1;
+      end else if (!pass_done && window_done && lane == 2'd3) begin
+        passes_due <= passes_due - 2'd1;
+      end
+    end
+  end
+
+  assign window_done = (state == DATA || state == TRAILER) && state_next == IDLE;
+  assign windows_pending = passes_due != 2'd0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(pass_done && passes_due == 2'd3));
+      assert (!(window_done && passes_due == 2'd0));
     end
   end
 

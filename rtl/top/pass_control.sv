@@ -93,20 +93,14 @@ module pass_control
     end
   end
 
-  // Check the planes of the first group that is read
+  // Check group 0, which the pass starts with whether it is read or skipped. A read group needs all
+  // its planes readable; a skipped group only those that the pass retires.
   always_comb begin
-    logic earlier_read;
     first_ready = 1'b1;
-    earlier_read = 1'b0;
-    for (int g = 0; g < GROUPS; g++) begin
-      if (!pending_skip[g] && !earlier_read) begin
-        for (int p = 0; p < PLANES; p++) begin
-          if (p / Z == g && !plane_readable[p]) begin
-            first_ready = 1'b0;
-          end
-        end
+    for (int p = 0; p < Z; p++) begin
+      if ((!pending_skip[0] || p < int'(waiting_retire)) && !plane_readable[p]) begin
+        first_ready = 1'b0;
       end
-      earlier_read = earlier_read | !pending_skip[g];
     end
   end
 
