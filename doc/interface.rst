@@ -235,8 +235,8 @@ Slab buffer and passes
 Sixteen slots each hold one plane. A plane load takes a free slot, and the slot becomes readable (a bit of
 SLOTS 15:0) once the whole plane is written. A pass command waits, as the one waiting pass, until the
 previous pass has ended, every lane has drained its window and reports ``drn_idle``, the limiter has
-finished for this command, and the first group may go by the rule below. At the
-start of a pass the shadow geometry becomes the pass's active geometry.
+finished for this command, and the first group (group 0, whether it is read or skipped) may go by the
+rule below. At the start of a pass the shadow geometry becomes the pass's active geometry.
 
 The pass walks the plane groups g = 0 to 16/Z - 1, planes Z*g to Z*g + Z - 1, in order. A group is skipped
 when none of its planes is inside any lane's z-limits: it is sent to the lanes as one marker cycle. Any

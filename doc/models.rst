@@ -26,7 +26,7 @@ the run.
 =================  ===========================  ==========  ==============  =============
 Model              Size                         States      Rules fired     Run time
 =================  ===========================  ==========  ==============  =============
-``slot_protocol``  4 slots, 2 lanes, 2 passes,  3,451,335   13,174,633      38 to 42 s
+``slot_protocol``  4 slots, 2 lanes, 2 passes,  7,868,850   29,676,187      73 to 75 s
                    8 planes, 2 columns, Z of
                    1 and 2
 ``bank_rmw``       2 words, 2 halves, sums of   27,057      243,513         below 1 s
@@ -34,15 +34,15 @@ Model              Size                         States      Rules fired     Run 
 =================  ===========================  ==========  ==============  =============
 
 Run times were measured with rumur 2025.02.02 and four verifier threads on the project's build host.
-The whole target, with generation and compilation, takes about 55 s.
+The whole target, with generation and compilation, takes about 85 s.
 
 Slot protocol model
 -------------------
 
 The model is a message model. The host stream holds eight plane loads and two pass commands. Each pass
 reads four planes and retires the first R of them, and pass 1 starts at plane R, so loads of the later
-planes need the slots that the passes free. The start state chooses R (1 to 4, so that a pass can retire
-every plane it read), the group size Z (1 or 2) and where each pass command sits among the loads, so every stream of this size that
+planes need the slots that the passes free. The start state chooses R (2, as in steady state, or 4, so
+that a pass retires every plane it read), the group size Z (1 or 2) and where each pass command sits among the loads, so every stream of this size that
 sends its loads in plane order and keeps the host's ordering rule below is checked. The cone-angle limiter finishes at any time after the
 command is taken and chooses any set of groups to read, so every pattern of skipped groups is covered.
 
@@ -52,7 +52,7 @@ Each component is a small state machine:
   takes a pass command as the one waiting pass. A second pass command is held at the head while one
   waits, and a load is held while no slot is free.
 * The sequencer starts a pass when the previous pass has ended, the limiter is done, both lanes are idle
-  and the first group is readable. It then sends each group in rising z, either as two column messages
+  and group 0 may go by the rule for its kind (see Decisions). It then sends each group in rising z, either as two column messages
   or as one skip marker, with ``vox_start`` on the first message and ``vox_end`` on the last. It looks up
   a group's slots once, at its first column.
 * Each lane takes messages through a queue of depth two, which stands for the read pipeline. It commits
@@ -100,9 +100,16 @@ The model needed these rules:
 
 * Every group outside all lanes' z-limits is sent as one skip marker, and every lane commits every group
   in order, whether it wrote or skipped (design review, R1).
-* A skipped group waits, like a read group, until all its planes are readable. Otherwise its retirement
-  can free a plane whose load has not begun or is still writing. The pass-start condition is therefore
-  that every plane of the first group is readable.
+* A read group waits until all its planes are readable. A skipped group waits until those of its planes
+  that the pass retires are readable, because otherwise its retirement can free a plane whose load has
+  not begun or is still writing. A plane that the pass keeps from a skipped group need never be sent,
+  so the skipped group does not wait for it.
+* A pass starts with group 0, whether that group is read or skipped, so the pass-start condition is
+  group 0's own rule: all its planes readable when it is read, and those that the pass retires when it
+  is skipped. The host sends only group 0's planes ahead of the packets that a waiting pass holds, so a
+  start that waited for a later group could stop the stream.
+  With R of 2 or 4 and Z of at most 2, every plane of group 0 is retired, so the model never starts a
+  pass whose skipped group 0 keeps a plane.
 * A pass has ended when the last lane's commit of its last group has arrived. A waiting pass starts only
   after that, and not on the lanes' ``drn_idle`` alone, because ``drn_idle`` falls only when
   ``vox_start`` reaches the lane.

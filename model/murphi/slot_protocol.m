@@ -383,9 +383,11 @@ endruleset;
 
 -- The previous pass has ended only when its last commit has arrived. The lanes still report
 -- idle until vox_start reaches them, so their idle flags alone would let two passes overlap.
+-- Group 0 goes first whether it is read or skipped, so the start waits for it by its own rule.
 rule "pass starts"
   sequencer = SequencerIdle & !retire_active & waiting & limiter_done & all_lanes_idle()
-  & group_readable(waiting_pass, 0)
+  & (waiting_read[0] -> group_readable(waiting_pass, 0))
+  & (!waiting_read[0] -> group_retired_readable(waiting_pass, 0))
 ==>
 begin
   sequencer := SequencerRunning;
