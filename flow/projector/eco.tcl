@@ -35,6 +35,18 @@ foreach scene {slow fast} {
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
+
+# Derate the lanes' early delays by a further 5% for hold repair. Each lane view holds the late arcs
+# alone (write_timing_model times the lane once, with the libraries' upper pin capacitances), and the
+# lane's own early path to drn_data was 19 ps shorter than the view's arc at SS and 9 ps at FF on the
+# ninth route, which flat timing read as hold misses of 9.2 and 2.9 ps at the drain arbiter. With this
+# derate the views read those paths 2 to 3 ps worse than flat timing did.
+set lane_views [get_lib_cells */lane]
+if {[llength $lane_views] == 0} {
+  error "eco: no lane view in the libraries"
+}
+set_timing_derate -early 0.90 -cell_delay $lane_views
+
 foreach scene {slow fast} {
   read_spef -corner $scene $spef
 }
