@@ -83,9 +83,9 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload +case=workload +seed=1",
-      "+test=case +case=r1 +seed=2 +gaps=20 +ready=70",
-      "+test=case +case=r2 +seed=3 +gaps=10 +ready=80",
-      "+test=case +case=r3 +seed=4 +gaps=30 +ready=60",
+      "+test=case +case=r1+r2+r3 +seed=2 +gaps=20 +ready=70",
+      "+test=skip_start +case=skip_start +seed=13 +gaps=10 +ready=85",
+      "+test=drain_overlap +seed=14",
       "+test=case +case=packets+geometry +seed=5 +gaps=20 +ready=75 +records",
       "+test=backpressure +case=r1 +seed=22 +ready=bursts +gaps=5",
       "+test=core_reset +case=r1 +seed=7 +gaps=10 +ready=80",

@@ -30,42 +30,48 @@ workload every tap of every view lands in the window.
 Cases
 -----
 
-=================  ====================================================================================  =======
-Case               Covers                                                                                Finding
-=================  ====================================================================================  =======
-``top_workload``   Sixteen plane loads, then a steady helical sequence of eight passes over two tiles.   none
-                   Each tile steps up the axis four times, two planes a pass, each pass retiring the
-                   two planes that it leaves while the next two load. The last pass on a tile retires
-                   all 16 planes while the next tile's slab loads into the freed slots. Every pass has
-                   its own four views, and PASS_MAX and PASS_COUNT are read at the end.
-``top_sustained``  The same sequence over six tiles, 36 passes, for the run outside CI whose activity    none
-                   gives power.
-``top_r1``         A pass whose four views have limits [2, 15] and which retires planes 0 and 1, a load  R1
-                   of plane 16 that only the commit of the skipped group 0 makes room for, a pass that
-                   reads planes 16 and 17, and a pass whose four limits are empty.
-``top_r2``         Geometry G0 and pass P0 (its command right after its last record), then G1, P1, G2    R2
-                   and P2 back to back while P0 runs. P1 on G2 would differ in 5,120 window words.
-``top_r3``         A tile 170 voxels nearer the source in view 0 (1.82 rows a plane at the isocentre,    R3
-                   2.24 at the nearest corner), so that view's limits are empty and its window is zero
-                   and flagged. A second pass adds a view whose channel scale gives a geometry error.
-``top_packets``    Unknown types, wrong length fields, early and late ``tlast``, a duplicate plane       none
-                   load, ignored header bits, reads of each register kind, geometry written by register
-                   writes, BAD_PACKETS before and after a CONTROL clear, and a short pass.
-``lane_basic``     One pass of all eight groups and 1,024 columns for a view at 30 degrees, with random   none
-                   idle cycles between columns.
-``lane_r4``        A channel step of exactly 2 a column, so that 3,072 pairs of consecutive updates      R4
-                   reach both halves of one bank word.
-``lane_r5``        Full-scale voxels with fu = fv = 0 (weights of 1,024) at 0.5 and 0.3 rows a plane,    R5
-                   giving merged contributions of up to 100,661,760 and 114,096,435.
-``lane_saturate``  A pass that puts many columns on a few window words, so that sums saturate and set    R5
-                   ``sts_overflow``, then a light pass on the cleared window.
-``lane_clip``      Taps outside the window rows and channels, planes outside limits [3, 12], columns     none
-                   with geometry errors, rows four below the first voxel's row, and a pass whose
-                   dropped taps saturate ``sts_clip`` at 65,535.
-``lane_skip``      Skip markers on the first and last cycles of a pass, a pass of markers only, markers  R1
-                   between read groups, and geometry written during a pass that takes effect at the
-                   next ``vox_start``.
-=================  ====================================================================================  =======
+==================  ====================================================================================  =======
+Case                Covers                                                                                Finding
+==================  ====================================================================================  =======
+``top_workload``    Sixteen plane loads, then a steady helical sequence of eight passes over two tiles.   none
+                    Each tile steps up the axis four times, two planes a pass, each pass retiring the
+                    two planes that it leaves while the next two load. The last pass on a tile retires
+                    all 16 planes while the next tile's slab loads into the freed slots. Every pass has
+                    its own four views, and PASS_MAX and PASS_COUNT are read at the end.
+``top_sustained``   The same sequence over six tiles, 36 passes, for the run outside CI whose activity    none
+                    gives power.
+``top_r1``          A pass whose four views have limits [2, 15] and which retires planes 0 and 1, a load  R1
+                    of plane 16 that only the commit of the skipped group 0 makes room for, a pass that
+                    reads planes 16 and 17, and a pass whose four limits are empty.
+``top_r2``          Geometry G0 and pass P0 (its command right after its last record), then G1, P1, G2    R2
+                    and P2 back to back while P0 runs. P1 on G2 would differ in 5,120 window words.
+``top_r3``          A tile 170 voxels nearer the source in view 0 (1.82 rows a plane at the isocentre,    R3
+                    2.24 at the nearest corner), so that view's limits are empty and its window is zero
+                    and flagged. A second pass adds a view whose channel scale gives a geometry error.
+``top_packets``     Unknown types, wrong length fields, early and late ``tlast``, a duplicate plane       none
+                    load, ignored header bits, reads of each register kind, geometry written by register
+                    writes, BAD_PACKETS before and after a CONTROL clear, and a short pass.
+``top_skip_start``  Three passes at base plane 7,656 whose four views have limits [5, 15], so that        none
+                    groups 0 and 1 are skipped. Passes 0 and 2 find planes B+4 to B+15 loaded and take
+                    planes B to B+3 after their commands. Pass 1 takes planes B and B+1, then a write of
+                    view 0's row centre that it holds until it starts, then the rest of its planes.
+                    Pass 2 runs on the written centre (view 0 limits [6, 15]). The write would change
+                    all 1,150 words of pass 1's lane 0 window if it reached pass 1.
+``lane_basic``      One pass of all eight groups and 1,024 columns for a view at 30 degrees, with random   none
+                    idle cycles between columns.
+``lane_r4``         A channel step of exactly 2 a column, so that 3,072 pairs of consecutive updates      R4
+                    reach both halves of one bank word.
+``lane_r5``         Full-scale voxels with fu = fv = 0 (weights of 1,024) at 0.5 and 0.3 rows a plane,    R5
+                    giving merged contributions of up to 100,661,760 and 114,096,435.
+``lane_saturate``   A pass that puts many columns on a few window words, so that sums saturate and set    R5
+                    ``sts_overflow``, then a light pass on the cleared window.
+``lane_clip``       Taps outside the window rows and channels, planes outside limits [3, 12], columns     none
+                    with geometry errors, rows four below the first voxel's row, and a pass whose
+                    dropped taps saturate ``sts_clip`` at 65,535.
+``lane_skip``       Skip markers on the first and last cycles of a pass, a pass of markers only, markers  R1
+                    between read groups, and geometry written during a pass that takes effect at the
+                    next ``vox_start``.
+==================  ====================================================================================  =======
 
 File formats
 ------------

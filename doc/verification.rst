@@ -19,12 +19,14 @@ Bench          Runs  What the runs cover
                      at all times
 ``projector``  12    the workload (a steady helical sequence of eight passes over two tiles, with the pass time
 ``_tb``              of every pass and ``FIGURE pass_cycles``), the
-                     R1, R2 and R3 cases, bad and unknown packets with register traffic and the geometry case,
-                     geometry records of every view each followed at once by a packet naming another view,
-                     random back-pressure, each reset alone and both together in mid-traffic at their minimum
-                     length, a reset sweep over every cycle of a register-read crossing, ``m_axis_tready`` held
-                     low across a core reset, and noc resets during a drain and with a trailer of each lane
-                     held on ``m_axis``, each followed by a STATUS read. Every header carries random values
+                     R1, R2 and R3 cases in one run, passes that start on a skipped group 0, bad and unknown
+                     packets with register traffic and the geometry case, geometry records of every view each
+                     followed at once by a packet naming another view, random back-pressure, each reset alone
+                     and both together in mid-traffic at their minimum length, a reset sweep over every cycle
+                     of a register-read crossing, ``m_axis_tready`` held low across a core reset, noc resets
+                     during a drain and with a trailer of each lane held on ``m_axis``, each followed by a
+                     STATUS read, and passes that end while the last trailer of the pass before them is held
+                     on ``m_axis``. Every header carries random values
                      in its ignored bits, and a write that changes nothing follows each geometry record of
                      the cases that is not followed by a pass command
 =============  ====  ========================================================================================
@@ -39,8 +41,8 @@ sustained (the lane's from the same RTL and bench):
    projector, 12 of 12 pass, "30 of 30, 20 of 20", "99.3%, 98.3%", "pass_cycles 8,223 at Z = 2"
 
 With two jobs, the projector's function checks took 17 min 17 s, against 16 min 42 s with the three-pass
-workload. The bench's twelve runs take 32.9 s of simulation together, of which the workload takes 3.5 s.
-CI runs these checks with four jobs beside the lane's and the lane's placement.
+workload. The bench's twelve runs then took 32.9 s of simulation together, of which the workload took
+3.5 s. CI runs these checks with four jobs beside the lane's and the lane's placement.
 
 Sustained workload
 ------------------
@@ -116,6 +118,40 @@ The eight passes in CI are enough for the pass time, but their activity stands f
 averages six tiles. On RTL the sustained case runs 397 us of simulated time in 16 s. Its run on the
 final netlist in the power check has not been made yet, because no routed top was built with this
 change, so the power and drop figures in the README still come from the earlier three-pass workload.
+
+Skipped start and drain order
+-----------------------------
+
+Two runs hold the projector to the start rule of a pass whose group 0 is skipped (interface specification,
+Slab buffer and passes) and to the lane order of the windows when a pass ends while the last trailer of the
+pass before it waits on ``m_axis`` (Output packets). Each waits with a time limit, so a projector that
+stops for good fails the run with the step at which it stopped.
+
+==================  =====================================================================================
+Run                 What it checks
+==================  =====================================================================================
+``skip_start``      The ``top_skip_start`` case (Test cases), whose three passes skip groups 0 and 1. The
+                    first and third passes find planes B+4 to B+15 loaded, and the bench holds back their
+                    planes B to B+3 until STATUS, read 4.53 us after the command (the limiter's 3,530
+                    cycles and 1 us), gives exactly 0x0000_0006. The second pass holds a write of
+                    GEOMETRY_0 field 6 behind its command, and the reply to the ID read that follows the
+                    write must arrive within 4.53 us of the pass's planes B and B+1. Every window and reply
+                    is compared with the model, in which the write reaches the third pass alone.
+``drain_overlap``   Six rounds of two empty passes sent back to back. In each round ``m_axis_tready`` is
+                    held low for 2 us once 490 to 495 data beats (one more each round) of the first pass's
+                    lane 3 window have moved, and a third pass follows. The rest of the held window and the
+                    windows of the next two passes must then arrive in lane order 0 to 3, complete and equal
+                    to the expected empty windows, within 20 us.
+==================  =====================================================================================
+
+The second pass of a round ends while the trailer waits only when the last data beats exactly fill the output
+buffer and FIFO behind the beats that the ``clk_noc`` side holds. In this RTL that is the stop after 494
+beats, and the other rounds cover an output path one to four beats deeper or one beat shallower.
+
+At this commit, ``signoff run signoff/projector.toml --only lock,design,bench`` passes with 2 of 2 lock,
+14 of 14 design and 16 of 16 bench items. In two such runs on a shared machine the twelve runs took 18.8 s
+and 23.6 s of processor time together, of which ``skip_start`` took 1.0 s and 1.2 s and ``drain_overlap``
+1.4 s and 1.3 s.
 
 Mutants that survive
 --------------------

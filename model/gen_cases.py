@@ -853,6 +853,118 @@ def top_geometry():
     return write_top("geometry", stimulus, projector)
 
 
+# A pass whose early groups are skipped
+SKIP_TILE = (-16, -16)
+SKIP_BASE = 7656
+SKIP_VIEW = (0xBF16C056, 0x69ED0690, 0x00019000, 0x38064A00, 0x00014000, 0xB800FDC5, 0x00FFEC00, 0x001DE800)
+SKIP_VC_ADDRESS = model.REGISTER_GEOMETRY + 4 * 6
+SKIP_VC_VALUE = 0xA5FFE800
+
+
+def skip_views(rng, x0, y0):
+    """View 0 as given, and three views a quarter turn apart that differ from it only in angle and channel centre.
+    Every field carries noise in the bits above its width, as view 0 does."""
+    first = model.Geometry.from_fields(SKIP_VIEW)
+    angle = math.degrees(math.atan2(first.sin, first.cos))
+    views = [RawView(SKIP_VIEW)]
+    for turn in range(1, model.LANES):
+        radians = math.radians(angle + 90.0 * turn)
+        values = list(SKIP_VIEW)
+        values[0] = round(16384 * math.cos(radians)) & 0xFFFF
+        values[1] = round(16384 * math.sin(radians)) & 0xFFFF
+        values[5] = 0
+        values = list(centre_channel(RawView(tuple(values)), x0, y0, 64).values)
+        values[0] |= rng.randrange(1 << 16) << 16
+        values[1] |= rng.randrange(1 << 16) << 16
+        values[5] = values[5] & 0xFFFFFF | rng.randrange(1 << 8) << 24
+        views.append(RawView(tuple(values)))
+    return views
+
+
+def skip_stimulus(planes, views, write="held"):
+    """write is "held" behind pass 1's group 0, "early" ahead of pass 1's command, or None."""
+    x0, y0 = SKIP_TILE
+    base = SKIP_BASE
+    stimulus = TopStimulus()
+    send_views(stimulus, views)
+
+    # Pass 0 finds planes B+4 to B+15 loaded and waits for planes B and B+1 of its skipped group 0
+    for plane in range(base + 4, base + model.PLANES):
+        stimulus.plane_load(plane, planes[plane])
+    stimulus.pass_command(x0, y0, base, model.PLANES)
+    for plane in range(base, base + 4):
+        stimulus.plane_load(plane, planes[plane])
+    stimulus.quiet()
+    for address in (model.REGISTER_ZLIMIT, model.REGISTER_SLOTS, model.REGISTER_PASS_COUNT):
+        stimulus.register_read(address)
+
+    # Pass 1 starts on planes B and B+1 alone, and holds a write of view 0's row centre until it does
+    if write == "early":
+        stimulus.register_write(SKIP_VC_ADDRESS, SKIP_VC_VALUE)
+    stimulus.pass_command(x0, y0, base, 4)
+    for plane in (base, base + 1):
+        stimulus.plane_load(plane, planes[plane])
+    if write == "held":
+        stimulus.register_write(SKIP_VC_ADDRESS, SKIP_VC_VALUE)
+    stimulus.register_read(model.REGISTER_ID)
+    for plane in range(base + 2, base + model.PLANES):
+        stimulus.plane_load(plane, planes[plane])
+    stimulus.quiet()
+    for address in (SKIP_VC_ADDRESS, model.REGISTER_ZLIMIT, model.REGISTER_PASS_COUNT):
+        stimulus.register_read(address)
+
+    # Pass 2 runs on the written row centre, with planes B to B+3 sent after its command
+    stimulus.pass_command(x0, y0, base, model.PLANES)
+    for plane in range(base, base + 4):
+        stimulus.plane_load(plane, planes[plane])
+    stimulus.quiet()
+    for address in (model.REGISTER_ZLIMIT, model.REGISTER_SLOTS, model.REGISTER_PASS_COUNT):
+        stimulus.register_read(address)
+    return stimulus
+
+
+def lane_words_differing(first, second, lane):
+    return sum(1 for p, q in zip(first.lanes[lane]["window"], second.lanes[lane]["window"]) for k in range(4)
+               if (p >> (32 * k)) & 0xFFFFFFFF != (q >> (32 * k)) & 0xFFFFFFFF)
+
+
+def top_skip_start():
+    rng = random.Random(71)
+    x0, y0 = SKIP_TILE
+    views = skip_views(rng, x0, y0)
+    planes = {SKIP_BASE + p: phantom_plane(rng, x0, y0, p) for p in range(model.PLANES)}
+    stimulus = skip_stimulus(planes, views)
+    projector = run_top(stimulus)
+    print_passes(projector)
+    waiting, holding, written = projector.finished
+
+    skipped = [True, True] + [False] * (model.GROUPS - 2)
+    for item in projector.finished:
+        check(item.skipped == skipped, f"pass {item.number} does not skip groups 0 and 1 alone")
+        check(all(nonzero_words(record["window"]) > 500 for record in item.lanes),
+              f"pass {item.number} leaves a window nearly empty")
+    for item in (waiting, holding):
+        check(all((record["limits"].low, record["limits"].high) == (5, 15) for record in item.lanes),
+              f"pass {item.number} limits are not [5, 15] in every view")
+        check(not any(record["overflow"] or record["geometry_error"] or record["limits"].row_span
+                      for record in item.lanes), f"pass {item.number} sets a STATUS flag")
+    check(written.lanes[0]["limits"].low >= 4, "the written row centre puts a plane of group 0 or 1 in view 0")
+    report("view 0 limits after the write", limits_text(written.lanes[0]["limits"]))
+    check(projector.events["held behind a waiting pass"] == 1, "the write is not held behind pass 1")
+
+    # Show that the write changes pass 2 alone
+    early = run_top(skip_stimulus(planes, views, write="early")).finished[1]
+    differing = lane_words_differing(holding, early, 0)
+    report("pass 1 lane 0 window words that differ when the write comes before its command", differing)
+    check(differing > 500, "pass 1 lane 0 window does not show a write that reached it")
+    unwritten = run_top(skip_stimulus(planes, views, write=None)).finished[2]
+    differing = lane_words_differing(written, unwritten, 0)
+    report("pass 2 lane 0 window words that differ without the write", differing)
+    check(differing > 500, "pass 2 lane 0 window does not show the write")
+    report("events", dict(projector.events))
+    return write_top("skip_start", stimulus, projector)
+
+
 # Lane cases
 def lane_view(angle, x0, y0, base=0, planes=range(model.PLANES), **settings):
     return place_window(View(angle=angle, **settings), x0, y0, base, planes=planes)
@@ -1285,6 +1397,7 @@ CASES_LIST = [
     ("top_r3", top_r3),
     ("top_packets", top_packets),
     ("top_geometry", top_geometry),
+    ("top_skip_start", top_skip_start),
     ("lane_basic", lane_basic),
     ("lane_r4", lane_r4),
     ("lane_r5", lane_r5),

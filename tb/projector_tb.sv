@@ -30,6 +30,12 @@ module projector_tb;
   localparam real QUIET_TO_RESET_NS = 300.0;
   localparam int TAIL_BEATS = 12;
   localparam int FOLLOWER_KINDS = 8;
+  localparam real PASS_START_MARGIN_NS = 1000.0;
+  localparam real SKIP_CASE_LIMIT_NS = 40000.0;
+  localparam int OVERLAP_FIRST_STOP = WINDOW_BEATS - 22;
+  localparam int OVERLAP_LAST_STOP = WINDOW_BEATS - 17;
+  localparam real OVERLAP_STALL_NS = 2000.0;
+  localparam real OVERLAP_LIMIT_NS = 20000.0;
 
   // Design ports
   logic clk_core = 1'b0;
@@ -560,6 +566,14 @@ module projector_tb;
 
   // Send a pass on zero geometry, whose limits are empty in every lane, so its windows are zero
   function automatic void send_empty_pass(int base, int retire);
+    int x0;
+    int y0;
+    x0 = random_range(-2000, 2000);
+    y0 = random_range(-2000, 2000);
+    send_empty_pass_at(x0, y0, base, retire);
+  endfunction
+
+  function automatic void send_empty_pass_at(int x0, int y0, int base, int retire);
     for (int lane = 0; lane < LANES; lane++) begin
       for (int field = 0; field < 8; field++) begin
         if (model_geometry[lane][field] != '0) begin
@@ -568,8 +582,7 @@ module projector_tb;
         end
       end
     end
-    put_beat(input_header(PKT_PASS, 2'd0, 16'd0, 16'(random_range(-2000, 2000)), 16'(random_range(-2000, 2000)),
-                          16'(base), 5'(retire), 32'd0), 1'b1, 1'b1);
+    put_beat(input_header(PKT_PASS, 2'd0, 16'd0, 16'(x0), 16'(y0), 16'(base), 5'(retire), 32'd0), 1'b1, 1'b1);
     model_pass_count = (model_pass_count + 1) % 65536;
     for (int lane = 0; lane < LANES; lane++) begin
       expect_empty_window(lane, model_pass_count);
@@ -1624,6 +1637,23 @@ module projector_tb;
       @(posedge clk_noc);
     end
     note({what, " done"});
+  endtask
+
+  // Fail once the limit has passed, so that a projector that stops for good ends the run at once
+  task automatic wait_traffic_done_within(string what, real limit_ns, output bit done);
+    real deadline;
+    deadline = $realtime + limit_ns;
+    while (!traffic_done() && $realtime < deadline) begin
+      @(posedge clk_noc);
+    end
+    done = traffic_done();
+    if (done) begin
+      note({what, " done"});
+    end else begin
+      fail($sformatf("%s not done within %0.1f us (beat %0d of %0d sent, %0d and %0d beats expected, %s)", what,
+                     limit_ns / 1000.0, send_index, send_queue.size(), expect_queue[0].size(), expect_queue[1].size(),
+                     pick(out_in_packet, {"inside ", packet_name()}, "between packets")));
+    end
   endtask
 
   task automatic wait_input_idle();
@@ -2829,6 +2859,208 @@ module projector_tb;
     check_silence();
   endtask
 
+  // Packets from the head of the stream up to and including its given pass command, or -1
+  function automatic int packets_through_pass(int passes);
+    int packets;
+    bit in_packet;
+    packets = 0;
+    in_packet = 1'b0;
+    for (int i = send_index; i < send_queue.size(); i++) begin
+      if (send_queue[i].quiet) begin
+        continue;
+      end
+      if (!in_packet) begin
+        packets++;
+        if (send_queue[i].data[7:0] == PKT_PASS) begin
+          passes--;
+          if (passes == 0) begin
+            return packets;
+          end
+        end
+      end
+      in_packet = !send_queue[i].last;
+    end
+    return -1;
+  endfunction
+
+  // Index of the next header in the stream that writes the given register, or -1
+  function automatic int next_write_index(logic [15:0] address);
+    bit in_packet;
+    in_packet = 1'b0;
+    for (int i = send_index; i < send_queue.size(); i++) begin
+      if (send_queue[i].quiet) begin
+        continue;
+      end
+      if (!in_packet && send_queue[i].data[7:0] == PKT_REG_WRITE && send_queue[i].data[47:32] == address) begin
+        return i;
+      end
+      in_packet = !send_queue[i].last;
+    end
+    return -1;
+  endfunction
+
+  // Let the stream run up to and including its given pass command ahead, and hold it there
+  function automatic bit hold_after_pass(int passes);
+    int packets;
+    packets = packets_through_pass(passes);
+    if (packets < 0) begin
+      fail($sformatf("bench: the stream holds fewer than %0d pass commands", passes));
+      return 1'b0;
+    end
+    hold_new_packets = 1'b1;
+    packets_allowed = packets;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_held();
+    while (packets_allowed > 0 || input_in_packet || source_valid) begin
+      @(posedge clk_noc);
+    end
+  endtask
+
+  // Read STATUS once the limiter is done for the waiting pass, whose group 0 planes are held back
+  task automatic check_waiting_status(int pass);
+    real wait_ns;
+    wait_ns = real'(LIMITER_CYCLES) * core_period + PASS_START_MARGIN_NS;
+    note($sformatf("pass %0d waits for the planes of its skipped group 0, STATUS read in %0.0f ns", pass, wait_ns));
+    #(wait_ns);
+    check_status(STATUS_WAITING | STATUS_IDLE, '1,
+                 $sformatf("with pass %0d waiting for the planes of its skipped group 0", pass));
+  endtask
+
+  // The case's passes skip groups 0 and 1. Passes 1 and 3 find planes B+4 to B+15 loaded and wait for B to B+3,
+  // and pass 2 holds a write of view 0's row centre behind its group 0 planes B and B+1.
+  task automatic run_skip_start();
+    logic [15:0] address;
+    int write_index;
+    int log_size;
+    real planes_done;
+    real limit_ns;
+    bit replied;
+    bit done;
+    load_case();
+    if (!case_loaded) begin
+      return;
+    end
+    if (case_passes != 3) begin
+      fail($sformatf("bench: case %s has %0d passes, the test needs 3", case_name, case_passes));
+      return;
+    end
+    append_case();
+
+    // Pass 1 waits with the stream held behind its command
+    if (!hold_after_pass(1)) begin
+      return;
+    end
+    wait_held();
+    check_waiting_status(1);
+
+    // Pass 2 starts on planes B and B+1, and then takes the write that it held. The write and the ID read behind it
+    // can enter the input FIFO while the decoder holds them, so the reply to that read is what shows the start.
+    if (!hold_after_pass(2)) begin
+      return;
+    end
+    address = ADDR_GEOMETRY + 16'(4 * 6);
+    write_index = next_write_index(address);
+    if (write_index < 0) begin
+      fail($sformatf("bench: case %s has no write to 0x%04h", case_name, address));
+      return;
+    end
+    while (send_index < write_index) begin
+      @(posedge clk_noc);
+    end
+    planes_done = $realtime;
+    log_size = packet_log.size();
+    limit_ns = real'(LIMITER_CYCLES) * core_period + PASS_START_MARGIN_NS;
+    replied = 1'b0;
+    while (!replied && $realtime - planes_done < limit_ns) begin
+      @(posedge clk_noc);
+      for (int i = log_size; i < packet_log.size(); i++) begin
+        replied |= packet_log[i].kind == PKT_REPLY && packet_log[i].word1 == int'(ADDR_ID);
+      end
+    end
+    if (!replied) begin
+      fail($sformatf("no reply to the ID read behind the write to 0x%04h within %0.0f ns of the group 0 planes of pass 2, so pass 2 did not start and the write was not taken",
+                     address, limit_ns));
+      return;
+    end
+    note($sformatf("reply to the ID read behind the write held by pass 2 came %0.1f ns after its group 0 planes",
+                   $realtime - planes_done));
+
+    // Pass 3 waits as pass 1 did, on the written geometry
+    wait_held();
+    check_waiting_status(3);
+    wait_traffic_done_within({"case ", case_name}, SKIP_CASE_LIMIT_NS, done);
+    if (!done) begin
+      return;
+    end
+    final_reads();
+    check_silence();
+  endtask
+
+  // Windows logged from log_start, against the held window followed by two whole passes in lane order
+  function automatic void check_window_order(int log_start, int sequence_number);
+    string seen;
+    string expected;
+    seen = "";
+    expected = $sformatf(" %0d.%0d", sequence_number, LANES - 1);
+    for (int k = 0; k < 2 * LANES; k++) begin
+      expected = {expected, $sformatf(" %0d.%0d", (sequence_number + 1 + k / LANES) % 65536, k % LANES)};
+    end
+    for (int i = log_start; i < packet_log.size(); i++) begin
+      if (packet_log[i].kind == PKT_WINDOW) begin
+        seen = {seen, $sformatf(" %0d.%0d", packet_log[i].word1, packet_log[i].lane), pick(packet_log[i].complete, "", "(cut)")};
+      end
+    end
+    if (seen != expected) begin
+      fail($sformatf("windows after the stall, as pass.lane:%s, expected%s", seen, expected));
+    end else begin
+      note($sformatf("windows after the stall, as pass.lane:%s", seen));
+    end
+  endfunction
+
+  // Two empty passes back to back, the second ending while the first one's last trailer waits on m_axis. That
+  // happens only when the last data beats exactly fill the output buffer and FIFO behind the beats that the clk_noc
+  // side holds, so the stop point steps over a range of clk_noc depths.
+  task automatic run_drain_overlap();
+    int x0;
+    int y0;
+    int base;
+    int first;
+    int log_start;
+    bit found;
+    bit done;
+    x0 = random_range(-2000, 2000);
+    y0 = random_range(-2000, 2000);
+    base = random_range(0, 65536 - PLANES);
+    send_zero_geometry();
+    for (int stop = OVERLAP_FIRST_STOP; stop <= OVERLAP_LAST_STOP; stop++) begin
+      first = (model_pass_count + 1) % 65536;
+      send_empty_pass_at(x0, y0, base, 0);
+      send_empty_pass_at(x0, y0, base, 0);
+
+      // Stop m_axis near the end of the first pass's lane 3 window, long enough for the second to end behind it
+      hold_window(LANES - 1, first, stop, found);
+      if (!found) begin
+        return;
+      end
+      log_start = packet_log.size();
+      #(OVERLAP_STALL_NS);
+      ready_force_low = 1'b0;
+      note($sformatf("m_axis_tready high again after %0.0f ns", OVERLAP_STALL_NS));
+
+      // Send a third pass, which starts only once the second one's windows have all drained
+      send_empty_pass_at(x0, y0, base, 0);
+      wait_traffic_done_within($sformatf("windows of passes %0d to %0d", first, first + 2), OVERLAP_LIMIT_NS, done);
+      check_window_order(log_start, first);
+      if (!done) begin
+        return;
+      end
+    end
+    final_reads();
+    check_silence();
+  endtask
+
   // Main sequence
   initial begin
     string text;
@@ -2882,6 +3114,8 @@ module projector_tb;
       "both_reset": run_both_reset();
       "reset_sweep": run_reset_sweep();
       "hold_reset": run_hold_reset();
+      "skip_start": run_skip_start();
+      "drain_overlap": run_drain_overlap();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

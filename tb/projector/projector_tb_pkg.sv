@@ -25,12 +25,14 @@ package projector_tb_pkg;
   localparam logic [31:0] ID_VALUE = 32'h5052_4A31;
 
   // STATUS bits
+  localparam logic [31:0] STATUS_WAITING = 32'h2;
   localparam logic [31:0] STATUS_IDLE = 32'h4;
   localparam logic [31:0] STATUS_DRAIN_ABORTED = 32'h10;
   localparam logic [31:0] STATUS_PASS_FLAGS = 32'hF_FF00;
 
   // Stated bounds
   localparam int PASS_CYCLES_BOUND = 9216 * 2 / VOXELS_PER_CYCLE;
+  localparam int LIMITER_CYCLES = 3530;
   localparam int RESET_NS = 24;
   localparam int SYNC_EDGES = 3;
   localparam int RESET_WINDOW_EDGES = SYNC_EDGES + 1;
