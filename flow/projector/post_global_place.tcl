@@ -11,7 +11,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 puts "post_global_place: $lifted channel density caps lifted"
 
-# Release the registers held through global placement, so that legalization can move them onto
+# Release the cells held through global placement, so that legalization can move them onto
 # free sites
 set released 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -20,7 +20,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr released
   }
 }
-puts "post_global_place: $released held registers released"
+puts "post_global_place: $released held cells released"
 
 source [file join [file dirname [info script]] clear_keepout.tcl]
 

@@ -23,6 +23,51 @@ foreach {pattern lane} {u_drain_arbiter/west_data* u_lane0 u_drain_arbiter/arriv
 }
 puts "pre_global_place: $anchored drain merge registers held at the lane pins"
 
+# Hold each merge register's own input multiplexer with it. The tenth route's global placement left
+# the registers at the pins but put 110 of the 128 east merge multiplexers in the east strip, so lanes
+# 2 and 3's drain wires ran to the strip and back, and global routing of the channel's east end
+# still overflowed after 20 extra rounds. The ninth route's placement had kept them at the pins.
+proc merge_fanin {inst depth} {
+  set cells {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+        || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set driver [$other getInst]
+      set master [$driver getMaster]
+      if {[$other getIoType] ne "OUTPUT" || [$driver getPlacementStatus] eq "FIRM" || [$master isBlock]
+          || ![string match "u_drain_arbiter/*" [$driver getName]] || [string match "*DFF*" [$master getName]]
+          || [string match "*SDF*" [$master getName]]} {
+        continue
+      }
+      lappend cells $driver
+      if {$depth > 1} {
+        lappend cells {*}[merge_fanin $driver [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $cells
+}
+set merge_cells 0
+foreach inst [$block getInsts] {
+  if {![string match "u_drain_arbiter/west_data*" [$inst getName]] && ![string match "u_drain_arbiter/arrival_data*" [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] register_x register_y
+  foreach cell [lsort -unique [merge_fanin $inst 3]] {
+    $cell setLocation $register_x $register_y
+    $cell setPlacementStatus FIRM
+    incr merge_cells
+  }
+}
+if {$merge_cells < 500} {
+  utl::error FLW 213 "Only $merge_cells drain merge multiplexer cells found"
+}
+puts "pre_global_place: $merge_cells drain merge multiplexer cells held with their registers"
+
 # Hold the register file, with the shadow read word that it reads, in the column between the slab
 # array and the west lanes, level with the bus channel. Global placement otherwise put 1,304 of its
 # cells in the east strip, beside the reply's consumer, and about 100 of its inputs from the decoder,

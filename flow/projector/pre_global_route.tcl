@@ -16,12 +16,13 @@ puts "pre_global_route: non-default rules taken off $cleared nets"
 # again here, so that a database from before a change to them routes with the current ones.
 source $::env(FASTROUTE_TCL)
 
-# Give global routing up to 30 extra rounds to remove overflow, not the flow's 10. The trial with the
+# Give global routing up to 60 extra rounds to remove overflow, not the flow's 10. The trial with the
 # east pin channel capped ended its 10 rounds with 12 edges over on M4 in one 0.57 um cell of the bus
-# channel at the drain merge between lanes 2 and 3 (x 357 um), where the drain registers, four
-# BUFx12f leaf drivers of their gated clock and two split buffers stand within 6 um; the builds before
-# it needed 2 and 4 extra rounds.
-regsub -- {-congestion_iterations \d+} $::env(GLOBAL_ROUTE_ARGS) {-congestion_iterations 30} ::env(GLOBAL_ROUTE_ARGS)
+# channel at the drain merge between lanes 2 and 3 (x 357 um); the eighth and ninth routes needed 14
+# and 15 rounds. The tenth route's placement still had 30 edges over (50 tracks, 40 of them on M4) after
+# 30 rounds, all in the bus channel where it crosses the gap between the lane columns (x 270 to 285 um),
+# with 325 edges after 5 rounds, 106 after 20 and 44 after 25.
+regsub -- {-congestion_iterations \d+} $::env(GLOBAL_ROUTE_ARGS) {-congestion_iterations 60} ::env(GLOBAL_ROUTE_ARGS)
 puts "pre_global_route: global_route arguments $::env(GLOBAL_ROUTE_ARGS)"
 
 # With power recovery off and no repair after global routing, the flow still wraps "nothing" in a
