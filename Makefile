@@ -16,7 +16,7 @@ all:
 	$(MAKE) lane-handoff VIEW_VARIANT=eco FLOW_THREADS=8
 	$(MAKE) projector-place FLOW_THREADS=4
 	$(MAKE) projector-cts FLOW_THREADS=4
-	$(MAKE) projector-final FLOW_THREADS=12 GRT_THREADS=4
+	$(MAKE) projector-final FLOW_THREADS=14 GRT_THREADS=4
 	$(MAKE) projector-eco FLOW_THREADS=14
 	$(MAKE) projector-handoff VIEW_VARIANT=eco FLOW_THREADS=8
 

@@ -21,7 +21,7 @@ was checked on the placed lane only, by the floorplan check (52.2% at the floorp
 Six faults were found after the RTL freeze, in the top's placement, global and detailed route
 reports and in the top's checks, and were fixed in the RTL with the report or the failing check as
 their reason (P1 to P6). Two more were found by directed cases against the interface specification
-(P7 and P8).
+(P7 and P8), and two more by directed and random traffic that keeps every host rule (P9 and P10).
 
 A second review of the plan worked five more cases through it (S1 to S5). S1 to S3 were already handled
 by the design and now have the tests named here. S4 was a fault and was fixed. S5 narrows the sizing
@@ -155,6 +155,16 @@ P8    high      A noc reset that cut a window after its     The output port flip
                                                             from their header's write to that flip and
                                                             sets bit 4 at the end of a noc reset that
                                                             finds the count above zero.
+P9    high      A pass whose group 0 is skipped waited for  A pass starts once group 0 may go: all its  Top bench, skip_start run: a write held     passes
+                the planes of its first read group, which   planes readable when it is read, and those  behind group 0's planes, then the rest of
+                the host may send after packets that the    that the pass retires when it is skipped.   the planes, and STATUS 0x0000_0006 while
+                pass holds, so the stream stopped for                                                   group 0's planes are missing.
+                good.
+P10   high      A pass that ended while the previous        The lane count wraps from 3 to 0, and the   Top bench, drain_overlap run: m_axis held   passes
+                pass's last trailer waited on ``m_axis``    arbiter counts the passes whose windows     low at stop points around the end of a
+                reloaded the drain arbiter's lane count,    are due instead of reloading the count at   pass's lane 3 window while the next pass
+                which the trailer then stepped past lane    ``pass_done``.                              ends, then a third pass.
+                0, so lane 0's window was never sent.
 G1    medium    The plan gives the stream inputs 500 ps of  None to the design. The specification now   Tree stage of the hold and density run:     passes
                 input delay but no minimum. With sign-      gives the 0 ps minimum and the hold delay   the stream input chains of eight BUFx2
                 off's 0 ps minimum, 25 ps of hold           that it costs, which the tree stage pays    become about three delay cells.
