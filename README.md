@@ -17,38 +17,44 @@ top's wiring and straps green. The routed lane is in `runs/lane_routed_1.png`.
 
 ## Status
 
-The top and the lane each give SIGNOFF PASS in the full `signoff run`; no release has been made, and
-one own check, flat timing across the hierarchy, misses hold (below). The RTL was frozen at commit
-333d1e5 (specification, RTL freeze); eight later changes, each from a report, a failing check or a
-directed case, are recorded in the design review (P1 to P8).
+The lane gives SIGNOFF PASS in the full `signoff run`. The top is not signed off at this commit: its
+signed-off database is of the RTL before the last two mends, and the layout of the mended RTL has not
+got past global routing. No release has been made. The RTL was frozen at commit 333d1e5
+(specification, RTL freeze); ten later changes, each from a report, a failing check or a directed
+case, are recorded in the design review (P1 to P10).
 
 The lane is signed off. A scripted timing ECO (`make lane-eco`) on its routed database gives SIGNOFF
 PASS in the full `signoff run` (`runs/lane_eco_1.rst`), with setup +3.6 ps at SS and hold +4.5 ps at
-FF (`runs/signoff.csv`). The lane was rebuilt from an empty build folder for the ninth route of the
-top, and its full `signoff run` again gave SIGNOFF PASS with the same figures.
+FF (`runs/signoff.csv`). The last two mends do not reach the lane, whose stages and views are up to
+date at this commit.
 
-The top is signed off on the timing ECO database of its ninth route. The ninth route
-(`runs/projector_route_9.rst`, flow inputs of commit 9ee525e) carries the decoder's and the drain
-arbiter's mends (P7, P8) and the 500 ps bound on the Gray pointers, and went from synthesis to GDS in
-one pass (global routing without overflow, the detailed router at 0 violations after round 21). Its
-routed database missed setup by 54.4 ps at the drain merge and hold by 41.0 ps, with slew over the
-limit on 131 pins. The timing ECO (`make projector-eco`, commit c587718, `runs/projector_eco_2.rst`)
-repaired it in two rounds, each router session starting from the round's placed database, and both
-routers ended clean. The full `signoff run` on its database gave SIGNOFF PASS with setup +5.1 ps at
-SS and hold +3.1 ps at FF (+6.2 ps at SS); its figures are in `runs/signoff.csv`. `signoff run
---release` then gave SIGNOFF PASS on both levels' databases, the top's with every recorded figure
-equal (commit 8992fa8).
+The last two mends (P9, P10) are in the top: a pass starts once group 0 may go, whether it is read or
+skipped, and the drain arbiter's lane count wraps and counts the passes whose windows are due. Each
+has a bench run that fails on the RTL before it (`skip_start`, `drain_overlap`), and the bench,
+coverage and mutants pass on the mended RTL (16 of 16 items, 99.3% of lines and 98.4% of branches,
+30 of 30 and 20 of 20 mutants). The slot protocol model now starts a pass by group 0's own rule and
+passes.
 
-Flat timing of the ECO database with the lanes' netlists (`scripts/flat_timing.sh`, an own check)
-reads hold -9.2 ps at SS and -2.9 ps at FF on paths from lane 0's drain registers into the drain
-arbiter, which sign-off, timing each lane by its Liberty view, reads as met; the row stays in
-`signoff/pending`. Every other own check passes on the ECO database: scan shift on all 24 chains, the
-routed crossing check in both modes, the clock trees, the floorplans and the slab read stage slack.
+The tenth route takes the mended RTL through the flow (`runs/projector_route_10.rst`). Its first
+placement put the drain merge's multiplexers in the east strip, and global routing overflowed along the
+bus channel; with the multiplexers held beside their registers through global placement, global
+routing ended with 93 tracks of overflow where the channel crosses the gap between the lane columns,
+and long reset nets went round the lanes. Setup on the global route read -413.4 ps after 290 rounds
+of the flow's repair, which had stopped gaining, so the run was stopped before detailed routing. No
+routed database of the mended RTL exists.
+
+The ninth route (`runs/projector_route_9.rst`) and its timing ECO (`runs/projector_eco_2.rst`), from
+the RTL before P9 and P10 (commit 1a0d75a), gave SIGNOFF PASS in the full `signoff run` and in
+`signoff run --release`, with setup +5.1 ps at SS and hold +3.1 ps at FF (+6.2 ps at SS); the top's
+figures below and in `runs/signoff.csv` are from that database. Flat timing of it misses hold at the
+lanes' drain outputs (below), and every other own check passes on it.
 
 The earlier routes, the eighth route's five timing ECO runs and their faults are in `runs/runs.rst`.
 The whole design is about twice the planned 112,000 instances (`runs/sizing.rst`).
 
 ## Targets and results
+
+The top's layout figures are from the ninth route's databases, built from the RTL before P9 and P10.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
@@ -70,8 +76,8 @@ The whole design is about twice the planned 112,000 instances (`runs/sizing.rst`
 | Lane DRC and router violations | none | 0 and 0 | `runs/lane_route_1.rst` |
 | Size | about 112,000 placed instances | lane 49,920 routed (x 4), top 43,397 standard cells on the ninth route's timing ECO database (151,100 instances with fill and taps) | `runs/sizing.rst`, run records |
 | Withdrawn shapes | none in any netlist or database | none in either level's netlist or final database (`scripts/own_checks.sh` on the ninth route's timing ECO database) | `scripts/check_withdrawn.py` |
-| Mutants | 26 of 30, 14 of 20 | lane 29 of 30, 18 of 20; projector 30 of 30, 20 of 20 | `signoff run` (lane rebuilt for, and top of, the ninth route's timing ECO) |
-| Coverage | 90% of lines and branches | lane 99.5%, 98.7%; projector 99.3%, 98.4% | `signoff run` (lane rebuilt for, and top of, the ninth route's timing ECO) |
+| Mutants | 26 of 30, 14 of 20 | lane 29 of 30, 18 of 20; projector 30 of 30, 20 of 20 | `signoff run` (lane rebuilt for the ninth route); top on the mended RTL, `signoff run --only lock,design,bench,coverage,mutants` at commit 749e735 |
+| Coverage | 90% of lines and branches | lane 99.5%, 98.7%; projector 99.3%, 98.4% | `signoff run` (lane rebuilt for the ninth route); top as for mutants |
 | Channels, keep-out | at most 12 um; keep-out empty | channels 5.7 to 11.9 um; keep-out empty on every layer of the ninth route's timing ECO database (44,673 routed nets) | `scripts/check_floorplan.py` |
 
 Each figure comes from the run named beside it, and each run record names the commit it ran on.
@@ -142,6 +148,14 @@ database, and fails on a file that it cannot read. The integration notes give th
   tools, the flow's own scripts or variables set in the environment. After a tool update, remove the
   level's `stamps` folder (or its build folder). A change to `config.mk` or a flow setting redoes the
   level from synthesis, even when only a later stage reads it.
+- The top's placement decides whether the bus channel routes. The tenth route's first placement put
+  the drain merge's multiplexers in the east strip, and its global routing overflowed along the
+  channel. Held beside their registers, they stay at the lane pins, but the channel's crossing of the
+  gap between the lane columns then kept 93 tracks of overflow, and global routing sent long reset
+  nets to the west round the lanes along the die's south edge, 400 ps slower
+  (`runs/projector_route_10.rst`). Global routing now ends after 35 rounds with what overflow is left
+  (`-allow_congestion`), so that such a placement reaches the detailed router; the eighth and ninth
+  routes reached 0 without it.
 - The top's global placement diverges on this floorplan once its overflow falls to about 0.25 whenever
   the lane channels are capped or blocked; the flow stops it at 0.3 and legalizes the rest, and fences
   did not work (`runs/projector_place_3.rst`). Probes to an overflow of 0.1 diverged with the drain
@@ -161,13 +175,15 @@ database, and fails on a file that it cannot read. The integration notes give th
   register moved 3.24 um south and its nets' wiring removed, which routed clean. Moving the nearest
   hold cell instead did not help. The cause inside the router is not known, and another pin may stop
   a later run the same way (four sessions at most).
-- Flat timing of the signed-off top misses hold by 9.2 ps at SS and 2.9 ps at FF on paths from lane
-  0's drain registers into the drain arbiter's west inputs, where sign-off, which times the lane by its
-  Liberty view, reads +6.2 ps. On the worst path the view puts the lane's output about 10 ps later
-  than the lane's netlist does, and the wire after the pin about 5 ps slower. The lane's views are
-  written one corner a session and without a driving cell on the ports; the remaining difference has
-  not been traced, and no hold margin for lane outputs has been given to the top's ECO
-  (`runs/projector_eco_2.rst`).
+- Each lane's timing view holds one arc a pin pair, taken from the lane's late timing:
+  `write_timing_model` times the lane once, with the libraries' upper pin capacitances, so the view
+  cannot give the shorter early clock path through the lane's tree. On the ninth route's timing ECO
+  database the lane's early path to `drn_data` was 19.1 ps shorter than the view's arc at SS (9.0 ps
+  at FF), so flat timing read hold -9.2 ps at SS and -2.9 ps at FF at the drain arbiter where
+  sign-off, timing the lane by its view, read +6.2 ps (`runs/flat_timing_2.rst`). The top's timing
+  ECO therefore derates the lane views' early delays by a further 5% for its hold repair, which read
+  those paths 2 to 3 ps worse than flat timing did on that database. Sign-off times the views without
+  it, so flat timing stays the check of paths out of the lanes.
 - On the ninth route's routed database, flat timing read hold in the shift mode as met at SS
   (+15.5 ps), where sign-off read -41.0 ps on a scan link of the geometry shadow in the same mode; the
   difference has not been traced. On the timing ECO database both read it met (+20.1 ps and +6.2 ps).
@@ -233,10 +249,8 @@ database, and fails on a file that it cannot read. The integration notes give th
 
 No release has been made and no commit is tagged `v1.0`. The release waits for one `make signoff` run
 from a clean checkout that gives SIGNOFF PASS at both levels, with `signoff run --release` and the own
-checks. Both levels give SIGNOFF PASS on databases of the current flow, built in one build folder
-stage by stage (the lane rebuilt from an empty folder, the top's ninth route and its timing ECO), and
-`signoff run --release` passes on both; flat timing still misses hold (`signoff/pending`), and no
-clean-checkout `make signoff` has been run.
+checks. At this commit the lane passes, and the top has no routed database of its current RTL
+(`signoff/pending`).
 
 ## Documents
 
