@@ -52,10 +52,10 @@ Round   5      10     15     20     25     30     35     40     45     50     55
 Edges   325    193    153    106    44     93     13     28     14     9      31
 ======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
-The count stopped falling after 35 rounds, so global routing now runs 35 rounds and ends with what
-is left (``-allow_congestion``, also on the incremental routes after repair), for the detailed router
-to take. That run ended with 93 tracks over on 23 edges (47 on M4, 23 on M2, 14 on M6), again all at
-the crossing (x 270 to 280 um, y 110 to 130 um):
+The count stopped falling after 35 rounds, so the next run gave global routing 35 rounds and let it
+end with what was left (``-allow_congestion``, also on the incremental routes after repair), for the
+detailed router to take. It ended with 93 tracks over on 23 edges (47 on M4, 23 on M2, 14 on M6),
+again all at the crossing (x 270 to 280 um, y 110 to 130 um):
 
 .. code-block:: text
 
@@ -88,6 +88,44 @@ ninth route's database, among them 59 of the resizer's long-wire repeaters (20 o
 and 17 repeaters that the move before global routing (``flow/projector/pre_global_route.tcl``) set
 into the channel at x 256 to 262 um.
 
-No routed database of this RTL exists at this commit. The next step is to keep the crossing clear, for
-example a density cap there through global placement and repeaters moved clear of it, judged at
-global routing by its overflow and its setup after repair.
+Channel crossing capped
+-----------------------
+
+``flow/projector/pre_global_place.tcl`` now caps cell density at 30% where the channel crosses the
+gap between the lane columns (x 249.4 to 289.8 um, over the channel's height) through global
+placement, and global routing runs up to 35 extra rounds and fails on any overflow left, as before.
+This third placement was judged at global routing in a build folder of its own, from the same
+synthesis and floorplan:
+
+=============================================  ==================  ==================
+Figure                                         Second placement    Crossing capped
+=============================================  ==================  ==================
+cells in the 10 um bin at x 270 um (channel)   195 (40.5 um2)      97 (20.0 um2)
+cells in the bin at x 280 um                   144 (29.1 um2)      75 (16.2 um2)
+setup after the tree stage's repair            +0.9 ps             +0.8 ps
+hold delay cells after the tree                2,438               2,443
+edges over after 5, 10, 15, 20, 25 rounds      325, 193, 153,      69, 30, 15, 6, 5
+                                               106, 44
+overflow at the end of global routing          93 tracks (35)      0 (35 rounds)
+setup on the global route, before repair       -628.7 ps (601)     -574.3 ps (1,147)
+setup after the flow's repair                  -413.4 ps (601)     -428.8 ps (44)
+=============================================  ==================  ==================
+
+The congestion is gone, but 44 endpoints still miss setup by about 0.4 ns after repair, which repairs
+a fifth of the violating endpoints in each pass (``-repair_tns 20``). A scratch session on the
+capped placement's tree database, routed the same way, times them on the long repeater chains from
+the east strip to the west units. The worst runs from the retirement controller (east) to the slot
+table (west), as on the ninth route, where it met timing:
+
+.. code-block:: text
+
+                114.4   33.5  775.0 v wire1363/A (BUFx12f_ASAP7_75t_L)
+                926.0  308.0 1128.0 v wire1362/A (BUFx12f_ASAP7_75t_L)
+      1   76.0   50.4  126.0 1254.0 v wire1362/Y (BUFx12f_ASAP7_75t_L)
+               1574.7  523.2 1777.2 v wire1361/A (BUFx12f_ASAP7_75t_L)
+
+A ``BUFx12f`` driving 76 fF gives a slew of 1.6 ns only through a highly resistive wire, so these nets
+appear to be routed on M2 and M3 along the channel, where the repeaters were spaced for the
+placement's average wire. The layers of these nets have not been read yet, and the detailed router
+was started on the capped placement only to see whether it routes. No routed database of this RTL
+exists at this commit.

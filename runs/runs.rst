@@ -36,3 +36,4 @@ table.
    projector, eco 2, "timing ECO on the ninth route's routed database, router sessions of their own, two rounds; full sign-off (SIGNOFF PASS) and own checks", "+5.1 (sign-off; -17.4 after the first round)", 0.0, "+3.1 at FF, +6.2 at SS (sign-off); flat timing -9.2 at SS, -2.9 at FF on lane 0's drain outputs", not run, "0 router violations (rounds 9 and 7); DRC, LVS and routing pass", "cell area 6,715.5 um2 (sign-off)", projector_eco_2.rst
    projector, flat timing 2, "scratch sessions on the ninth route's timing ECO database: lane outputs timed flat and through the lane views, early against late inside the lane", "+5.07 (view session)", not measured, "-9.17 flat / +6.22 view at SS; -2.93 / +3.08 at FF; -11.4 / -5.6 with the views' early delays derated to 0.90", not run, not run, not measured, flat_timing_2.rst
    projector, route 10, "synthesis to global route with the P9 and P10 mends, two placements (merge multiplexers free, then held); stopped in the repair after global routing", "+0.9 after the tree; -628.7 on the global route, -413.4 after its repair (601 endpoints, west synchronous resets)", -10.34, "met after the tree (2,438 hold delay cells)", "15,822 edges after 20 rounds (first placement); 93 tracks on 23 edges after 35 rounds (second)", not run, not measured, projector_route_10.rst
+   projector, route 10 capped, "placement with the channel crossing capped at 30%, tree stage and global route in a build folder of their own; detailed route started", "+0.8 after the tree; -574.3 on the global route, -428.8 after its repair (44 endpoints, east-to-west repeater chains)", -9.19, "met after the tree (2,443 hold delay cells)", "0 (35 extra rounds)", "not finished at this commit", not measured, projector_route_10.rst

@@ -211,6 +211,18 @@ create_blockage -region [list $pin_channel_x1 [lindex $slab_gap 1] $pin_channel_
 puts [format "pre_global_place: east pin channel x %.3f to %.3f um, y %.3f to %.3f um capped at %d%%" \
   $pin_channel_x1 $pin_channel_x2 [lindex $slab_gap 1] [expr {$die_height - 1.0}] $pin_channel_cap]
 
+# Cap cell density where the bus channel crosses the gap between the lane columns. Every net along
+# the channel passes there, and the tenth route's placement put 222 cells in its 10 um bin (144 on
+# the ninth route), so global routing ended with 93 tracks over there and sent long nets round the
+# lanes along the die's south edge.
+set crossing_cap 30
+set crossing_x1 [expr {[lindex $lane_x 0] + $lane_width - 5.0}]
+set crossing_x2 [expr {[lindex $lane_x 1] + 25.0}]
+create_blockage -region [list $crossing_x1 [lindex $bus_channel 0] $crossing_x2 [lindex $bus_channel 1]] \
+  -max_density $crossing_cap
+puts [format "pre_global_place: channel crossing x %.3f to %.3f um, y %.3f to %.3f um capped at %d%%" \
+  $crossing_x1 $crossing_x2 {*}$bus_channel $crossing_cap]
+
 # Cap cell density at the west end of the slab gap, where the input stream enters. The tree stage
 # adds a delay cell to every clk_noc scan flop there and about three to every stream input, which
 # took the end from 55% after placement to 75% and 10 um bins to 91% after the tree.

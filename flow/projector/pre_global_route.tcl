@@ -16,19 +16,16 @@ puts "pre_global_route: non-default rules taken off $cleared nets"
 # again here, so that a database from before a change to them routes with the current ones.
 source $::env(FASTROUTE_TCL)
 
-# Give global routing 35 extra rounds to remove overflow, not the flow's 10, and let it end with what
-# is left for the detailed router. The eighth and ninth routes reached 0 after 14 and 15 rounds. The
-# tenth route's placement, all of whose overflow lies in the bus channel where it crosses the gap
-# between the lane columns (x 270 to 285 um), had 325 edges over after 5 rounds, 44 after 25, 13 after
-# 35, and then swung between 9 and 31 up to round 60 without reaching 0. Sign-off's routing, DRC and
-# LVS checks judge whatever the detailed router makes of the rest.
+# Give global routing up to 35 extra rounds to remove overflow, not the flow's 10. The eighth and
+# ninth routes reached 0 after 14 and 15 rounds. The tenth route's placement, before the cap on the
+# channel crossing (flow/projector/pre_global_place.tcl), still had 93 tracks over there after 35
+# rounds, and swung between 9 and 31 edges up to round 60; with the cap it reached 0 within 35.
 regsub -- {-congestion_iterations \d+} $::env(GLOBAL_ROUTE_ARGS) {-congestion_iterations 35} ::env(GLOBAL_ROUTE_ARGS)
-append ::env(GLOBAL_ROUTE_ARGS) " -allow_congestion"
 puts "pre_global_route: global_route arguments $::env(GLOBAL_ROUTE_ARGS)"
 
 # With power recovery off and no repair after global routing, the flow still wraps "nothing" in a
 # global_route -start_incremental / -end_incremental pair. Skip that pair when nothing can change
-# between its two calls, and let every incremental route end with the overflow that the first left.
+# between its two calls.
 set ::grt_incremental_noop [expr {$::env(RECOVER_POWER) == 0 && $::env(SKIP_INCREMENTAL_REPAIR)}]
 if {[info commands ::grt_global_route] eq ""} {
   rename ::global_route ::grt_global_route
@@ -37,9 +34,6 @@ if {[info commands ::grt_global_route] eq ""} {
     if {$incremental && $::grt_incremental_noop} {
       puts "pre_global_route: global_route $args skipped, nothing changed since the route"
       return
-    }
-    if {[lsearch -exact $args -end_incremental] >= 0 && [lsearch -exact $args -allow_congestion] < 0} {
-      lappend args -allow_congestion
     }
     ::grt_global_route {*}$args
   }

@@ -37,11 +37,12 @@ passes.
 
 The tenth route takes the mended RTL through the flow (`runs/projector_route_10.rst`). Its first
 placement put the drain merge's multiplexers in the east strip, and global routing overflowed along the
-bus channel; with the multiplexers held beside their registers through global placement, global
+bus channel. With the multiplexers held beside their registers through global placement, global
 routing ended with 93 tracks of overflow where the channel crosses the gap between the lane columns,
-and long reset nets went round the lanes. Setup on the global route read -413.4 ps after 290 rounds
-of the flow's repair, which had stopped gaining, so the run was stopped before detailed routing. No
-routed database of the mended RTL exists.
+and long reset nets went round the lanes (setup -413.4 ps on the global route after repair). With the
+crossing's cell density capped as well, global routing ended without overflow, but setup on the
+global route still read -428.8 ps on 44 endpoints after repair, on long repeater chains from the east
+strip to the west units. No routed database of the mended RTL exists.
 
 The ninth route (`runs/projector_route_9.rst`) and its timing ECO (`runs/projector_eco_2.rst`), from
 the RTL before P9 and P10 (commit 1a0d75a), gave SIGNOFF PASS in the full `signoff run` and in
@@ -152,10 +153,10 @@ database, and fails on a file that it cannot read. The integration notes give th
   the drain merge's multiplexers in the east strip, and its global routing overflowed along the
   channel. Held beside their registers, they stay at the lane pins, but the channel's crossing of the
   gap between the lane columns then kept 93 tracks of overflow, and global routing sent long reset
-  nets to the west round the lanes along the die's south edge, 400 ps slower
-  (`runs/projector_route_10.rst`). Global routing now ends after 35 rounds with what overflow is left
-  (`-allow_congestion`), so that such a placement reaches the detailed router; the eighth and ninth
-  routes reached 0 without it.
+  nets to the west round the lanes along the die's south edge. A density cap on the crossing through
+  global placement brought the overflow to 0, yet 44 endpoints on long repeater chains from the east
+  strip to the west units still missed setup by about 0.4 ns after the repair on the global route
+  (`runs/projector_route_10.rst`), where the ninth route met timing on the same chains.
 - The top's global placement diverges on this floorplan once its overflow falls to about 0.25 whenever
   the lane channels are capped or blocked; the flow stops it at 0.3 and legalizes the rest, and fences
   did not work (`runs/projector_place_3.rst`). Probes to an overflow of 0.1 diverged with the drain
