@@ -124,8 +124,12 @@ table (west), as on the ninth route, where it met timing:
       1   76.0   50.4  126.0 1254.0 v wire1362/Y (BUFx12f_ASAP7_75t_L)
                1574.7  523.2 1777.2 v wire1361/A (BUFx12f_ASAP7_75t_L)
 
-A ``BUFx12f`` driving 76 fF gives a slew of 1.6 ns only through a highly resistive wire, so these nets
-appear to be routed on M2 and M3 along the channel, where the repeaters were spaced for the
-placement's average wire. The layers of these nets have not been read yet, and the detailed router
-was started on the capped placement only to see whether it routes. No routed database of this RTL
-exists at this commit.
+``wire1363`` stands at the channel's east end (416.1, 119.9 um), but the legalizer put ``wire1362`` in
+the gap between the lane columns 60 um north of the channel (261.7, 179.8 um). The global routes of
+both nets after it run up to the die's north edge (y 238.7 um) on M2 and M3 (160 um of M2 and 179 um of
+M3 for one, 238 um of M2 and 154 um of M3 for the other) instead of along the channel, which gives the
+1.6 ns slew. The move of repeaters before global routing (``flow/projector/pre_global_route.tcl``)
+handles only repeaters whose net straddles a lane, not those in the gap, so a move of these into the
+channel, or a keep-out in the gap beside it, is the next change to judge at global routing. The
+detailed router was started on the capped placement only to see whether it routes. No routed
+database of this RTL exists at this commit.
