@@ -129,7 +129,14 @@ the gap between the lane columns 60 um north of the channel (261.7, 179.8 um). T
 both nets after it run up to the die's north edge (y 238.7 um) on M2 and M3 (160 um of M2 and 179 um of
 M3 for one, 238 um of M2 and 154 um of M3 for the other) instead of along the channel, which gives the
 1.6 ns slew. The move of repeaters before global routing (``flow/projector/pre_global_route.tcl``)
-handles only repeaters whose net straddles a lane, not those in the gap, so a move of these into the
-channel, or a keep-out in the gap beside it, is the next change to judge at global routing. The
-detailed router was started on the capped placement only to see whether it routes. No routed
-database of this RTL exists at this commit.
+handles only repeaters whose net straddles a lane, not those in the gap.
+
+Two trials on the capped placement's tree database then moved such repeaters (50 of them, each in
+the gap outside the channel with both nets reaching more than 5 um past the gap) into the channel
+before global routing. Set at one x on each side of the crossing, they left 22 tracks of overflow at
+x 290 to 300 um (15 on M4, 7 on M2). Spread 2 um apart halfway between driver and loads, outside the
+capped stretch, they left 34 (28 on M4, 5 on M2), again just east of the cap, where the cells that
+the cap pushes out already stand. Both runs stopped with GRT-0116, and neither change was kept. The
+detailed router had been started on the capped placement before them and was stopped in its first
+round (15,578 violations at 60%), only to free the machine. No routed database of this RTL exists
+at this commit.

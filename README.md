@@ -155,8 +155,11 @@ database, and fails on a file that it cannot read. The integration notes give th
   gap between the lane columns then kept 93 tracks of overflow, and global routing sent long reset
   nets to the west round the lanes along the die's south edge. A density cap on the crossing through
   global placement brought the overflow to 0, yet 44 endpoints on long repeater chains from the east
-  strip to the west units still missed setup by about 0.4 ns after the repair on the global route
-  (`runs/projector_route_10.rst`), where the ninth route met timing on the same chains.
+  strip to the west units still missed setup by about 0.4 ns after the repair on the global route,
+  where the ninth route met timing on the same chains. Their repeaters stand in the gap between the
+  lane columns, away from the channel, and their nets run along the die's edge on M2 and M3. Moving
+  those repeaters into the channel overflowed it again beside the crossing (22 and 34 tracks in two
+  trials), so that change was not kept (`runs/projector_route_10.rst`).
 - The top's global placement diverges on this floorplan once its overflow falls to about 0.25 whenever
   the lane channels are capped or blocked; the flow stops it at 0.3 and legalizes the rest, and fences
   did not work (`runs/projector_place_3.rst`). Probes to an overflow of 0.1 diverged with the drain
