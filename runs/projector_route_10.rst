@@ -136,7 +136,12 @@ the gap outside the channel with both nets reaching more than 5 um past the gap)
 before global routing. Set at one x on each side of the crossing, they left 22 tracks of overflow at
 x 290 to 300 um (15 on M4, 7 on M2). Spread 2 um apart halfway between driver and loads, outside the
 capped stretch, they left 34 (28 on M4, 5 on M2), again just east of the cap, where the cells that
-the cap pushes out already stand. Both runs stopped with GRT-0116, and neither change was kept. The
-detailed router had been started on the capped placement before them and was stopped in its first
-round (15,578 violations at 60%), only to free the machine. No routed database of this RTL exists
+the cap pushes out already stand. Both runs stopped with GRT-0116, and neither change was kept. A third
+trial routed the capped placement globally with ``-resistance_aware -critical_nets_percentage 10``.
+It ended without overflow and moved demand up (M7 at 5.1% against 1.9%, M4 and M5 lower), but the
+repair on its parasitics added long-wire repeaters of which the detailed placer could not place six
+(DPL-0036, ``wire4788`` and five more), so the stage stopped before its timing repair and its setup
+was not read; it was not kept either. The detailed router had been started on the capped placement
+before these trials and was stopped in its first round (15,578 violations at 60%), only to free the
+machine. No routed database of this RTL exists
 at this commit.
