@@ -16,6 +16,14 @@ puts "pre_global_route: non-default rules taken off $cleared nets"
 # again here, so that a database from before a change to them routes with the current ones.
 source $::env(FASTROUTE_TCL)
 
+# Give global routing every track of M4 to M7, where FASTROUTE_TCL holds back a twentieth. Those
+# layers carry the bus channel's long straight runs, with few vias and no cell pins, and elsewhere
+# less than a fifth of their tracks is used. With the margin, the tenth route's channel stayed 13 to
+# 16 tracks over from the 15th round on, all in the channel beside the lane pins at x 280 and 340 um,
+# once the repeaters of the lane column gap had moved into it (below). The margin of M2 and M3,
+# where the cells' pins are reached, stays.
+set_global_routing_layer_adjustment M4-M7 0.0
+
 # Give global routing up to 35 extra rounds to remove overflow, not the flow's 10. The eighth and
 # ninth routes reached 0 after 14 and 15 rounds. The tenth route's placement, before the cap on the
 # channel crossing (flow/projector/pre_global_place.tcl), still had 93 tracks over there after 35
@@ -170,6 +178,75 @@ for {set round 1} {$round <= 3} {incr round} {
   incr moved $moved_now
   detailed_placement
 }
+# Move repeaters that stand in the gap between the lane columns, away from the bus channel, where
+# nothing that they connect lies. The resizer buffers a net from the east strip to the west region
+# along a straight line over the lanes, and the detailed placer sets the repeater over the gap on
+# the gap's edge, level with the line. The moves above take the chain's ends into the channel, but
+# this repeater stays, so the chain climbs the gap and comes back: on the tenth route, chains of the
+# retirement controller stood 60 um north of the channel, and global routing took their nets round
+# the lanes along the die's north edge (runs/projector_route_10.rst). Such a repeater goes into the
+# channel at its own x. Only the resizer's long-wire repeaters move, and one that connects to a cell
+# of the gap, a port or a clock stays where it is.
+set gap_x1 [expr {[lindex $lane_x 0] + $lane_width}]
+set gap_x2 [lindex $lane_x 1]
+set channel_y1 [lindex $bus_channel 0]
+set channel_y2 [lindex $bus_channel 1]
+proc in_gap_outside_channel {x y} {
+  upvar gap_x1 gap_x1 gap_x2 gap_x2 channel_y1 channel_y1 channel_y2 channel_y2
+  return [expr {$x > $gap_x1 - 0.5 && $x < $gap_x2 + 0.5 && ($y < $channel_y1 - 0.5 || $y > $channel_y2 + 0.5)}]
+}
+set gap_moved 0
+foreach inst [$block getInsts] {
+  if {![is_movable_repeater $inst] || ![regexp {^wire\d+$} [lindex [split [$inst getName] /] end]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {![in_gap_outside_channel $x $y]} {
+    continue
+  }
+  set local 0
+  set signal 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [is_power_net $net]} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} {
+      set local 1
+    }
+    incr signal
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} {
+        continue
+      }
+      set other_box [[$other getInst] getBBox]
+      if {[[[$other getInst] getMaster] isBlock]} {
+        lassign [$other getAvgXY] found other_x other_y
+        set other_x [expr {$other_x / double($dbu)}]
+        set other_y [expr {$other_y / double($dbu)}]
+      } else {
+        set other_x [expr {([$other_box xMin] + [$other_box xMax]) / 2.0 / $dbu}]
+        set other_y [expr {([$other_box yMin] + [$other_box yMax]) / 2.0 / $dbu}]
+      }
+      if {[in_gap_outside_channel $other_x $other_y]} {
+        set local 1
+      }
+    }
+  }
+  if {$local || $signal < 2} {
+    continue
+  }
+  $inst setLocation [$box xMin] [expr {round(($bus_centre - 0.135) * $dbu)}]
+  incr gap_moved
+  puts [format "pre_global_route: %s moved from the lane column gap at (%.2f, %.2f) to the bus channel" [$inst getName] $x $y]
+}
+if {$gap_moved} {
+  detailed_placement
+}
+puts "pre_global_route: $gap_moved repeaters moved from the lane column gap into the bus channel"
+
 # Name what is left after legalization
 set left {}
 foreach net [$block getNets] {
