@@ -9,6 +9,12 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
+# Route the changed nets globally with all of M4 to M7's tracks, as the route stage does
+# (flow/projector/pre_global_route.tcl). With FASTROUTE_TCL's margin the bus channel, full after
+# the route stage, had no room for them: the eleventh route's first ECO round sent the drain
+# arbiter's new repeater nets round the lanes, with up to 2.7 ns of slew, and setup read -780.6 ps
+# after that round (runs/projector_route_11.rst).
+set_global_routing_layer_adjustment M4-M7 0.0
 set block [ord::get_db_block]
 puts "eco: $::env(ECO_SOURCE)"
 

@@ -18,8 +18,8 @@ top's wiring and straps green. The routed lane is in `runs/lane_routed_1.png`.
 ## Status
 
 The lane gives SIGNOFF PASS in the full `signoff run`. The top is not signed off at this commit: its
-signed-off database is of the RTL before the last two mends, and the layout of the mended RTL has not
-got past global routing. No release has been made. The RTL was frozen at commit 333d1e5
+signed-off database is of the RTL before the last two mends, and the mended RTL's routed database has
+no timing ECO database that sign-off has read. No release has been made. The RTL was frozen at commit 333d1e5
 (specification, RTL freeze); ten later changes, each from a report, a failing check or a directed
 case, are recorded in the design review (P1 to P10).
 
@@ -35,14 +35,15 @@ coverage and mutants pass on the mended RTL (16 of 16 items, 99.3% of lines and 
 30 of 30 and 20 of 20 mutants). The slot protocol model now starts a pass by group 0's own rule and
 passes.
 
-The tenth route takes the mended RTL through the flow (`runs/projector_route_10.rst`). Its first
-placement put the drain merge's multiplexers in the east strip, and global routing overflowed along the
-bus channel. With the multiplexers held beside their registers through global placement, global
-routing ended with 93 tracks of overflow where the channel crosses the gap between the lane columns,
-and long reset nets went round the lanes (setup -413.4 ps on the global route after repair). With the
-crossing's cell density capped as well, global routing ended without overflow, but setup on the
-global route still read -428.8 ps on 44 endpoints after repair, on long repeater chains from the east
-strip to the west units. No routed database of the mended RTL exists.
+The tenth route (`runs/projector_route_10.rst`) found the mended RTL's placement: the drain merge's
+multiplexers held beside their registers through global placement and the cell density capped where
+the bus channel crosses the gap between the lane columns. Global routing of it still took 34 nets
+round the lanes, and setup read -428.8 ps after the repair on the global route. The eleventh route
+(`runs/projector_route_11.rst`) moves the resizer's repeaters that stand in that gap into the channel
+and gives global routing all of M4 to M7's tracks: global routing ended without overflow and without
+nets round the lanes, setup read +4.1 ps after its repair, and the detailed router ended clean after
+round 16. The first run of its timing ECO routed the ECO's new nets with the old margin and read
+setup -780.6 ps; the ECO now uses the route stage's margin.
 
 The ninth route (`runs/projector_route_9.rst`) and its timing ECO (`runs/projector_eco_2.rst`), from
 the RTL before P9 and P10 (commit 1a0d75a), gave SIGNOFF PASS in the full `signoff run` and in
@@ -151,15 +152,15 @@ database, and fails on a file that it cannot read. The integration notes give th
   level from synthesis, even when only a later stage reads it.
 - The top's placement decides whether the bus channel routes. The tenth route's first placement put
   the drain merge's multiplexers in the east strip, and its global routing overflowed along the
-  channel. Held beside their registers, they stay at the lane pins, but the channel's crossing of the
-  gap between the lane columns then kept 93 tracks of overflow, and global routing sent long reset
-  nets to the west round the lanes along the die's south edge. A density cap on the crossing through
-  global placement brought the overflow to 0, yet 44 endpoints on long repeater chains from the east
-  strip to the west units still missed setup by about 0.4 ns after the repair on the global route,
-  where the ninth route met timing on the same chains. Their repeaters stand in the gap between the
-  lane columns, away from the channel, and their nets run along the die's edge on M2 and M3. Moving
-  those repeaters into the channel overflowed it again beside the crossing (22 and 34 tracks in two
-  trials), so that change was not kept (`runs/projector_route_10.rst`).
+  channel; held beside their registers, they stay at the lane pins, and a density cap on the
+  channel's crossing of the gap between the lane columns took the overflow there from 93 tracks to 0.
+  The channel is then full: its global route fits only with all of M4 to M7's tracks and with the
+  resizer's repeaters moved out of the gap into the channel, and a trial that held the slab read
+  pipeline's stages at the lane pins overflowed it beside lanes 2 and 3's pins (588 tracks after
+  five rounds). Any step that routes new nets globally must use the same margins: the first timing
+  ECO of the eleventh route did not, and its new nets went round the lanes
+  (`runs/projector_route_11.rst`). The global placer also puts the slab read pipeline's repeated
+  stages for lanes 2 and 3 in the east strip, 130 um past the lane pins that they drive.
 - The top's global placement diverges on this floorplan once its overflow falls to about 0.25 whenever
   the lane channels are capped or blocked; the flow stops it at 0.3 and legalizes the rest, and fences
   did not work (`runs/projector_place_3.rst`). Probes to an overflow of 0.1 diverged with the drain
