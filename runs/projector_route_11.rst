@@ -2,8 +2,8 @@ Projector, eleventh route: the lane column gap's repeaters and the channel's upp
 ========================================================================================
 
 This run takes the top of the mended RTL (design review, P9 and P10) from its capped placement
-(``runs/projector_route_10.rst``) through global and detailed routing to GDS, its timing ECO and
-sign-off. Synthesis, the floorplan, placement and the tree stage ran again at 4 threads from the
+(``runs/projector_route_10.rst``) through global and detailed routing to GDS and two runs of its
+timing ECO; sign-off was not reached. Synthesis, the floorplan, placement and the tree stage ran again at 4 threads from the
 committed inputs of 8a04cdf and gave a tree-stage database identical, byte for byte, to the capped
 run's. Global routing ran at 4 threads and the detailed router at 14.
 
@@ -98,13 +98,36 @@ nets. The first router session stopped on DRT-1231 at the scan enable of
 with that register moved 0.81 um south, ended clean after round 7 (8,062 violations at round 0).
 
 The final report of that round read setup -780.6 ps at SS on 168 endpoints (TNS -70.0 ns) and 66
-pins over the slew limit, up to 2,716.5 ps against 320 ps, all on the repair's new repeater nets of
-the drain arbiter: for example ``u_drain_arbiter/wire4867`` to ``u_drain_arbiter/_1775_``, 1,799.3 ps
+pins over the slew limit, up to 2,716.5 ps against 320 ps, most of them on the repair's new repeater
+nets of the drain arbiter: for example ``u_drain_arbiter/wire4867`` to ``u_drain_arbiter/_1775_``, 1,799.3 ps
 of slew and 598.2 ps on one net. The ECO's session had routed its changed nets globally with
-``flow/projector/fastroute.tcl``'s margin on M4 to M7, which the route stage no longer has, so the
-bus channel, full after the route stage, had no room for them, and they went round the lanes. The
-second round's repair, which swaps thresholds alone for setup, reached -201.5 ps, and that run was
+``flow/projector/fastroute.tcl``'s margin on M4 to M7, which the route stage no longer has, and that
+was taken for the cause. The second round's repair, which swaps thresholds alone for setup, reached -201.5 ps, and that run was
 stopped in its router. ``flow/projector/eco.tcl`` now sets the same margin as the route stage, and
 the ECO ran again from the routed database.
 
-The ECO run with that change had not ended at this commit.
+The second ECO run, at the flow inputs of commit b7bbca1, repaired exactly as the first (the same
+421 cells and 380 nets), and its router again stopped on the same scan enable after round 1 (825
+violations) and ended clean in its second session after round 7. Its final report read setup
+-928.6 ps at SS on 111 endpoints (TNS -53.4 ns), hold -5.1 ps, and 62 pins over the slew limit, up to
+3,225.0 ps at ``wire4913/A``. That pin's net, ``lane_cmt_plane[10]``, runs from lane 2's pin at the
+channel (x 328 um) to ``wire4913`` in the channel at x 388.8 um, 61 um apart, but its wiring, read
+from the database's DEF, has 196 um of M2 and 286 um of M3 and reaches from x 265 to 413 um and down
+to y 1.9 um: west to the lane column gap, down it, east along the die's south edge under lane 2 and
+up the east strip. The margin was therefore not the whole cause.
+
+Two scratch sessions repeated the first round's repair from the routed database and stopped after
+the ECO's incremental global route, to read the guides of the 760 nets that it reroutes. With the
+route stage's margin, 24 of them had guides along a die edge over the lanes. With the edge strips
+over the lanes closed as well (region adjustments of 1.0 on M2 to M7, set before the incremental
+route starts), 26 had; the closure did not keep them off the edges and was not kept.
+After detailed routing the channel has no track to spare, and the incremental route, which routes
+the changed nets against the whole design's routes, finds the way round the lanes instead. The
+ninth route's channel had room, and its ECO did not meet this.
+
+The second round's repair session (``6_eco_2.log``) read setup -928.6 ps at SS, hold -3.1 ps at SS
+and -2.6 ps at FF before repair, and setup -34.1 ps, hold +5.8 ps at SS and +5.1 ps at FF after it,
+with 2 pins still over the slew limit and 292 cells new or changed (setup by threshold swaps alone).
+Its router reached 46 violations after round 6, stayed there through round 7, and was stopped in
+round 8, 64 minutes after the session began; no database of that round was written. No timing ECO
+database of the mended RTL exists, and the top was not signed off on this route.

@@ -37,4 +37,4 @@ table.
    projector, flat timing 2, "scratch sessions on the ninth route's timing ECO database: lane outputs timed flat and through the lane views, early against late inside the lane", "+5.07 (view session)", not measured, "-9.17 flat / +6.22 view at SS; -2.93 / +3.08 at FF; -11.4 / -5.6 with the views' early delays derated to 0.90", not run, not run, not measured, flat_timing_2.rst
    projector, route 10, "synthesis to global route with the P9 and P10 mends, two placements (merge multiplexers free, then held); stopped in the repair after global routing", "+0.9 after the tree; -628.7 on the global route, -413.4 after its repair (601 endpoints, west synchronous resets)", -10.34, "met after the tree (2,438 hold delay cells)", "15,822 edges after 20 rounds (first placement); 93 tracks on 23 edges after 35 rounds (second)", not run, not measured, projector_route_10.rst
    projector, route 10 capped, "placement with the channel crossing capped at 30%, tree stage and global route in a build folder of their own; detailed route started", "+0.8 after the tree; -574.3 on the global route, -428.8 after its repair (44 endpoints, east-to-west repeater chains)", -9.19, "met after the tree (2,443 hold delay cells)", "0 (35 extra rounds)", "not finished at this commit", not measured, projector_route_10.rst
-   projector, route 11, "global route with the gap's repeaters moved into the channel and no margin on M4 to M7, detailed route, GDS, timing ECO (first run stopped)", "+4.1 after repair on the global route; -46.1 routed (flow report); -780.6 after the first ECO round (new repeater nets round the lanes)", -0.676, "-7.7 on the global route (63 endpoints); -29.4 at SS routed (flow report)", "0 (under 5 extra rounds)", "0 router violations (16 rounds; first ECO round 7)", "52,329 standard cells, 6,953.3 um2 (flow report)", projector_route_11.rst
+   projector, route 11, "global route with the gap's repeaters moved into the channel and no margin on M4 to M7, detailed route, GDS, two timing ECO runs", "+4.1 after repair on the global route; -46.1 routed (flow report); -780.6 and -928.6 after the ECO's first round (changed nets round the lanes)", -0.676, "-7.7 on the global route (63 endpoints); -29.4 at SS routed (flow report)", "0 (under 5 extra rounds)", "0 router violations (16 rounds; ECO first rounds 7 and 7)", "52,329 standard cells, 6,953.3 um2 (flow report)", projector_route_11.rst

@@ -8,9 +8,9 @@ The design is one top level (`projector`) with a 16-macro slab buffer, rebanked 
 after the 256x256 and 256x128 shapes were withdrawn, and four copies of one hardened partition (`lane`)
 with eight `fakeregfile_128x64` window banks each: 48 macros in all.
 
-![routed top, ninth route](runs/projector_routed_9.png)
+![routed top, eleventh route](runs/projector_routed_11.png)
 
-The picture is the top as routed on the ninth route (`runs/projector_route_9.rst`): the slab array
+The picture is the top of the mended RTL as routed on the eleventh route (`runs/projector_route_11.rst`): the slab array
 west, the four lanes in two columns with the bus channel between their rows, the east strip and the
 empty keep-out in the northeast corner; the cells are blue, the lanes and slab macros orange, and the
 top's wiring and straps green. The routed lane is in `runs/lane_routed_1.png`.
@@ -18,8 +18,9 @@ top's wiring and straps green. The routed lane is in `runs/lane_routed_1.png`.
 ## Status
 
 The lane gives SIGNOFF PASS in the full `signoff run`. The top is not signed off at this commit: its
-signed-off database is of the RTL before the last two mends, and the mended RTL's routed database has
-no timing ECO database that sign-off has read. No release has been made. The RTL was frozen at commit 333d1e5
+signed-off database is of the RTL before the last two mends, and the mended RTL's layout is routed
+clean but its timing ECO breaks the routing of the nets that it changes, so no database of it meets
+timing. No release has been made. The RTL was frozen at commit 333d1e5
 (specification, RTL freeze); ten later changes, each from a report, a failing check or a directed
 case, are recorded in the design review (P1 to P10).
 
@@ -42,8 +43,11 @@ round the lanes, and setup read -428.8 ps after the repair on the global route. 
 (`runs/projector_route_11.rst`) moves the resizer's repeaters that stand in that gap into the channel
 and gives global routing all of M4 to M7's tracks: global routing ended without overflow and without
 nets round the lanes, setup read +4.1 ps after its repair, and the detailed router ended clean after
-round 16. The first run of its timing ECO routed the ECO's new nets with the old margin and read
-setup -780.6 ps; the ECO now uses the route stage's margin.
+round 16. On the routed database the flow's report reads setup -46.1 ps and hold -29.4 ps at SS. The
+timing ECO's repair meets both in its own session (+6.0 ps, +5.2 ps), but after routing, setup reads
+-928.6 ps: with no track to spare in the channel, the ECO's incremental global route sends about two
+dozen of the changed nets round the lanes along the die's edges, with up to 3.2 ns of slew. Neither
+the route stage's margins in the ECO nor closing the edge strips to its global route stopped that.
 
 The ninth route (`runs/projector_route_9.rst`) and its timing ECO (`runs/projector_eco_2.rst`), from
 the RTL before P9 and P10 (commit 1a0d75a), gave SIGNOFF PASS in the full `signoff run` and in
@@ -157,10 +161,13 @@ database, and fails on a file that it cannot read. The integration notes give th
   The channel is then full: its global route fits only with all of M4 to M7's tracks and with the
   resizer's repeaters moved out of the gap into the channel, and a trial that held the slab read
   pipeline's stages at the lane pins overflowed it beside lanes 2 and 3's pins (588 tracks after
-  five rounds). Any step that routes new nets globally must use the same margins: the first timing
-  ECO of the eleventh route did not, and its new nets went round the lanes
-  (`runs/projector_route_11.rst`). The global placer also puts the slab read pipeline's repeated
-  stages for lanes 2 and 3 in the east strip, 130 um past the lane pins that they drive.
+  five rounds). After detailed routing no track is left in the channel, so the timing ECO's
+  incremental global route sends changed nets round the lanes along the die's edges (24 of 760 in a
+  scratch session of its first round), and after its first round setup read -928.6 ps with up to
+  3.2 ns of slew on those nets; the route stage's margins and region adjustments that close the edge
+  strips did not prevent it (`runs/projector_route_11.rst`). The top therefore has no timing ECO that
+  works on this layout. The global placer also puts the slab read pipeline's repeated stages for
+  lanes 2 and 3 in the east strip, 130 um past the lane pins that they drive.
 - The top's global placement diverges on this floorplan once its overflow falls to about 0.25 whenever
   the lane channels are capped or blocked; the flow stops it at 0.3 and legalizes the rest, and fences
   did not work (`runs/projector_place_3.rst`). Probes to an overflow of 0.1 diverged with the drain
@@ -171,15 +178,18 @@ database, and fails on a file that it cannot read. The integration notes give th
   levels, on the fourth route's global-route database), against 216 ps for the stock tree. Clock slew
   at TT and port register skew of the trunk tree have not been measured by sign-off.
 - The top's detailed router reached 0 violations on the eighth route (27 rounds, 1 h 42 min) and
-  the ninth (21 rounds, 1 h 14 min) at 12 threads, after five routes that did not end
+  the ninth (21 rounds, 1 h 14 min) at 12 threads, and the eleventh (16 rounds, 1 h 8 min) at 14,
+  after five routes that did not end
   (`runs/runs.rst`). It keeps no database until it ends, so a stop before then leaves nothing behind.
 - The timing ECO's router stops with DRT-1231 (no access point) on the scan-enable pin of
   `u_packet_decoder/record_low[116]` in the first round on the ninth route, a register that the
   repair does not touch, on a net that keeps its wiring. The ECO routes in sessions of its own
   (`flow/projector/eco_route.tcl`): the next session starts from the placed database with that
   register moved 3.24 um south and its nets' wiring removed, which routed clean. Moving the nearest
-  hold cell instead did not help. The cause inside the router is not known, and another pin may stop
-  a later run the same way (four sessions at most).
+  hold cell instead did not help. On the eleventh route both ECO runs stopped the same way after the
+  router's round 1, on the scan enable of `u_output_fifo.u_storage/g_entry[1].value[100]`, and the
+  second session, with that register moved 0.81 um south, ended clean. The cause inside the router is
+  not known, and another pin may stop a later run the same way (four sessions at most).
 - Each lane's timing view holds one arc a pin pair, taken from the lane's late timing:
   `write_timing_model` times the lane once, with the libraries' upper pin capacitances, so the view
   cannot give the shorter early clock path through the lane's tree. On the ninth route's timing ECO
@@ -254,8 +264,8 @@ database, and fails on a file that it cannot read. The integration notes give th
 
 No release has been made and no commit is tagged `v1.0`. The release waits for one `make signoff` run
 from a clean checkout that gives SIGNOFF PASS at both levels, with `signoff run --release` and the own
-checks. At this commit the lane passes, and the top has no routed database of its current RTL
-(`signoff/pending`).
+checks. At this commit the lane passes, and the top's routed database of its current RTL has no timing
+ECO that meets timing (`signoff/pending`).
 
 ## Documents
 
