@@ -125,6 +125,13 @@ After detailed routing the channel has no track to spare, and the incremental ro
 the changed nets against the whole design's routes, finds the way round the lanes instead. The
 ninth route's channel had room, and its ECO did not meet this.
 
+Two more scratch sessions tried the slew repair without ``repair_design``'s repeaters. Barring every
+buffer from it stopped it at once (RSZ-0022, no buffers found). Leaving it out, so that the ECO's own
+pass over the slew violators upsized 86 drivers, left 19 as they were and set 128 repeaters halfway
+between driver and load, gave 808 rerouted nets of which 2 had guides along a die edge, against 24, with setup +6.0 ps
+and hold +5.2 ps at SS and +5.0 ps at FF in the session. But 133 pins were still over the slew limit
+after that single pass, against none with ``repair_design``, so neither change was kept.
+
 The second round's repair session (``6_eco_2.log``) read setup -928.6 ps at SS, hold -3.1 ps at SS
 and -2.6 ps at FF before repair, and setup -34.1 ps, hold +5.8 ps at SS and +5.1 ps at FF after it,
 with 2 pins still over the slew limit and 292 cells new or changed (setup by threshold swaps alone).

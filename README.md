@@ -165,8 +165,10 @@ database, and fails on a file that it cannot read. The integration notes give th
   incremental global route sends changed nets round the lanes along the die's edges (24 of 760 in a
   scratch session of its first round), and after its first round setup read -928.6 ps with up to
   3.2 ns of slew on those nets; the route stage's margins and region adjustments that close the edge
-  strips did not prevent it (`runs/projector_route_11.rst`). The top therefore has no timing ECO that
-  works on this layout. The global placer also puts the slab read pipeline's repeated stages for
+  strips did not prevent it. Nearly all of those nets come from the slew repair's repeaters: with
+  its own pass over the slew violators in place of `repair_design`, 2 nets went round the lanes, but
+  133 pins stayed over the slew limit (`runs/projector_route_11.rst`). The top therefore has no
+  timing ECO that works on this layout. The global placer also puts the slab read pipeline's repeated stages for
   lanes 2 and 3 in the east strip, 130 um past the lane pins that they drive.
 - The top's global placement diverges on this floorplan once its overflow falls to about 0.25 whenever
   the lane channels are capped or blocked; the flow stops it at 0.3 and legalizes the rest, and fences
