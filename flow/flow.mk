@@ -244,6 +244,10 @@ PROJECTOR_ECO_ROUTE_END_ITERATION ?= 64
 PROJECTOR_ECO_SLEW_MARGIN_2 ?= 3
 PROJECTOR_ECO_SETUP_MARGIN_1 ?= 5
 PROJECTOR_ECO_SETUP_MARGIN_2 ?= 20
+# A changed net whose incremental global route reaches more than this beyond its pins' box is routed
+# inside that box, widened by the halo, about half the bus channel's height (flow/projector/eco.tcl)
+PROJECTOR_ECO_DETOUR_LIMIT ?= 10
+PROJECTOR_ECO_GUIDE_HALO ?= 6
 projector_eco_results = $(WORK_projector)/results/asap7/projector/$(ECO_VARIANT)
 orfs_projector_eco = $(orfs_projector) FLOW_VARIANT=$(ECO_VARIANT)
 
@@ -254,13 +258,16 @@ eco_stamp_projector = $(stamp_projector) --file $(flow_root)/flow/projector/eco.
 	--setting ECO_SLEW_MARGIN_2=$(PROJECTOR_ECO_SLEW_MARGIN_2) \
 	--setting ECO_SETUP_MARGIN_1=$(PROJECTOR_ECO_SETUP_MARGIN_1) --setting ECO_SETUP_MARGIN_2=$(PROJECTOR_ECO_SETUP_MARGIN_2) \
 	--setting ECO_SETUP_MOVES_2=vt_swap \
+	--setting ECO_DETOUR_LIMIT=$(PROJECTOR_ECO_DETOUR_LIMIT) --setting ECO_GUIDE_HALO=$(PROJECTOR_ECO_GUIDE_HALO) \
+	--file $(flow_root)/flow/projector/eco_blocked_pins.txt \
 	$(foreach name,6_1_fill.odb 6_final.sdc 6_final.gds,--output $(projector_eco_results)/$(name))
 
 # Route one round's placed database (flow/projector/eco_route.tcl): round, its source's SDC. A
 # session that the router stops on a pin without an access point lists the pin, and the next session
 # starts again from the placed database with that pin's cell moved; four sessions at most.
 projector_eco_logs = $(WORK_projector)/logs/asap7/projector/$(ECO_VARIANT)
-projector_eco_route = rm -f $(projector_eco_results)/6_eco.odb $(projector_eco_results)/$(1)_blocked.txt; \
+projector_eco_route = rm -f $(projector_eco_results)/6_eco.odb; \
+	sed -n 's/^$(1) //p' $(flow_root)/flow/projector/eco_blocked_pins.txt >$(projector_eco_results)/$(1)_blocked.txt; \
 	for attempt in 1 2 3 4; do \
 	  $(orfs_projector_eco) run RUN_SCRIPT=$(flow_root)/flow/projector/eco_route.tcl RUN_LOG_NAME_STEM=$(1)_route_$$attempt \
 	    ECO_BLOCKED_PINS=$(projector_eco_results)/$(1)_blocked.txt ECO_SDC=$(2) \
@@ -277,6 +284,7 @@ projector-eco-run:
 	test -s $(results_projector)/6_final.odb
 	rm -f $(projector_eco_results)/6_*
 	$(orfs_projector_eco) run RUN_SCRIPT=$(flow_root)/flow/projector/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_DETOUR_LIMIT=$(PROJECTOR_ECO_DETOUR_LIMIT) ECO_GUIDE_HALO=$(PROJECTOR_ECO_GUIDE_HALO) \
 	  ECO_SOURCE=$(results_projector)/6_final.odb ECO_HOLD_MARGIN=$(PROJECTOR_ECO_HOLD_MARGIN) \
 	  ECO_ROUTE_END_ITERATION=$(PROJECTOR_ECO_ROUTE_END_ITERATION) ECO_SLEW_MARGIN=0 \
 	  ECO_SETUP_MARGIN=$(PROJECTOR_ECO_SETUP_MARGIN_1) ECO_SETUP_MOVES=all
@@ -286,6 +294,7 @@ projector-eco-run:
 	$(orfs_projector_eco) do-6_report
 	cp $(projector_eco_results)/6_1_fill.sdc $(projector_eco_results)/6_final.sdc
 	$(orfs_projector_eco) run RUN_SCRIPT=$(flow_root)/flow/projector/eco.tcl RUN_LOG_NAME_STEM=6_eco_2 \
+	  ECO_DETOUR_LIMIT=$(PROJECTOR_ECO_DETOUR_LIMIT) ECO_GUIDE_HALO=$(PROJECTOR_ECO_GUIDE_HALO) \
 	  ECO_SOURCE=$(projector_eco_results)/6_final.odb ECO_HOLD_MARGIN=$(PROJECTOR_ECO_HOLD_MARGIN) \
 	  ECO_ROUTE_END_ITERATION=$(PROJECTOR_ECO_ROUTE_END_ITERATION) ECO_SLEW_MARGIN=$(PROJECTOR_ECO_SLEW_MARGIN_2) \
 	  ECO_SETUP_MARGIN=$(PROJECTOR_ECO_SETUP_MARGIN_2) ECO_SETUP_MOVES=vt_swap

@@ -336,6 +336,151 @@ foreach net_name [dict keys $reroute] {
 puts "eco: wiring removed from $ripped nets; $swapped cells changed threshold only and keep theirs"
 global_route -end_incremental
 
+# Nets that the incremental global route sends far outside their pins' box get guides of that box.
+# After detailed routing the global router counts the bus channel as full, and on the eleventh route
+# it sent about two dozen of the changed nets round the lanes along the die's edges, with up to
+# 3.2 ns of slew (runs/projector_route_11.rst), while the detailed router, which sees each track,
+# routes such a net inside its pins' box. A net goes to the detailed router with a guide on every
+# routing layer over its pins' box widened by ECO_GUIDE_HALO um when any of its global route's guides
+# reaches more than ECO_DETOUR_LIMIT um beyond that box.
+proc eco_pin_box {net dbu} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {[llength $xs] == 0} {
+    return {}
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
+}
+set detour_limit [expr {round($::env(ECO_DETOUR_LIMIT) * $dbu)}]
+set guide_halo [expr {round($::env(ECO_GUIDE_HALO) * $dbu)}]
+set die [$block getDieArea]
+set tech [[ord::get_db] getTech]
+set guide_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 1
+      && [$layer getRoutingLevel] <= [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]} {
+    lappend guide_layers $layer
+  }
+}
+# A net with pins on both sides of a lane, level with it, has no way inside its pins' box, since only
+# M7, which runs vertically, is free over a lane: such a net keeps its global route
+set lane_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "lane"} {
+    set box [$inst getBBox]
+    lappend lane_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {[llength $lane_boxes] != 4} {
+  error "eco: found [llength $lane_boxes] lanes, not 4"
+}
+proc eco_straddles_lane {net lane_boxes dbu} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend points [list $x $y]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [list [$box xMin] [$box yMin]]
+  }
+  foreach lane $lane_boxes {
+    lassign $lane x1 y1 x2 y2
+    set west 0
+    set east 0
+    foreach point $points {
+      lassign $point x y
+      if {$y < $y1 + $dbu || $y > $y2 - $dbu} {
+        continue
+      }
+      if {$x < $x1} {
+        incr west
+      } elseif {$x > $x2} {
+        incr east
+      }
+    }
+    if {$west && $east} {
+      return 1
+    }
+  }
+  return 0
+}
+set detoured 0
+set straddling {}
+set unguided {}
+foreach net_name [lsort [dict keys $reroute]] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} {
+    continue
+  }
+  set guides [$net getGuides]
+  if {[llength $guides] == 0} {
+    lappend unguided $net_name
+    continue
+  }
+  lassign [eco_pin_box $net $dbu] px1 py1 px2 py2
+  set beyond 0
+  foreach guide $guides {
+    set box [$guide getBox]
+    set beyond [expr {max($beyond, $px1 - [$box xMin], $py1 - [$box yMin], [$box xMax] - $px2, [$box yMax] - $py2)}]
+  }
+  if {$beyond <= $detour_limit} {
+    continue
+  }
+  if {[eco_straddles_lane $net $lane_boxes $dbu]} {
+    lappend straddling $net_name
+    puts [format "eco: %s: global route reached %.1f um beyond its pins' box, which spans a lane; route kept" \
+      $net_name [expr {$beyond / double($dbu)}]]
+    continue
+  }
+  set gx1 [expr {max([$die xMin], $px1 - $guide_halo)}]
+  set gy1 [expr {max([$die yMin], $py1 - $guide_halo)}]
+  set gx2 [expr {min([$die xMax], $px2 + $guide_halo)}]
+  set gy2 [expr {min([$die yMax], $py2 + $guide_halo)}]
+  # One guide a layer, each marked with the layer above as the global router marks a via's guides,
+  # and the lowest marked as reaching the pins
+  $net clearGuides
+  for {set i 0} {$i < [llength $guide_layers]} {incr i} {
+    set layer [lindex $guide_layers $i]
+    set upper [lindex $guide_layers [expr {min($i + 1, [llength $guide_layers] - 1)}]]
+    set guide [odb::dbGuide_create $net $layer $upper [odb::new_Rect $gx1 $gy1 $gx2 $gy2] 0]
+    if {$i == 0} {
+      $guide setIsConnectedToTerm 1
+    }
+  }
+  incr detoured
+  puts [format "eco: %s: global route reached %.1f um beyond its pins' box (%.1f, %.1f) to (%.1f, %.1f); guides set to that box" \
+    $net_name [expr {$beyond / double($dbu)}] [expr {$px1 / double($dbu)}] [expr {$py1 / double($dbu)}] \
+    [expr {$px2 / double($dbu)}] [expr {$py2 / double($dbu)}]]
+}
+if {[llength $unguided]} {
+  error "eco: [llength $unguided] rerouted nets have no global route: [join [lrange $unguided 0 9] {, }]"
+}
+puts "eco: $detoured of [dict size $reroute] rerouted nets given the guides of their pins' box;\
+ [llength $straddling] beyond their box kept, each with pins on both sides of a lane"
+
 # The router runs in sessions of its own (flow/projector/eco_route.tcl), each from this database, so
 # that a session stopped by the router leaves nothing behind for the next one
 write_db $::env(RESULTS_DIR)/6_eco_placed.odb

@@ -44,7 +44,7 @@ set blocked {}
 if {[file exists $blocked_file]} {
   set handle [open $blocked_file]
   foreach line [split [read $handle] "\n"] {
-    if {[string trim $line] ne ""} {
+    if {[string trim $line] ne "" && ![string match "#*" [string trim $line]]} {
       lappend blocked [string trim $line]
     }
   }
