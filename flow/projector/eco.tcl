@@ -16,6 +16,7 @@ source $::env(FASTROUTE_TCL)
 # after that round (runs/projector_route_11.rst).
 set_global_routing_layer_adjustment M4-M7 0.0
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 puts "eco: $::env(ECO_SOURCE)"
 
 # Bar the cells that the flow bars. Without this the eighth route's ECO repaired slew with the
