@@ -244,6 +244,11 @@ PROJECTOR_ECO_ROUTE_END_ITERATION ?= 64
 PROJECTOR_ECO_SLEW_MARGIN_2 ?= 3
 PROJECTOR_ECO_SETUP_MARGIN_1 ?= 5
 PROJECTOR_ECO_SETUP_MARGIN_2 ?= 20
+# Slew and capacitance repair: passes of stronger drivers against the libraries' 320 ps limit. Setup
+# repair of the first round: threshold swaps and larger sizes, no new nets.
+PROJECTOR_ECO_SLEW_PASSES ?= 4
+PROJECTOR_ECO_SLEW_LIMIT ?= 320
+PROJECTOR_ECO_SETUP_MOVES_1 ?= vt_swap,sizeup
 # A changed net whose incremental global route reaches more than this beyond its pins' box is routed
 # inside that box, widened by the halo, about half the bus channel's height (flow/projector/eco.tcl)
 PROJECTOR_ECO_DETOUR_LIMIT ?= 10
@@ -259,6 +264,8 @@ eco_stamp_projector = $(stamp_projector) --file $(flow_root)/flow/projector/eco.
 	--setting ECO_SETUP_MARGIN_1=$(PROJECTOR_ECO_SETUP_MARGIN_1) --setting ECO_SETUP_MARGIN_2=$(PROJECTOR_ECO_SETUP_MARGIN_2) \
 	--setting ECO_SETUP_MOVES_2=vt_swap \
 	--setting ECO_DETOUR_LIMIT=$(PROJECTOR_ECO_DETOUR_LIMIT) --setting ECO_GUIDE_HALO=$(PROJECTOR_ECO_GUIDE_HALO) \
+	--setting ECO_SLEW_PASSES=$(PROJECTOR_ECO_SLEW_PASSES) --setting ECO_SLEW_LIMIT=$(PROJECTOR_ECO_SLEW_LIMIT) \
+	--setting ECO_SETUP_MOVES_1=$(PROJECTOR_ECO_SETUP_MOVES_1) \
 	--file $(flow_root)/flow/projector/eco_blocked_pins.txt \
 	$(foreach name,6_1_fill.odb 6_final.sdc 6_final.gds,--output $(projector_eco_results)/$(name))
 
@@ -285,9 +292,10 @@ projector-eco-run:
 	rm -f $(projector_eco_results)/6_*
 	$(orfs_projector_eco) run RUN_SCRIPT=$(flow_root)/flow/projector/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_DETOUR_LIMIT=$(PROJECTOR_ECO_DETOUR_LIMIT) ECO_GUIDE_HALO=$(PROJECTOR_ECO_GUIDE_HALO) \
+	  ECO_SLEW_PASSES=$(PROJECTOR_ECO_SLEW_PASSES) ECO_SLEW_LIMIT=$(PROJECTOR_ECO_SLEW_LIMIT) \
 	  ECO_SOURCE=$(results_projector)/6_final.odb ECO_HOLD_MARGIN=$(PROJECTOR_ECO_HOLD_MARGIN) \
 	  ECO_ROUTE_END_ITERATION=$(PROJECTOR_ECO_ROUTE_END_ITERATION) ECO_SLEW_MARGIN=0 \
-	  ECO_SETUP_MARGIN=$(PROJECTOR_ECO_SETUP_MARGIN_1) ECO_SETUP_MOVES=all
+	  ECO_SETUP_MARGIN=$(PROJECTOR_ECO_SETUP_MARGIN_1) ECO_SETUP_MOVES=$(PROJECTOR_ECO_SETUP_MOVES_1)
 	$(call projector_eco_route,6_eco,$(results_projector)/6_final.sdc)
 	cp $(projector_eco_results)/6_eco.odb $(projector_eco_results)/6_1_fill.odb
 	cp $(projector_eco_results)/6_eco.sdc $(projector_eco_results)/6_1_fill.sdc
@@ -295,6 +303,7 @@ projector-eco-run:
 	cp $(projector_eco_results)/6_1_fill.sdc $(projector_eco_results)/6_final.sdc
 	$(orfs_projector_eco) run RUN_SCRIPT=$(flow_root)/flow/projector/eco.tcl RUN_LOG_NAME_STEM=6_eco_2 \
 	  ECO_DETOUR_LIMIT=$(PROJECTOR_ECO_DETOUR_LIMIT) ECO_GUIDE_HALO=$(PROJECTOR_ECO_GUIDE_HALO) \
+	  ECO_SLEW_PASSES=$(PROJECTOR_ECO_SLEW_PASSES) ECO_SLEW_LIMIT=$(PROJECTOR_ECO_SLEW_LIMIT) \
 	  ECO_SOURCE=$(projector_eco_results)/6_final.odb ECO_HOLD_MARGIN=$(PROJECTOR_ECO_HOLD_MARGIN) \
 	  ECO_ROUTE_END_ITERATION=$(PROJECTOR_ECO_ROUTE_END_ITERATION) ECO_SLEW_MARGIN=$(PROJECTOR_ECO_SLEW_MARGIN_2) \
 	  ECO_SETUP_MARGIN=$(PROJECTOR_ECO_SETUP_MARGIN_2) ECO_SETUP_MOVES=vt_swap

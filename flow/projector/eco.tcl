@@ -65,21 +65,21 @@ proc eco_report_slack {when} {
 }
 eco_report_slack before
 
-# Pins over the slew limit, read from the timer's own report: a line that does not parse stops the
-# ECO rather than pass unread
-proc eco_slew_violators {} {
+# Pins over the slew or capacitance limit, read from the timer's own report: a line that does not
+# parse stops the ECO rather than pass unread
+proc eco_limit_violators {check heading column} {
   sta::redirect_string_begin
-  report_check_types -max_slew -violators
+  report_check_types $check -violators
   set text [sta::redirect_string_end]
   set pins {}
   foreach line [split $text "\n"] {
     set line [string trim $line]
-    if {$line eq "" || $line eq "max slew" || [string match "Pin *Limit*Slew*Slack" $line]
+    if {$line eq "" || $line eq $heading || [string match "Pin *Limit*${column}*Slack" $line]
         || [regexp {^-+$} $line]} {
       continue
     }
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin]} {
-      error "eco: unparsed line in the slew report: $line"
+      error "eco: unparsed line in the $heading report: $line"
     }
     if {$pin ni $pins} {
       lappend pins $pin
@@ -87,12 +87,22 @@ proc eco_slew_violators {} {
   }
   return $pins
 }
+proc eco_slew_violators {} {
+  return [eco_limit_violators -max_slew "max slew" Slew]
+}
+proc eco_cap_violators {} {
+  return [eco_limit_violators -max_capacitance "max capacitance" Cap]
+}
 
-# The next inverter or buffer of the same family and threshold with at least twice the drive
+# The next size of the same cell and threshold with more drive: at least twice the drive for an
+# inverter or a buffer, the next size up for a gate. Registers, clock gates, delay cells and
+# barred masters are never chosen.
 proc eco_stronger_master {master} {
-  if {![regexp {^(INV|BUF)x([0-9]+)(f?)_ASAP7_75t_([A-Z]+)$} $master -> family drive - vt]} {
+  if {![regexp {^([A-Z][A-Za-z0-9]*?)x([0-9]+)(f?)_ASAP7_75t_([A-Z]+)$} $master -> family drive - vt]
+      || [regexp {^(SDF|DFF|DHL|DLL|ICG|HB)} $family]} {
     return ""
   }
+  set factor [expr {$family in {INV BUF} ? 2 : 1}]
   set best ""
   set best_drive 0
   foreach lib [[ord::get_db] getLibs] {
@@ -107,7 +117,7 @@ proc eco_stronger_master {master} {
           set barred 1
         }
       }
-      if {!$barred && $size >= 2 * $drive && ($best eq "" || $size < $best_drive)
+      if {!$barred && $size > $drive && $size >= $factor * $drive && ($best eq "" || $size < $best_drive)
           && [llength [get_lib_cells -quiet */$name]] > 0} {
         set best $name
         set best_drive $size
@@ -156,56 +166,89 @@ global_route -start_incremental
 # Slew and capacitance first, then setup at SS with a small margin for the wires that the router
 # gives the changed nets, then hold with a margin for the 4 to 6 ps that flat timing takes from hold
 # inside a block ('signoff help closing'). The second round repairs slew with a margin (percent of
-# the limit): after the first, sign-off read 0.3243 ns at one pin where this session read no pin over
-# 0.32 ns.
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
-
-# repair_design leaves a few nets over the slew limit, each a small gate driving a long wire (the
-# drain arbiter's credit outputs to lanes 0 and 1, about 300 um; scan_in[20]'s input buffer). Give
-# each such driver an inverter or buffer of at least twice the drive.
-set eco_repeaters 0
-foreach pin [eco_slew_violators] {
-  set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
-  if {[llength $net] == 0} {
-    puts "eco: slew at $pin: no net"
-    continue
-  }
-  set driver ""
-  foreach candidate [get_pins -quiet -of_objects $net -filter "direction == output"] {
-    set driver $candidate
-  }
-  if {$driver eq ""} {
-    puts "eco: slew at $pin: driven by a port"
-    continue
-  }
-  set cell [get_cells -of_objects $driver]
-  set master [get_property $cell ref_name]
-  set stronger [eco_stronger_master $master]
-  if {$stronger ne "" && ![[sta::sta_to_db_inst $cell] isDoNotTouch]} {
-    replace_cell $cell $stronger
-    puts "eco: slew at $pin: driver [get_full_name $cell] $master -> $stronger"
-    continue
-  }
-  # A load at the end of a long wire from a driver that is already the strongest of its kind (a
-  # BUFx16f repeater 190 um from slab read's place_e0[7]): a repeater halfway along
-  set load [sta::sta_to_db_pin [get_pins $pin]]
-  if {[$load getIoType] ne "INPUT"} {
-    puts "eco: slew at $pin: driver [get_full_name $cell] ($master) left as it is"
-    continue
-  }
-  lassign [$load getAvgXY] - load_x load_y
-  lassign [[sta::sta_to_db_pin $driver] getAvgXY] - driver_x driver_y
-  set x [ord::dbu_to_microns [expr {($load_x + $driver_x) / 2}]]
-  set y [ord::dbu_to_microns [expr {($load_y + $driver_y) / 2}]]
-  incr eco_repeaters
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $pin] -location [list $x $y] \
-    -buffer_name eco_slew_repeater_$eco_repeaters -net_name eco_slew_net_$eco_repeaters
-  puts "eco: slew at $pin: repeater eco_slew_repeater_$eco_repeaters at ($x, $y) um"
+# the libraries' limit, ECO_SLEW_LIMIT ps): after the first, sign-off read 0.3243 ns at one pin where
+# this session read no pin over 0.32 ns.
+#
+# Slew and capacitance are repaired by stronger drivers, in passes, and a net gets a repeater only
+# where its driver has no stronger size. repair_design is not used: on the eleventh route it split 70
+# nets with 96 repeaters, and with no track to spare in the bus channel after detailed routing, the
+# new nets went round the lanes in the incremental global route and, held to their pins' box, left
+# the detailed router at 263 to 290 violations from its round 5 to its round 25
+# (runs/projector_eco_3.rst). A resized driver keeps its net, which the router then routes again in
+# the tracks that the net leaves.
+if {$::env(ECO_SLEW_MARGIN) > 0} {
+  set_max_transition [expr {$::env(ECO_SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}] [current_design]
 }
+set eco_repeaters 0
+for {set pass 1} {$pass <= $::env(ECO_SLEW_PASSES)} {incr pass} {
+  set pins [lsort -unique [concat [eco_slew_violators] [eco_cap_violators]]]
+  puts "eco: slew and capacitance pass $pass: [llength $pins] pins over a limit"
+  if {[llength $pins] == 0} {
+    break
+  }
+  set last_pass [expr {$pass == $::env(ECO_SLEW_PASSES)}]
+  set drivers_done {}
+  set repeater_loads [dict create]
+  foreach pin $pins {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    if {[llength $net] == 0} {
+      puts "eco: $pin: no net"
+      continue
+    }
+    set driver ""
+    foreach candidate [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set driver $candidate
+    }
+    if {$driver eq ""} {
+      puts "eco: $pin: driven by a port"
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set cell_name [get_full_name $cell]
+    if {$cell_name in $drivers_done} {
+      continue
+    }
+    set master [get_property $cell ref_name]
+    set stronger [eco_stronger_master $master]
+    if {$stronger ne "" && ![[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+      replace_cell $cell $stronger
+      lappend drivers_done $cell_name
+      puts "eco: pass $pass, $pin: driver $cell_name $master -> $stronger"
+      continue
+    }
+    # The driver has no stronger size: the net's loads over the limit get a repeater halfway
+    set load [sta::sta_to_db_pin [get_pins $pin]]
+    if {$load eq "NULL" || [$load getIoType] ne "INPUT"} {
+      puts "eco: pass $pass, $pin: driver $cell_name ($master) left as it is"
+      continue
+    }
+    dict lappend repeater_loads [get_full_name $driver] $pin
+  }
+  dict for {driver_name loads} $repeater_loads {
+    lassign [[sta::sta_to_db_pin [get_pins $driver_name]] getAvgXY] - driver_x driver_y
+    set sum_x 0
+    set sum_y 0
+    foreach pin $loads {
+      lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] - load_x load_y
+      set sum_x [expr {$sum_x + $load_x}]
+      set sum_y [expr {$sum_y + $load_y}]
+    }
+    set x [ord::dbu_to_microns [expr {($driver_x + $sum_x / [llength $loads]) / 2}]]
+    set y [ord::dbu_to_microns [expr {($driver_y + $sum_y / [llength $loads]) / 2}]]
+    incr eco_repeaters
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $loads] -location [list $x $y] \
+      -buffer_name eco_slew_repeater_$eco_repeaters -net_name eco_slew_net_$eco_repeaters
+    puts "eco: pass $pass, $driver_name: repeater eco_slew_repeater_$eco_repeaters at ($x, $y) um for [llength $loads] loads"
+  }
+}
+puts "eco: slew and capacitance: $eco_repeaters repeaters; [llength [eco_slew_violators]] pins over the slew limit and\
+ [llength [eco_cap_violators]] over the capacitance limit after [expr {min($pass, $::env(ECO_SLEW_PASSES))}] passes"
 
-# The second round may change only threshold voltages for setup, which keeps every wire in place:
-# the router's repair rounds reroute parts of the clock trunks wherever new wiring goes, and that
-# moved the drain merge's slack by about 20 ps between the session's figure and sign-off's.
+# Setup repair uses only the moves that ECO_SETUP_MOVES names. The first round swaps thresholds and
+# sizes cells up, which adds no net for the bus channel to carry. The second may change only threshold
+# voltages, which keeps every wire in place: the router's repair rounds reroute parts of the clock
+# trunks wherever new wiring goes, and that moved the drain merge's slack by about 20 ps between the
+# session's figure and sign-off's.
 set setup_args [list -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 50 -verbose]
 if {$::env(ECO_SETUP_MOVES) ne "all"} {
   lappend setup_args -sequence $::env(ECO_SETUP_MOVES) -skip_pin_swap -skip_gate_cloning \
