@@ -251,7 +251,7 @@ PROJECTOR_ECO_SLEW_LIMIT ?= 320
 PROJECTOR_ECO_SETUP_MOVES_1 ?= vt_swap,sizeup
 # A changed net whose incremental global route reaches more than this beyond its pins' box is routed
 # inside that box, widened by the halo, about half the bus channel's height (flow/projector/eco.tcl)
-PROJECTOR_ECO_DETOUR_LIMIT ?= 10
+PROJECTOR_ECO_DETOUR_LIMIT ?= 20
 PROJECTOR_ECO_GUIDE_HALO ?= 6
 projector_eco_results = $(WORK_projector)/results/asap7/projector/$(ECO_VARIANT)
 orfs_projector_eco = $(orfs_projector) FLOW_VARIANT=$(ECO_VARIANT)

@@ -471,6 +471,32 @@ proc eco_straddles_lane {net lane_boxes dbu} {
   }
   return 0
 }
+# Guides lie on the global routing grid, as the global router's own do: the first router run with
+# boxes off that grid stopped when its round 5 started (vector<bool>::_M_fill_insert), where the
+# router turns to its guide tiles
+set grid [$block getGCellGrid]
+if {$grid eq "NULL"} {
+  error "eco: the database has no global routing grid"
+}
+set grid_x [lsort -integer [$grid getGridX]]
+set grid_y [lsort -integer [$grid getGridY]]
+proc eco_grid_below {lines value} {
+  set found [lindex $lines 0]
+  foreach line $lines {
+    if {$line <= $value} {
+      set found $line
+    }
+  }
+  return $found
+}
+proc eco_grid_above {lines value edge} {
+  foreach line $lines {
+    if {$line >= $value} {
+      return $line
+    }
+  }
+  return $edge
+}
 set detoured 0
 set straddling {}
 set unguided {}
@@ -499,10 +525,10 @@ foreach net_name [lsort [dict keys $reroute]] {
       $net_name [expr {$beyond / double($dbu)}]]
     continue
   }
-  set gx1 [expr {max([$die xMin], $px1 - $guide_halo)}]
-  set gy1 [expr {max([$die yMin], $py1 - $guide_halo)}]
-  set gx2 [expr {min([$die xMax], $px2 + $guide_halo)}]
-  set gy2 [expr {min([$die yMax], $py2 + $guide_halo)}]
+  set gx1 [eco_grid_below $grid_x [expr {max([$die xMin], $px1 - $guide_halo)}]]
+  set gy1 [eco_grid_below $grid_y [expr {max([$die yMin], $py1 - $guide_halo)}]]
+  set gx2 [eco_grid_above $grid_x [expr {min([$die xMax], $px2 + $guide_halo)}] [$die xMax]]
+  set gy2 [eco_grid_above $grid_y [expr {min([$die yMax], $py2 + $guide_halo)}] [$die yMax]]
   # One guide a layer, each marked with the layer above as the global router marks a via's guides,
   # and the lowest marked as reaching the pins
   $net clearGuides
