@@ -249,6 +249,11 @@ PROJECTOR_ECO_SETUP_MARGIN_2 ?= 20
 PROJECTOR_ECO_SLEW_PASSES ?= 4
 PROJECTOR_ECO_SLEW_LIMIT ?= 320
 PROJECTOR_ECO_SETUP_MOVES_1 ?= vt_swap,sizeup
+# A third round repairs setup as the first does, with threshold swaps and larger sizes: on the
+# rebuilt eleventh route the second round's threshold swaps alone ended at -10.0 ps in its session
+# (runs/projector_eco_3.rst)
+PROJECTOR_ECO_SETUP_MOVES_3 ?= vt_swap,sizeup
+PROJECTOR_ECO_SETUP_MARGIN_3 ?= 15
 # A changed net whose incremental global route reaches more than this beyond its pins' box is routed
 # inside that box, widened by the halo, about half the bus channel's height (flow/projector/eco.tcl)
 PROJECTOR_ECO_DETOUR_LIMIT ?= 20
@@ -259,7 +264,8 @@ orfs_projector_eco = $(orfs_projector) FLOW_VARIANT=$(ECO_VARIANT)
 eco_stamp_projector = $(stamp_projector) --file $(flow_root)/flow/projector/eco.tcl \
 	--file $(flow_root)/flow/projector/eco_route.tcl \
 	--setting ECO_VARIANT=$(ECO_VARIANT) --setting ECO_HOLD_MARGIN=$(PROJECTOR_ECO_HOLD_MARGIN) \
-	--setting ECO_ROUTE_END_ITERATION=$(PROJECTOR_ECO_ROUTE_END_ITERATION) --setting ECO_ROUNDS=2 \
+	--setting ECO_ROUTE_END_ITERATION=$(PROJECTOR_ECO_ROUTE_END_ITERATION) --setting ECO_ROUNDS=3 \
+	--setting ECO_SETUP_MOVES_3=$(PROJECTOR_ECO_SETUP_MOVES_3) --setting ECO_SETUP_MARGIN_3=$(PROJECTOR_ECO_SETUP_MARGIN_3) --setting ECO_SLEW_PORTS_3=1 \
 	--setting ECO_SLEW_MARGIN_2=$(PROJECTOR_ECO_SLEW_MARGIN_2) \
 	--setting ECO_SETUP_MARGIN_1=$(PROJECTOR_ECO_SETUP_MARGIN_1) --setting ECO_SETUP_MARGIN_2=$(PROJECTOR_ECO_SETUP_MARGIN_2) \
 	--setting ECO_SETUP_MOVES_2=vt_swap \
@@ -295,7 +301,7 @@ projector-eco-run:
 	  ECO_SLEW_PASSES=$(PROJECTOR_ECO_SLEW_PASSES) ECO_SLEW_LIMIT=$(PROJECTOR_ECO_SLEW_LIMIT) \
 	  ECO_SOURCE=$(results_projector)/6_final.odb ECO_HOLD_MARGIN=$(PROJECTOR_ECO_HOLD_MARGIN) \
 	  ECO_ROUTE_END_ITERATION=$(PROJECTOR_ECO_ROUTE_END_ITERATION) ECO_SLEW_MARGIN=0 \
-	  ECO_SETUP_MARGIN=$(PROJECTOR_ECO_SETUP_MARGIN_1) ECO_SETUP_MOVES=$(PROJECTOR_ECO_SETUP_MOVES_1)
+	  ECO_SETUP_MARGIN=$(PROJECTOR_ECO_SETUP_MARGIN_1) ECO_SETUP_MOVES=$(PROJECTOR_ECO_SETUP_MOVES_1) ECO_SLEW_PORTS=0
 	$(call projector_eco_route,6_eco,$(results_projector)/6_final.sdc)
 	cp $(projector_eco_results)/6_eco.odb $(projector_eco_results)/6_1_fill.odb
 	cp $(projector_eco_results)/6_eco.sdc $(projector_eco_results)/6_1_fill.sdc
@@ -306,8 +312,19 @@ projector-eco-run:
 	  ECO_SLEW_PASSES=$(PROJECTOR_ECO_SLEW_PASSES) ECO_SLEW_LIMIT=$(PROJECTOR_ECO_SLEW_LIMIT) \
 	  ECO_SOURCE=$(projector_eco_results)/6_final.odb ECO_HOLD_MARGIN=$(PROJECTOR_ECO_HOLD_MARGIN) \
 	  ECO_ROUTE_END_ITERATION=$(PROJECTOR_ECO_ROUTE_END_ITERATION) ECO_SLEW_MARGIN=$(PROJECTOR_ECO_SLEW_MARGIN_2) \
-	  ECO_SETUP_MARGIN=$(PROJECTOR_ECO_SETUP_MARGIN_2) ECO_SETUP_MOVES=vt_swap
+	  ECO_SETUP_MARGIN=$(PROJECTOR_ECO_SETUP_MARGIN_2) ECO_SETUP_MOVES=vt_swap ECO_SLEW_PORTS=0
 	$(call projector_eco_route,6_eco_2,$(projector_eco_results)/6_final.sdc)
+	cp $(projector_eco_results)/6_eco.odb $(projector_eco_results)/6_1_fill.odb
+	cp $(projector_eco_results)/6_eco.sdc $(projector_eco_results)/6_1_fill.sdc
+	$(orfs_projector_eco) do-6_report
+	cp $(projector_eco_results)/6_1_fill.sdc $(projector_eco_results)/6_final.sdc
+	$(orfs_projector_eco) run RUN_SCRIPT=$(flow_root)/flow/projector/eco.tcl RUN_LOG_NAME_STEM=6_eco_3 \
+	  ECO_DETOUR_LIMIT=$(PROJECTOR_ECO_DETOUR_LIMIT) ECO_GUIDE_HALO=$(PROJECTOR_ECO_GUIDE_HALO) \
+	  ECO_SLEW_PASSES=$(PROJECTOR_ECO_SLEW_PASSES) ECO_SLEW_LIMIT=$(PROJECTOR_ECO_SLEW_LIMIT) \
+	  ECO_SOURCE=$(projector_eco_results)/6_final.odb ECO_HOLD_MARGIN=$(PROJECTOR_ECO_HOLD_MARGIN) \
+	  ECO_ROUTE_END_ITERATION=$(PROJECTOR_ECO_ROUTE_END_ITERATION) ECO_SLEW_MARGIN=$(PROJECTOR_ECO_SLEW_MARGIN_2) \
+	  ECO_SETUP_MARGIN=$(PROJECTOR_ECO_SETUP_MARGIN_3) ECO_SETUP_MOVES=$(PROJECTOR_ECO_SETUP_MOVES_3) ECO_SLEW_PORTS=1
+	$(call projector_eco_route,6_eco_3,$(projector_eco_results)/6_final.sdc)
 	cp $(projector_eco_results)/6_eco.odb $(projector_eco_results)/6_1_fill.odb
 	cp $(projector_eco_results)/6_eco.sdc $(projector_eco_results)/6_1_fill.sdc
 	$(orfs_projector_eco) do-6_report do-gds

@@ -190,7 +190,13 @@ for {set pass 1} {$pass <= $::env(ECO_SLEW_PASSES)} {incr pass} {
   set drivers_done {}
   set repeater_loads [dict create]
   foreach pin $pins {
+    # A pin of a cell, or an output port (the report names a port by itself), whose driver is
+    # repaired when ECO_SLEW_PORTS is 1: the third round, after the second had left scan_out[22]
+    # and scan_out[23] over the limit
     set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    if {[llength $net] == 0 && $::env(ECO_SLEW_PORTS)} {
+      set net [get_nets -quiet -of_objects [get_ports -quiet $pin]]
+    }
     if {[llength $net] == 0} {
       puts "eco: $pin: no net"
       continue
@@ -217,6 +223,10 @@ for {set pass 1} {$pass <= $::env(ECO_SLEW_PASSES)} {incr pass} {
       continue
     }
     # The driver has no stronger size: the net's loads over the limit get a repeater halfway
+    if {[llength [get_pins -quiet $pin]] == 0} {
+      puts "eco: pass $pass, $pin: port driven by $cell_name ($master), left as it is"
+      continue
+    }
     set load [sta::sta_to_db_pin [get_pins $pin]]
     if {$load eq "NULL" || [$load getIoType] ne "INPUT"} {
       puts "eco: pass $pass, $pin: driver $cell_name ($master) left as it is"
