@@ -18,9 +18,9 @@ top's wiring and straps green. The routed lane is in `runs/lane_routed_1.png`.
 ## Status
 
 The lane gives SIGNOFF PASS in the full `signoff run`. The top is not signed off at this commit: its
-signed-off database is of the RTL before the last two mends, and the mended RTL's layout is routed
-clean but its timing ECO breaks the routing of the nets that it changes, so no database of it meets
-timing. No release has been made. The RTL was frozen at commit 333d1e5
+signed-off database is of the RTL before the last two mends. The mended RTL's layout is routed
+clean and its timing ECO now routes clean as well, but no database of it has yet met setup, and
+none has been signed off. No release has been made. The RTL was frozen at commit 333d1e5
 (specification, RTL freeze); ten later changes, each from a report, a failing check or a directed
 case, are recorded in the design review (P1 to P10).
 
@@ -43,11 +43,15 @@ round the lanes, and setup read -428.8 ps after the repair on the global route. 
 (`runs/projector_route_11.rst`) moves the resizer's repeaters that stand in that gap into the channel
 and gives global routing all of M4 to M7's tracks: global routing ended without overflow and without
 nets round the lanes, setup read +4.1 ps after its repair, and the detailed router ended clean after
-round 16. On the routed database the flow's report reads setup -46.1 ps and hold -29.4 ps at SS. The
-timing ECO's repair meets both in its own session (+6.0 ps, +5.2 ps), but after routing, setup reads
--928.6 ps: with no track to spare in the channel, the ECO's incremental global route sends about two
-dozen of the changed nets round the lanes along the die's edges, with up to 3.2 ns of slew. Neither
-the route stage's margins in the ECO nor closing the edge strips to its global route stopped that.
+round 16. On the routed database the flow's report reads setup -46.1 ps and hold -29.4 ps at SS.
+With no track to spare in the channel after detailed routing, new nets of the timing ECO do not fit
+there: with `repair_design`'s repeaters, its incremental global route sent 29 changed nets round
+the lanes, and held to their pins' box they left the router at about 270 violations. The ECO
+therefore repairs slew by stronger drivers and setup by threshold swaps and larger sizes, adding
+only the repeaters that a driver without a larger size needs and the hold cells, and a net whose
+global route leaves its pins' box by more than 20 um is routed inside that box. Its first two rounds
+route clean, with setup -20.0 ps and then -25.0 ps at SS and hold +2.6 ps after the second (flow
+report, `runs/projector_eco_3.rst`); a third round repairs setup with larger sizes again.
 
 The ninth route (`runs/projector_route_9.rst`) and its timing ECO (`runs/projector_eco_2.rst`), from
 the RTL before P9 and P10 (commit 1a0d75a), gave SIGNOFF PASS in the full `signoff run` and in
@@ -161,14 +165,12 @@ database, and fails on a file that it cannot read. The integration notes give th
   The channel is then full: its global route fits only with all of M4 to M7's tracks and with the
   resizer's repeaters moved out of the gap into the channel, and a trial that held the slab read
   pipeline's stages at the lane pins overflowed it beside lanes 2 and 3's pins (588 tracks after
-  five rounds). After detailed routing no track is left in the channel, so the timing ECO's
-  incremental global route sends changed nets round the lanes along the die's edges (24 of 760 in a
-  scratch session of its first round), and after its first round setup read -928.6 ps with up to
-  3.2 ns of slew on those nets; the route stage's margins and region adjustments that close the edge
-  strips did not prevent it. Nearly all of those nets come from the slew repair's repeaters: with
-  its own pass over the slew violators in place of `repair_design`, 2 nets went round the lanes, but
-  133 pins stayed over the slew limit (`runs/projector_route_11.rst`). The top therefore has no
-  timing ECO that works on this layout. The global placer also puts the slab read pipeline's repeated stages for
+  five rounds). After detailed routing no track is left in the channel, so a timing ECO cannot add
+  wire there: the incremental global route sends new nets round the lanes along the die's edges, and
+  the router cannot fit them inside their pins' box either (`runs/projector_route_11.rst`,
+  `runs/projector_eco_3.rst`). The ECO therefore repairs without `repair_design` and without new
+  buffers for setup, and long paths through the resizer's long-wire repeaters cannot get more
+  repeaters after routing. The global placer also puts the slab read pipeline's repeated stages for
   lanes 2 and 3 in the east strip, 130 um past the lane pins that they drive.
 - The top's global placement diverges on this floorplan once its overflow falls to about 0.25 whenever
   the lane channels are capped or blocked; the flow stops it at 0.3 and legalizes the rest, and fences
@@ -190,8 +192,10 @@ database, and fails on a file that it cannot read. The integration notes give th
   register moved 3.24 um south and its nets' wiring removed, which routed clean. Moving the nearest
   hold cell instead did not help. On the eleventh route both ECO runs stopped the same way after the
   router's round 1, on the scan enable of `u_output_fifo.u_storage/g_entry[1].value[100]`, and the
-  second session, with that register moved 0.81 um south, ended clean. The cause inside the router is
-  not known, and another pin may stop a later run the same way (four sessions at most).
+  second session, with that register moved 0.81 um south, ended clean. That pin is now listed in
+  `flow/projector/eco_blocked_pins.txt`, so its register moves before the first session. The cause
+  inside the router is not known, and another pin may stop a later run the same way (four sessions at
+  most).
 - Each lane's timing view holds one arc a pin pair, taken from the lane's late timing:
   `write_timing_model` times the lane once, with the libraries' upper pin capacitances, so the view
   cannot give the shorter early clock path through the lane's tree. On the ninth route's timing ECO
