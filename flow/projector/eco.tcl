@@ -194,8 +194,8 @@ for {set pass 1} {$pass <= $::env(ECO_SLEW_PASSES)} {incr pass} {
     # repaired when ECO_SLEW_PORTS is 1: the third round, after the second had left scan_out[22]
     # and scan_out[23] over the limit
     set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
-    if {[llength $net] == 0 && $::env(ECO_SLEW_PORTS)} {
-      set net [get_nets -quiet -of_objects [get_ports -quiet $pin]]
+    if {[llength $net] == 0 && $::env(ECO_SLEW_PORTS) && [llength [get_ports -quiet $pin]]} {
+      set net [get_nets -quiet $pin]
     }
     if {[llength $net] == 0} {
       puts "eco: $pin: no net"
