@@ -94,9 +94,39 @@ Third round
 Commit 451ecff adds a third round, which repairs setup with threshold swaps and larger sizes and a
 15 ps margin, and reads output ports over the slew limit as their nets' loads.
 
-ROUND_3
+Its repair session (``6_eco_3.log``) read setup -25.0 ps, hold +5.6 ps at SS and +5.0 ps at FF
+before repair (the lane views' early delays derated). The slew passes found 16 pins over a limit,
+then 2, then none: 10 drivers resized, among them ``output324`` and ``output325`` for the two scan
+outputs and ``wire1360`` for ``wire1359/A``, and 4 repeaters, one of them for the lane reset net that
+sign-off had read at 0.461 ns on the second round's database (below). Setup repair resized 25 cells
+(5 up, 20 by threshold) for 14 endpoints, and one hold cell was added: setup +17.4 ps, hold +5.6 ps
+at SS and +5.1 ps at FF in the session, 39 cells new or changed, wiring removed from 29 nets, none of
+the 34 rerouted nets beyond its pins' box.
+
+The third round ran from the second round's routed database by the commands of ``make
+projector-eco`` at commit cee037b, and its stage stamp was then
+recorded from the outputs in place (``stage_stamp.py record eco``); the first two rounds' inputs are
+the same at that commit, since the port repair is off in them. The first attempt at commit 451ecff
+stopped in its first slew pass (``get_nets -of_objects`` does not take a port, STA-0100). The router
+counted 1,431, 106, 45, 26, 25 and 25 violations after rounds 0 to 5 and none after round 6. The
+flow's final report read setup +1.3 ps at SS, hold +2.6 ps, no pin over the slew or capacitance
+limit, and 52,683 instances before fill (52,663 standard cells, 6,999.9 um2).
+
+Sign-off of the second round's database
+-----------------------------------------
+
+While the third round ran, ``signoff run`` read the second round's database (copied as the flow
+variant ``eco_r2``, 4 cores, ``--out build/signoff/projector_r2``). Setup at SS read -24.96 ps on 5 of
+18,020 endpoints (``u_register_file/reply_address[2]`` to ``u_window_status.read_clip[12]``), the
+flow report's figure, and hold passed. The electrical check failed on slew at two pins in every
+mode and corner: ``eco_slew_repeater_155146/A`` at 0.461 ns at SS, on the first round's repeater net
+that carries ``core_rst_n`` from a BUFx24 at x 353 um to the four lanes and a second repeater at x
+259 um, and ``wire1359/A`` at 0.337 ns, driven by ``wire1360`` 154 um away. LVS, crossings,
+parasitics, clocks and the checks before them passed.
 
 Sign-off
 --------
 
-SIGNOFF_RESULT
+The full ``signoff run`` of the third round's database (12 cores, ``--record``) had passed its
+timing, electrical, crossings, parasitics and clock checks when this record was written; it had not
+finished.

@@ -8,21 +8,23 @@ The design is one top level (`projector`) with a 16-macro slab buffer, rebanked 
 after the 256x256 and 256x128 shapes were withdrawn, and four copies of one hardened partition (`lane`)
 with eight `fakeregfile_128x64` window banks each: 48 macros in all.
 
-![routed top, eleventh route](runs/projector_routed_11.png)
+![routed top after its timing ECO](runs/projector_eco_3.png)
 
-The picture is the top of the mended RTL as routed on the eleventh route (`runs/projector_route_11.rst`): the slab array
-west, the four lanes in two columns with the bus channel between their rows, the east strip and the
-empty keep-out in the northeast corner; the cells are blue, the lanes and slab macros orange, and the
-top's wiring and straps green. The routed lane is in `runs/lane_routed_1.png`.
+The picture is the top of the mended RTL after its timing ECO, on the rebuilt eleventh route
+(`runs/projector_eco_3.rst`): the slab array west, the four lanes in two columns with the bus channel
+between their rows, the east strip and the empty keep-out in the northeast corner; the cells are
+blue, the lanes and slab macros orange, and the top's wiring and straps green. The routed lane is in
+`runs/lane_routed_1.png`.
 
 ## Status
 
-The lane gives SIGNOFF PASS in the full `signoff run`. The top is not signed off at this commit: its
-signed-off database is of the RTL before the last two mends. The mended RTL's layout is routed
-clean and its timing ECO now routes clean as well, but no database of it has yet met setup, and
-none has been signed off. No release has been made. The RTL was frozen at commit 333d1e5
-(specification, RTL freeze); ten later changes, each from a report, a failing check or a directed
-case, are recorded in the design review (P1 to P10).
+The lane gives SIGNOFF PASS in the full `signoff run`. The top's timing ECO database of the mended
+RTL, on the rebuilt eleventh route (`runs/projector_eco_3.rst`), meets setup, hold and slew in the
+flow's report and in sign-off's timing and electrical checks; the full `signoff run` of it has not
+finished at this commit, and `runs/signoff.csv` still holds the ninth route's figures for the top.
+No release has been made. The
+RTL was frozen at commit 333d1e5 (specification, RTL freeze); ten later changes, each from a report,
+a failing check or a directed case, are recorded in the design review (P1 to P10).
 
 The lane is signed off. A scripted timing ECO (`make lane-eco`) on its routed database gives SIGNOFF
 PASS in the full `signoff run` (`runs/lane_eco_1.rst`), with setup +3.6 ps at SS and hold +4.5 ps at
@@ -47,17 +49,15 @@ round 16. On the routed database the flow's report reads setup -46.1 ps and hold
 With no track to spare in the channel after detailed routing, new nets of the timing ECO do not fit
 there: with `repair_design`'s repeaters, its incremental global route sent 29 changed nets round
 the lanes, and held to their pins' box they left the router at about 270 violations. The ECO
-therefore repairs slew by stronger drivers and setup by threshold swaps and larger sizes, adding
-only the repeaters that a driver without a larger size needs and the hold cells, and a net whose
-global route leaves its pins' box by more than 20 um is routed inside that box. Its first two rounds
-route clean, with setup -20.0 ps and then -25.0 ps at SS and hold +2.6 ps after the second (flow
-report, `runs/projector_eco_3.rst`); a third round repairs setup with larger sizes again.
+(`make projector-eco`, three rounds) therefore repairs slew by stronger drivers and setup by
+threshold swaps and larger sizes, adding only the repeaters that a driver without a larger size
+needs and the hold cells, and a net whose global route leaves its pins' box by more than 20 um is
+routed inside that box. Each round routes clean; after the third the flow's report reads setup
++1.3 ps and hold +2.6 ps at SS with no pin over the slew limit.
 
-The ninth route (`runs/projector_route_9.rst`) and its timing ECO (`runs/projector_eco_2.rst`), from
-the RTL before P9 and P10 (commit 1a0d75a), gave SIGNOFF PASS in the full `signoff run` and in
-`signoff run --release`, with setup +5.1 ps at SS and hold +3.1 ps at FF (+6.2 ps at SS); the top's
-figures below and in `runs/signoff.csv` are from that database. Flat timing of it misses hold at the
-lanes' drain outputs (below), and every other own check passes on it.
+The ninth route (`runs/projector_route_9.rst`) and its timing ECO (`runs/projector_eco_2.rst`) are of
+the RTL before P9 and P10 (commit 1a0d75a), which has both faults; they gave SIGNOFF PASS then and are
+no longer the top's result.
 
 The earlier routes, the eighth route's five timing ECO runs and their faults are in `runs/runs.rst`.
 The whole design is about twice the planned 112,000 instances (`runs/sizing.rst`).
