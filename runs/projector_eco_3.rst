@@ -127,6 +127,42 @@ parasitics, clocks and the checks before them passed.
 Sign-off
 --------
 
-The full ``signoff run`` of the third round's database (12 cores, ``--record``) had passed its
-timing, electrical, crossings, parasitics and clock checks when this record was written; it had not
-finished.
+The full ``signoff run`` of the third round's database (12 cores, ``--record``, after the pending
+rows for the top's slack, routing and record were removed, since nothing failed under them) ended in
+SIGNOFF PASS: 29 checks pass; not applicable: frozen, antenna, rebuilt, faults, record. Its figures
+are in ``runs/signoff.csv``. Among them:
+
+=====================================  ==============================================================
+Check                                  Result
+=====================================  ==============================================================
+setup at SS, func                      +1.253 ps, ``committed[3][2]`` of the retirement controller to
+                                       ``slots_free[0]`` of the slot table; +174.4 ps at TT, +268.9 at FF
+hold, func                             +7.2 ps at SS, +8.6 ps at TT, +5.0 ps at FF
+electrical                             13 of 13 items, no pin over the slew limit
+clocks                                 clock slew at TT 53.7 ps (at most 60); port register skew
+                                       16.2 ps ``clk_core`` and 28.5 ps ``clk_noc`` at SS
+drop                                   1.56% on VDD (10.9 mV), 1.41% on VSS
+power                                  523.0 mW at TT on the sustained workload, 512.1 mW in macros
+routing, LVS, DRC                      pass; 0 of 44,695 signal nets open, 258 deck rules
+mutants, coverage                      30 of 30 and 20 of 20; 99.3% of lines, 98.4% of branches
+size                                   43,496 placed standard cells, 625,393 um of wire
+=====================================  ==============================================================
+
+The first start of that run, with the three rows still listed, read the same slack and was stopped
+once its slack check had failed on the stale row alone.
+
+Own checks
+----------
+
+``make own-checks`` on the third round's database and the lane's ECO database: 15 checks, all of
+which measured a pass; the run failed only because the flat-timing row was still listed in the
+pending list, which is now empty. Flat timing (both netlists, each lane with its own SPEF) read SS
+setup +1.253 ps, SS hold +7.063 ps and FF hold +5.023 ps in the functional mode, and hold +23.0 ps at
+SS and +5.1 ps at FF in the shift mode: the lanes' drain outputs, which missed hold by 9.2 ps on the
+ninth route, now meet it. Scan shift passed on 24 chains of 810 to 1,198 flops (27,344 flops), the
+clock-tree, crossing, floorplan, four-state reset, SLVT (17.7%), withdrawn-shape, slab latency and
+stage slack (33.5 ps at the least, E0 pipeline registers) checks passed, and ``make pin-orders``
+found the top's pins unchanged.
+
+The hand-off views were written from this database (``make projector-handoff VIEW_VARIANT=eco``).
+``signoff run --release`` was not run.

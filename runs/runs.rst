@@ -38,4 +38,4 @@ table.
    projector, route 10, "synthesis to global route with the P9 and P10 mends, two placements (merge multiplexers free, then held); stopped in the repair after global routing", "+0.9 after the tree; -628.7 on the global route, -413.4 after its repair (601 endpoints, west synchronous resets)", -10.34, "met after the tree (2,438 hold delay cells)", "15,822 edges after 20 rounds (first placement); 93 tracks on 23 edges after 35 rounds (second)", not run, not measured, projector_route_10.rst
    projector, route 10 capped, "placement with the channel crossing capped at 30%, tree stage and global route in a build folder of their own; detailed route started", "+0.8 after the tree; -574.3 on the global route, -428.8 after its repair (44 endpoints, east-to-west repeater chains)", -9.19, "met after the tree (2,443 hold delay cells)", "0 (35 extra rounds)", "not finished at this commit", not measured, projector_route_10.rst
    projector, route 11, "global route with the gap's repeaters moved into the channel and no margin on M4 to M7, detailed route, GDS, two timing ECO runs", "+4.1 after repair on the global route; -46.1 routed (flow report); -780.6 and -928.6 after the ECO's first round (changed nets round the lanes)", -0.676, "-7.7 on the global route (63 endpoints); -29.4 at SS routed (flow report)", "0 (under 5 extra rounds)", "0 router violations (16 rounds; ECO first rounds 7 and 7)", "52,329 standard cells, 6,953.3 um2 (flow report)", projector_route_11.rst
-   projector, eco 3, "both levels rebuilt from committed inputs (eleventh route repeated); timing ECO without repair_design, with box guides for changed nets that leave their pins' box", "-46.1 routed; -20.0 after the ECO's first round, -25.0 after its second (flow report)", -0.048, "+2.6 after the second round (flow report)", "0 (route stage)", "0 router violations (16 rounds; ECO rounds 5 and 6); first run with repair_design stopped at about 270", "52,659 instances after the first round (flow report)", projector_eco_3.rst
+   projector, eco 3, "both levels rebuilt from committed inputs (eleventh route repeated); timing ECO in three rounds without repair_design, box guides for changed nets that leave their pins' box; sign-off and own checks", "-46.1 routed (flow report); -20.0 and -25.0 after rounds 1 and 2; +1.3 after round 3 (sign-off)", 0.0, "+5.0 at FF, +7.2 at SS (sign-off)", "0 (route stage)", "0 router violations (16 rounds; ECO rounds 5, 6 and 6); DRC, LVS and routing pass; SIGNOFF PASS", "43,496 standard cells (sign-off)", projector_eco_3.rst

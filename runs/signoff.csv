@@ -16,17 +16,17 @@ projector,bench_pass_cycles,8223
 projector,bench_steady_from_ns,18536
 projector,bench_steady_to_ns,94254
 projector,bench_voxels_per_cycle,2
-projector,cell_area_um2,6715.45
+projector,cell_area_um2,6732.55
 projector,core_area_um2,110657
 projector,die_area_um2,112080
 projector,excepted_endpoints,1116
 projector,exceptions,30
-projector,hold_slack_ns,0.00308
+projector,hold_slack_ns,0.005023
 projector,max_delays_ns,1.5
 projector,pass_cycles_at_two_voxels,8223
 projector,period_ns,1
-projector,power_mw,522.489
-projector,setup_slack_ns,0.005066
-projector,synth_cells,34790
-projector,timed_endpoints,36346
-projector,wire_length_um,549709
+projector,power_mw,522.98
+projector,setup_slack_ns,0.001253
+projector,synth_cells,34732
+projector,timed_endpoints,36350
+projector,wire_length_um,625393

@@ -18,11 +18,10 @@ blue, the lanes and slab macros orange, and the top's wiring and straps green. T
 
 ## Status
 
-The lane gives SIGNOFF PASS in the full `signoff run`. The top's timing ECO database of the mended
-RTL, on the rebuilt eleventh route (`runs/projector_eco_3.rst`), meets setup, hold and slew in the
-flow's report and in sign-off's timing and electrical checks; the full `signoff run` of it has not
-finished at this commit, and `runs/signoff.csv` still holds the ninth route's figures for the top.
-No release has been made. The
+Both levels give SIGNOFF PASS in the full `signoff run` on the mended RTL: the lane on its timing ECO
+database, and the top on the timing ECO database of the rebuilt eleventh route
+(`runs/projector_eco_3.rst`), with setup +1.3 ps at SS and hold +5.0 ps at FF; `runs/signoff.csv`
+holds both levels' figures. No release has been made. The
 RTL was frozen at commit 333d1e5 (specification, RTL freeze); ten later changes, each from a report,
 a failing check or a directed case, are recorded in the design review (P1 to P10).
 
@@ -64,31 +63,32 @@ The whole design is about twice the planned 112,000 instances (`runs/sizing.rst`
 
 ## Targets and results
 
-The top's layout figures are from the ninth route's databases, built from the RTL before P9 and P10.
+The top's layout figures are from the timing ECO database of the rebuilt eleventh route, built from the
+mended RTL (`runs/projector_eco_3.rst`, flow inputs of commit cee037b).
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| `clk_core` at SS, setup | slack at least 0 | lane +3.6 ps, routed, after the timing ECO; projector +5.1 ps after the timing ECO (ninth route; -54.4 ps on its routed database) | `runs/lane_eco_1.rst`, `runs/projector_eco_2.rst`, `runs/signoff.csv` |
-| Flat timing, top and lanes | slack at least 0 | **missed**: the ninth route's timing ECO database with the lanes' ECO databases gives SS setup +3.6 ps, SS hold -9.2 ps (25 endpoints) and FF hold -2.9 ps (28 endpoints), on paths out of lane 0's drain registers; shift met; every net annotated | `runs/projector_eco_2.rst`; `scripts/own_checks.sh` |
-| Pin sides and order | `s_axis` west, `m_axis` east south of the keep-out, clocks, resets and scan south | 315 top pins and 266 lane pins on their edges; both pages from the final databases (the top's from the ninth route's timing ECO database) | `doc/pin_order_projector.rst`, `doc/pin_order_lane.rst` (`make pin-orders`) |
-| Clock slew at TT, port register skew | at most 60 ps, at most 50 ps | 50.5 ps and 32.6 ps, sign-off's clock check on the ninth route's timing ECO database | `runs/projector_eco_2.rst` |
-| Gray pointer crossings | each bit within 0.5 ns, launch minus capture clock spread over one pointer's bits below the other 0.5 ns | worst bit 164.9 ps, worst spread 137.1 ps (ninth route, timing ECO database, both modes; 137.0 ps on the routed database) | `runs/projector_eco_2.rst`, `runs/projector_route_9.rst`; `make projector-crossings` |
-| Scan shift, every chain | every chain shifts | lane 4 chains (routed lane); top 24 chains of 810 to 1,198 flops with its lanes, 27,343 flops, on the ninth route's timing ECO database: pass | verification summary, scan shift; `scripts/scan_shift.sh`; `runs/projector_eco_2.rst` |
-| Hold at every corner | slack at least 0 | lane +4.5 ps at FF, routed, after the timing ECO (rebuilt lane); projector +3.1 ps at FF, +6.2 ps at SS, +10.5 ps at TT after the timing ECO (ninth route) | `runs/lane_eco_1.rst`, `runs/projector_eco_2.rst` |
+| `clk_core` at SS, setup | slack at least 0 | lane +3.6 ps, routed, after the timing ECO; projector +1.3 ps after the three rounds of its timing ECO (rebuilt eleventh route; -46.1 ps on its routed database, flow report) | `runs/lane_eco_1.rst`, `runs/projector_eco_3.rst`, `runs/signoff.csv` |
+| Flat timing, top and lanes | slack at least 0 | the top's timing ECO database with the lanes' ECO databases: SS setup +1.3 ps, SS hold +7.1 ps, FF hold +5.0 ps in the functional mode; shift met (hold +5.1 ps at FF); every net annotated | `runs/projector_eco_3.rst`; `scripts/own_checks.sh` |
+| Pin sides and order | `s_axis` west, `m_axis` east south of the keep-out, clocks, resets and scan south | 315 top pins and 266 lane pins on their edges; both pages from the final databases (the top's from its timing ECO database) | `doc/pin_order_projector.rst`, `doc/pin_order_lane.rst` (`make pin-orders`) |
+| Clock slew at TT, port register skew | at most 60 ps, at most 50 ps | 53.7 ps and 16.2 ps (`clk_core`, SS; `clk_noc` 28.5 ps against 62.5 ps), sign-off's clock check on the top's timing ECO database | `runs/projector_eco_3.rst` |
+| Gray pointer crossings | each bit within 0.5 ns, launch minus capture clock spread over one pointer's bits below the other 0.5 ns | clock spread over one pointer's bits at most 163.8 ps, arrival spread at most 295.1 ps (timing ECO database, both modes); sign-off's crossings check passes | `runs/projector_eco_3.rst`; `make projector-crossings` |
+| Scan shift, every chain | every chain shifts | lane 4 chains (routed lane); top 24 chains of 810 to 1,198 flops with its lanes, 27,344 flops, on the timing ECO database: pass | verification summary, scan shift; `scripts/scan_shift.sh`; `runs/projector_eco_3.rst` |
+| Hold at every corner | slack at least 0 | lane +4.5 ps at FF, routed, after the timing ECO (rebuilt lane); projector +5.0 ps at FF, +7.2 ps at SS, +8.6 ps at TT after its timing ECO | `runs/lane_eco_1.rst`, `runs/projector_eco_3.rst` |
 | Pass of 16 planes, four views (at Z = 2) | at most 9,216 cycles | 8,223 cycles in every pass of the sustained workload (8 passes in CI, 36 in `make sustained`) | projector bench, workload run; verification summary, sustained workload |
 | Slab read to lane input | 6 cycles | 6 cycles at every lane (commit 6ea4c41) | `scripts/slab_latency.py` |
-| Power | none set; 4 mW a slab macro and 5 mW a bank assumed | 522.5 mW on the ninth route's timing ECO database, 512.1 mW of it in the macros; an estimate, since every macro view is typical only | `runs/projector_eco_2.rst` |
-| SLVT share | at most 28% a level | lane 12.1% routed; projector 17.8% (7,728 of 43,397 standard cells), ninth route's timing ECO database | `scripts/slvt_share.py` |
+| Power | none set; 4 mW a slab macro and 5 mW a bank assumed | 523.0 mW on the top's timing ECO database, 512.1 mW of it in the macros; an estimate, since every macro view is typical only | `runs/projector_eco_3.rst` |
+| SLVT share | at most 28% a level | lane 12.1% routed; projector 17.7% (7,713 of 43,496 standard cells), timing ECO database | `scripts/slvt_share.py` |
 | Lane starting utilization | 52% | 52.0% at 149.0 x 111.8 um | `scripts/check_floorplan.py` |
 | Lane static drop | at most 1% | 0.72% | `runs/lane_route_1.rst` |
-| Top static drop | at most 2% | 1.56% on VDD (10.9 mV), 1.41% on VSS; sign-off, ninth route's timing ECO database, feed points under the assumed bumps, sustained workload's activity | `runs/projector_eco_2.rst` |
-| Top DRC and router violations | none | router 0 after round 21, and 0 in both rounds of the timing ECO; DRC, LVS and routing pass on the timing ECO database (ninth route) | `runs/projector_route_9.rst`, `runs/projector_eco_2.rst` |
+| Top static drop | at most 2% | 1.56% on VDD (10.9 mV), 1.41% on VSS; sign-off, the top's timing ECO database, feed points under the assumed bumps, sustained workload's activity | `runs/projector_eco_3.rst` |
+| Top DRC and router violations | none | router 0 after round 16, and 0 in each of the three rounds of the timing ECO; DRC, LVS and routing pass on the timing ECO database | `runs/projector_route_11.rst`, `runs/projector_eco_3.rst` |
 | Lane DRC and router violations | none | 0 and 0 | `runs/lane_route_1.rst` |
-| Size | about 112,000 placed instances | lane 49,920 routed (x 4), top 43,397 standard cells on the ninth route's timing ECO database (151,100 instances with fill and taps) | `runs/sizing.rst`, run records |
-| Withdrawn shapes | none in any netlist or database | none in either level's netlist or final database (`scripts/own_checks.sh` on the ninth route's timing ECO database) | `scripts/check_withdrawn.py` |
-| Mutants | 26 of 30, 14 of 20 | lane 29 of 30, 18 of 20; projector 30 of 30, 20 of 20 | `signoff run` (lane rebuilt for the ninth route); top on the mended RTL, `signoff run --only lock,design,bench,coverage,mutants` at commit 749e735 |
-| Coverage | 90% of lines and branches | lane 99.5%, 98.7%; projector 99.3%, 98.4% | `signoff run` (lane rebuilt for the ninth route); top as for mutants |
-| Channels, keep-out | at most 12 um; keep-out empty | channels 5.7 to 11.9 um; keep-out empty on every layer of the ninth route's timing ECO database (44,673 routed nets) | `scripts/check_floorplan.py` |
+| Size | about 112,000 placed instances | lane 49,920 routed (x 4), top 43,496 standard cells on its timing ECO database (52,683 instances before fill in the flow's report) | `runs/sizing.rst`, run records |
+| Withdrawn shapes | none in any netlist or database | none in either level's netlist or final database (`scripts/own_checks.sh` on the top's timing ECO database) | `scripts/check_withdrawn.py` |
+| Mutants | 26 of 30, 14 of 20 | lane 29 of 30, 18 of 20; projector 30 of 30, 20 of 20 | `signoff run` of each level (lane rebuilt for the ninth route; top on the mended RTL, `runs/projector_eco_3.rst`) |
+| Coverage | 90% of lines and branches | lane 99.5%, 98.7%; projector 99.3%, 98.4% | `signoff run` of each level, as for mutants |
+| Channels, keep-out | at most 12 um; keep-out empty | channels 5.7 to 11.9 um; keep-out empty on every layer of the top's timing ECO database (44,691 routed nets) | `scripts/check_floorplan.py` |
 
 Each figure comes from the run named beside it, and each run record names the commit it ran on.
 
@@ -261,8 +261,8 @@ database, and fails on a file that it cannot read. The integration notes give th
   them (1,065 VDD and 975 VSS points) and gave 1.56% on the ninth route's routed and timing ECO
   databases.
 - Macro timing views are typical only, so every path through a bank or slab macro is an estimate.
-- The slab read stages meet setup at SS on the signed-off top by 60.7 ps at the least (E0 pipeline
-  registers; `scripts/stage_slack.sh`). That script times the netlist that it writes from the
+- The slab read stages meet setup at SS on the top's timing ECO database by 33.5 ps at the least (E0
+  pipeline registers; `scripts/stage_slack.sh`). That script times the netlist that it writes from the
   database: read onto the database, the flow's SPEF misses the nets of one cloned clock gate, whose
   name it spells otherwise, and the ECO's own sessions read it that way (`runs/projector_eco_2.rst`).
 
@@ -270,8 +270,8 @@ database, and fails on a file that it cannot read. The integration notes give th
 
 No release has been made and no commit is tagged `v1.0`. The release waits for one `make signoff` run
 from a clean checkout that gives SIGNOFF PASS at both levels, with `signoff run --release` and the own
-checks. At this commit the lane passes, and the top's routed database of its current RTL has no timing
-ECO that meets timing (`signoff/pending`).
+checks. `signoff run --release` has not been run on the top's timing ECO database of the mended RTL,
+and `make signoff` has not been run from a clean checkout at this commit.
 
 ## Documents
 
