@@ -233,8 +233,18 @@ database, and fails on a file that it cannot read. The integration notes give th
   alone, which move no wire; its slew and hold repair still insert cells and route them, so a shift of
   the same kind can follow. On the ninth route the first round's session read setup +5.1 ps after
   repair and sign-off read -17.4 ps on its database; the second round's ended at +5.1 ps in sign-off
-  against +17.9 ps in its session (`runs/projector_eco_2.rst`). No way to hold the clock wiring
-  through the router has been built.
+  against +17.9 ps in its session (`runs/projector_eco_2.rst`). On the rebuilt eleventh route the
+  rounds' sessions read +6.0, -10.0 and +17.4 ps and their routed databases -20.0, -25.0 and +1.3 ps
+  (`runs/projector_eco_3.rst`), so the third round, which sizes cells up again with a 15 ps margin,
+  was added after the second's result and has been run on this route alone. No way to hold the clock
+  wiring through the router has been built.
+- The top meets setup at SS by 1.3 ps in sign-off, on the same register file to window status path
+  class that the ECO repaired in each round; a change that reroutes the bus channel can take that
+  margin away.
+- The ECO's box guides (a changed net that leaves its pins' box by more than 20 um is routed inside
+  that box) served one net on this route. With box edges off the global routing grid the router
+  stopped in its guide-tile round (`vector<bool>::_M_fill_insert`); the edges now lie on the grid, and
+  the cause inside the router was not traced further.
 - Until the fifth ECO run, the ECO rerouted only the nets of new or resized cells, so the inputs that
   repair swapped on five `AO221x2` cells of the drain arbiter kept wiring that ended on the other pin
   (found by a census of connections, `runs/projector_eco_1.rst`). The third and fourth runs'
