@@ -182,7 +182,7 @@ database, and fails on a file that it cannot read. The integration notes give th
   levels, on the fourth route's global-route database), against 216 ps for the stock tree. Clock slew
   at TT and port register skew of the trunk tree have not been measured by sign-off.
 - The top's detailed router reached 0 violations on the eighth route (27 rounds, 1 h 42 min) and
-  the ninth (21 rounds, 1 h 14 min) at 12 threads, and the eleventh (16 rounds, 1 h 8 min) at 14,
+  the ninth (21 rounds, 1 h 14 min) at 12 threads, and the eleventh (16 rounds, 1 h 8 min; 49 min when rebuilt) at 14,
   after five routes that did not end
   (`runs/runs.rst`). It keeps no database until it ends, so a stop before then leaves nothing behind.
 - The timing ECO's router stops with DRT-1231 (no access point) on the scan-enable pin of
@@ -238,9 +238,9 @@ database, and fails on a file that it cannot read. The integration notes give th
   (`runs/projector_eco_3.rst`), so the third round, which sizes cells up again with a 15 ps margin,
   was added after the second's result and has been run on this route alone. No way to hold the clock
   wiring through the router has been built.
-- The top meets setup at SS by 1.3 ps in sign-off, on the same register file to window status path
-  class that the ECO repaired in each round; a change that reroutes the bus channel can take that
-  margin away.
+- The top meets setup at SS by 1.3 ps in sign-off (retirement controller to slot table). The register
+  file to window status path, which limited the ECO's rounds, runs through two chains of the
+  channel's long-wire repeaters; a change that reroutes the bus channel can take the margin away.
 - The ECO's box guides (a changed net that leaves its pins' box by more than 20 um is routed inside
   that box) served one net on this route. With box edges off the global routing grid the router
   stopped in its guide-tile round (`vector<bool>::_M_fill_insert`); the edges now lie on the grid, and
